@@ -1,0 +1,401 @@
+FOLIGNO-SRCH specification
+==========================
+
+FOLIGNO-SRCH is the PSS search engine of a handset modem. It takes two receive antennas from the digital
+front end at 7.68 Msps, derotates them for 16 frequency hypotheses 5 kHz apart, correlates every
+hypothesis against the time-domain replicas of the three NR PSS roots, accumulates the correlation power
+per window position over 1 to 64 SSB periods, and returns the 16 positions with the highest power
+relative to their own window's mean. It is built in ASAP7 at 1,105.92 MHz (904 ps) as two levels: the
+correlator slice ``srch_slice``, hardened once and placed eight times, and the top ``srch_top``, which holds
+the top logic and the eight slice instances ``u_slice_0`` to ``u_slice_7``.
+
+Ports, registers and word formats are in the interface note (FOLIGNO-SRCH interface). This document gives
+the function bit by bit, the structure, and the derivation of sizes, budgets and margins.
+
+Clocks and modes
+----------------
+
+=============  ============  ===========  =========================================================
+Clock          Frequency     Period       Domain
+=============  ============  ===========  =========================================================
+``clk``        1,105.92 MHz  904 ps       everything but the control side of the register port
+``ctl_clk``    245.76 MHz    4,069 ps     the register port and its half of the crossing
+=============  ============  ===========  =========================================================
+
+The main clock is 144 times the sample rate, so each sample has a slot of 144 cycles. The two clocks are
+asynchronous. The only crossing is the register port handshake in ``top_ctl_cdc``.
+
+We have two modes. In ``func`` both clocks run as above and ``scan_en`` and ``test_mode`` are 0. In
+``shift`` both clock ports carry the 200 MHz scan clock (5.0 ns) under the same clock names, and
+``scan_en`` and ``test_mode`` are 1. Chains never mix ``clk`` and ``ctl_clk`` flops.
+
+Timing is closed at SS, 0.63 V, 100 C with 5% OCV for setup and at FF for hold, with 27 ps setup and 8 ps
+hold uncertainty. The SRAMs have only a typical view and are timed with a 10% derate, so every figure that
+rests on an SRAM path is an estimate.
+
+Resets
+------
+
+``rst_n`` and ``ctl_rst_n`` are asynchronous and active low. Each goes through a ``reset_sync`` (two flops
+with asynchronous clear, the only such flops in the design, because no ASAP7 scan flop has one) and then a
+plain reset register. Every other register that needs a reset takes it synchronously from that register.
+In ``test_mode`` the synchronizer output is replaced by the pin. The main domain's reset register drives
+the ``rst_n`` port of all eight slices, so every slice leaves reset in the same cycle. Each slice registers
+its ``rst_n`` once at the pin, which keeps the slice's reset tree inside its own timing budget.
+
+A register behind a clock gate resets through its D input only while its clock runs, so ``clock_gate``
+forces its enable while its domain's reset is asserted. The minimum lengths cover that gate's latch.
+
+Minimum lengths:
+
+- ``rst_n``: 32 ``clk`` cycles. Two cycles are spent in the synchronizer and one in the reset register;
+  the rest covers the round trip of the register port handshake (acknowledge to the control side, two
+  ``ctl_clk`` stages, request back, three ``clk`` stages, about 21 ``clk`` cycles), so that a request whose
+  acknowledge reached the control side just before the reset is never performed a second time.
+- ``ctl_rst_n``: 8 ``ctl_clk`` cycles. This covers the main side seeing the request fall and dropping its
+  acknowledge, and that acknowledge reaching the control side's synchronizer, about three ``ctl_clk``
+  cycles. The acknowledge synchronizer is not reset, so the control side never mistakes a stale
+  acknowledge for a new one.
+
+What each reset alone does, and what a register transfer that meets one sees, is given in the interface
+note, section "Resets".
+
+Data formats
+------------
+
+==========================  ================  ==============================================================
+Quantity                    Format            Notes
+==========================  ================  ==============================================================
+front end sample            s12 I and Q       two antennas
+NCO phase                   u32               one per hypothesis, increment per sample
+NCO angle                   u8                phase bits 31:24, 256 steps per turn
+sine and cosine             s8                round(127 sin(2 pi a / 256)), half away from zero
+derotated sample            s8 I and Q        rounded half up, saturated; the window format
+replica tap                 s3 I and Q        -4 to 3
+tap product                 s11               real and imaginary part
+correlation                 s20 I and Q       exact sum of 256 tap products
+power of one antenna        u22               (I^2 + Q^2) >> 16
+power of a correlation      u23               sum over the two antennas
+accumulator                 u21               saturating at 2,097,151
+window sum                  u31               sum of a window's final accumulator values
+normalized metric           u11.10            floor(power x length x 1024 / window sum)
+==========================  ================  ==============================================================
+
+Signal processing
+-----------------
+
+Slice s handles hypotheses h = 2s + l for l = 0 and 1. All arithmetic below is exact integer arithmetic
+on two's complement values; ``>>`` is an arithmetic shift to the right (floor).
+
+Derotation
+~~~~~~~~~~
+
+Each hypothesis has a 32-bit phase accumulator, set to 0 by reset and by every write to ``FREQ_BASE`` or
+``FREQ_STEP``. Its increment is inc = FREQ_BASE + h x FREQ_STEP, modulo 2\ :sup:`32`. For each sample that
+the slice takes, in order, and for each of its two hypotheses:
+
+1. a = phase[31:24]; C = T[(a + 64) mod 256]; S = T[a], where T[a] = round(127 sin(2 pi a / 256)) rounded
+   half away from zero. T is stored as its first quarter Q[0..64] = 0, 3, 6, 9, 12, 16, 19, 22, 25, 28, 31,
+   34, 37, 40, 43, 46, 49, 51, 54, 57, 60, 63, 65, 68, 71, 73, 76, 78, 81, 83, 85, 88, 90, 92, 94, 96, 98,
+   100, 102, 104, 106, 107, 109, 111, 112, 113, 115, 116, 117, 118, 120, 121, 122, 122, 123, 124, 125,
+   125, 126, 126, 126, 127, 127, 127, 127, with T[a] = Q[a] for a <= 64, Q[128 - a] for 64 < a <= 128,
+   -Q[a - 128] for 128 < a <= 192 and -Q[256 - a] above.
+2. For each antenna, with x = xi + j xq the front end sample: yi = xi C + xq S and yq = xq C - xi S, that
+   is x multiplied by exp(-j 2 pi a / 256) at a scale of 127.
+3. Each part is rounded to the window format: sat8((y + 1024) >> 11), where sat8 limits to -128 .. 127.
+4. phase = phase + inc, modulo 2\ :sup:`32`.
+
+Window store
+~~~~~~~~~~~~
+
+The slice keeps the last 256 derotated samples of each of its four streams (two hypotheses times two
+antennas) in a circular buffer. A sample counter n, set to 0 by reset, counts the samples taken; sample n
+goes to buffer index m = n mod 256. Until it is written after a reset, every buffer entry reads as 0, so
+history from before the reset never reaches a correlation.
+
+Correlation
+~~~~~~~~~~~
+
+For the sample just written, with index n, each stream x and each root r with replica c_r[0..255] give
+
+    corr = sum over k = 0..255 of x[n - 255 + k] * conj(c_r[k])
+
+with tap products (xi ci + xq cq) + j (xq ci - xi cq). In terms of buffer indices this is a circular
+correlation: with b = (n + 1) mod 256, corr = sum over m of buf[m] * conj(c_r[(m - b) mod 256]). The
+lanes read the buffer in fixed, word-aligned order and the replica is rotated by b instead. Entries of
+the buffer that were never written since reset count as 0.
+
+Power and accumulation
+~~~~~~~~~~~~~~~~~~~~~~
+
+For each hypothesis and root, the power is P = ((I0^2 + Q0^2) >> 16) + ((I1^2 + Q1^2) >> 16) over the
+two antennas' correlations. For an in-window sample at position p, the accumulator of (h, r, p) becomes
+min(P, 2,097,151) in the first period and min(A + P, 2,097,151) in later ones, where A is its value so
+far. A clipped result marks the slice as saturated for this search.
+
+In the last period each slice also forms, for each of its hypotheses and roots, the window sum: the sum
+of the accumulator values that the last period writes, over all positions of the window. It fits in 31
+bits because 1,024 x 2,097,151 < 2\ :sup:`31`.
+
+Coarse threshold
+~~~~~~~~~~~~~~~~
+
+A position is a candidate when its final accumulator value exceeds ``THRESHOLD``. Each candidate is one
+(hypothesis, root, position) triple, so one position can give up to three.
+
+Normalization and ranking
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top normalizes each candidate by the mean of its own hypothesis and root:
+
+    metric = floor(power x L x 1024 / sum), or 0 when sum = 0,
+
+where L is the window length (1 to 1,024) and sum the window sum. This is the ratio of the power to the
+window's mean power with 10 fraction bits. Because the candidate's own power is one of the terms of its
+sum, the metric is at most L x 1024 = 2\ :sup:`20`, so 21 bits hold it.
+
+The list keeps the 16 best candidates of the search by the key (metric, then lower hypothesis, then lower
+root, then lower position). The key is unique for every candidate, so the list does not depend on the
+order in which candidates arrive from the slices.
+
+Search phases
+-------------
+
+A search runs in three phases.
+
+Accumulate
+    After a start, each accepted strobe opens one period (see the interface note, section "Search", for
+    which strobes are accepted). The window of period k is the L samples starting WIN_OFFSET samples after
+    the strobe sample. Each of those samples is broadcast with its position, and the flags first period
+    (k = 0) and last period (k = PERIODS_M1). Every slice correlates it and updates its accumulators. Other
+    samples are still written to the window stores, and the lanes are idle for them.
+
+Readout
+    160 cycles after the last in-window sample of the last period was broadcast, ``top_seq`` broadcasts the
+    readout command. Every slice has finished that sample's accumulation by then, because a slot is
+    complete within 144 cycles of the sample word's arrival. Each slice then sends its six window sums,
+    every candidate, and an end word on its own result link. A readout can stall on ``ready``; the
+    accumulators are idle until the next search.
+
+List
+    The end words travel through ``top_norm`` and ``top_rank`` in order with the candidates. When the
+    eighth end word has left ``top_rank``, every candidate of the search has been inserted, and ``top_cand``
+    sends the list and the status word. The search ends when the status word moves.
+
+A start is accepted only when no search is busy, so a new search never meets a list that is still held
+back by ``cand_ready``. Configuration writes are refused while busy, so a replica write never competes
+with the lanes for the replica store and a search always uses one set of settings.
+
+After a write to ``FREQ_BASE`` or ``FREQ_STEP`` the NCOs restart and ``top_seq`` ignores strobes until 255
+samples have been taken at the new setting. Every window position therefore correlates 256 samples
+derotated at one frequency.
+
+Slice
+-----
+
+Units
+~~~~~
+
+==================  ========================================================================================
+Unit                Function
+==================  ========================================================================================
+``slice_lanes``     32 complex multiply-accumulate lanes (s8 sample x s3 replica), adder tree, pass accumulation
+``slice_align``     rotates the replica to the correlation offset b of the current sample
+``slice_window``    window store on two 64x256 SRAMs, read-merge-write of each new sample, lane read schedule
+``slice_replica``   replica store on one 64x256 SRAM, written by configuration words
+``slice_derot``     one NCO per hypothesis and a shared complex multiplier, rounding to the window format
+``slice_power``     power of each correlation and the sum over the two antennas
+``slice_accum``     read-add-saturate-write on eight 256x64 SRAMs, first-period write
+``slice_mean``      window sums of the last period, one per hypothesis and root
+``slice_detect``    readout: coarse threshold, sum, candidate and end words, the own link's output stage
+``slice_ctrl``      broadcast input register at the pins, word decode, configuration registers, slot schedule
+``srch_slice``      units, feedthroughs, SRAM, clock-gate and scan wiring
+==================  ========================================================================================
+
+Memories
+~~~~~~~~
+
+========  =====  ===================  =============  =======================================================
+Role      Count  Macro                Size (um)      Contents
+========  =====  ===================  =============  =======================================================
+window    2      ``fakeram7_64x256``  33.25 x 46.8   stream q = 2l + antenna, block j = 0..7: address 8q + j;
+                                                     SRAM 0 holds buffer entries 32j to 32j+15, SRAM 1 32j+16
+                                                     to 32j+31, entry e in bits 16(e mod 16)+15 to 16(e mod 16)
+                                                     with I in the low byte; addresses 32 to 63 unused
+replica   1      ``fakeram7_64x256``  33.25 x 46.8   root r, word i = 0..7 at address 8r + i, taps 32i to 32i+31,
+                                                     tap 32i + t in bits 6t+5 to 6t (I low); bits 255:192 unused
+accum     8      ``fakeram_256x64``   16.72 x 42.0   SRAM 4l + p[9:8], address p[7:0]; root r in bits
+                                                     21r+20 to 21r; bit 63 unused
+========  =====  ===================  =============  =======================================================
+
+Each macro sits behind a wrapper (``sram_64x256``, ``sram_256x64``). The macros have no write mask, so a
+window or replica write is a read, a merge and a write. Neither stock simulation model serves:
+``fakeram7_64x256`` ships none, and ``fakeram_256x64``'s ORs each write into the old word. The project's
+models make a write replace the word and a read return the word as it was before the edge; the output
+holds while chip enable is low. Every simulation uses them.
+
+The window's never-written rule is kept by a flag per window word (64 flags, cleared by reset, set by the
+word's first write). A read of an unflagged word returns zeros. This gives the zero history of the
+specification from the first cycle after reset, where clearing 32 addresses would take the first slot's
+write time.
+
+Slot schedule and the choice of LANES
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sample needs 12 correlations (2 hypotheses x 3 roots x 2 antennas) of 256 taps, 3,072 complex
+multiply-accumulates. The window stores deliver at most 512 bits a cycle, which is 32 samples. The
+window writes cost 8 cycles of the two window SRAMs (four reads and four writes of 16-bit entries into
+256-bit words). Candidate values of ``LANES`` in the accepted range:
+
+=======  =============================================  =========  ============  ==================================
+LANES    Passes                                         Lane       Window SRAM   Verdict
+                                                        cycles     cycles
+=======  =============================================  =========  ============  ==================================
+24       12 x ceil(256/24) = 12 x 11                    132        140           fits by 4 cycles, a third of the
+                                                                                 lanes idle in every 11th pass,
+                                                                                 blocks straddle SRAM words
+32       12 x 8, blocks of 32 aligned to SRAM words     96         104           fits with 40 cycles to spare
+36, 39   3 roots x 12 or 13 samples, reads reused       88, 80     96, 88        blocks straddle SRAM words, the
+                                                                                 last pass of each stream idles
+40       12 x 7                                         84         92            needs 640 bits a cycle
+=======  =============================================  =========  ============  ==================================
+
+Only 32 fills every lane in every pass with aligned reads inside the read bandwidth, so ``LANES`` is 32.
+The first synthesis' cell count is compared with the 25,000-cell estimate under "Size".
+
+Slot at LANES = 32, counted from the cycle in which the sample word is in the slice's broadcast input
+register (cycle 0):
+
+============  ==========================================================================================
+Cycles        Work
+============  ==========================================================================================
+1 to 8        derotation of the four streams on the shared multiplier
+about 4 to    window writes: four reads and four writes on the SRAM that holds entry n mod 256
+20
+after the     96 lane cycles: roots r = 0, 1, 2; blocks j = 0..7; streams q = 0..3 (innermost). Each cycle
+writes        reads window address 8q + j from both SRAMs (512 bits). The replica segment for (r, j) is
+              rotated once and serves four cycles. Root r needs nine replica words, which are read ahead
+              into a 64-tap register.
+to about      lane pipeline, power, antenna sum, accumulator read-add-write for both hypotheses, window
+135           sums. Done before cycle 144.
+============  ==========================================================================================
+
+The window read bandwidth used is 96 x 512 bits in 144 cycles (67% of the cycles). The replica store
+is read 27 times a slot.
+
+Critical paths
+~~~~~~~~~~~~~~
+
+- Window read into alignment and the lanes. The SRAM output (218 ps access) is registered, the replica
+  alignment has its own stage, and the multiplies and the adder tree take as many stages as placed timing
+  needs.
+- Accumulator read-modify-write: read data registered, add and saturate in a stage of its own, write back.
+  An address is updated at most once per slot, so the pipeline needs no bypass.
+
+Top
+---
+
+==================  ========================================================================================
+Unit                Function
+==================  ========================================================================================
+``top_ingress``     input registers for the front end port, next to its pins, and the sample spacing check
+``top_seq``         search sequencer; forms broadcast words and drives both column trunks from launch registers
+``top_ctl_cdc``     four-phase request and acknowledge crossing from ``ctl_clk`` to ``clk``
+``top_regs``        register file in the ``clk`` domain; slice settings leave as configuration words
+``top_links``       eight result-link receivers and a round-robin arbiter, one word per cycle
+``top_norm``        window-sum table and the pipelined divider, one candidate per cycle
+``top_rank``        sorted list of 16, one insertion per cycle
+``top_cand``        candidate port: list and status word
+``srch_top``        units, ``u_slice_0`` to ``u_slice_7``, ties
+==================  ========================================================================================
+
+Synchronizers, clock gates and reset synchronizers sit behind the wrappers ``sync_cell``, ``clock_gate``
+and ``reset_sync``. In the crossing only the request and acknowledge levels are reset. The held address,
+write data and read data are not, so a transfer whose acknowledge has left completes with correct data
+across a reset of either domain.
+
+Bus plan
+--------
+
+Row r of column c holds ``u_slice_(4c + r)``; row 0 is next to the pin edge.
+
+===============  ===========  ===================================  ============  =========  =================
+Bus              Width        Route                                Layers        Stations   Feedthroughs
+===============  ===========  ===================================  ============  =========  =================
+broadcast        65           launch register at each column's     M5 in the     none after every slice,
+                              root in the top band, then up        slices, M5    the launch ``bc_in`` to
+                              through the four slices of the       and M7 in     register   ``bc_out``
+                              column                               the band
+result links     8 x 66       own output register in the slice,    M5, lane      none       three lanes in
+                 (valid, 64   down through the slices below,       jogs on M6                every slice
+                 data, ready) receiver register in the top band
+slice reset,     1 each       top band up the central channel or   M7            top reset  none
+scan, test                    over the slices                                    register
+clock            1            top tree up the central channel to   M7, M6                   none
+                              each slice's ``clk`` pin
+===============  ===========  ===================================  ============  =========  =================
+
+Broadcast latency is three cycles at every slice: the pins into ``top_ingress`` (1), the launch register in
+``top_seq`` (2), and the slice's broadcast input register in ``slice_ctrl`` (3). Three of the allowed six
+cycles stay in reserve. Should flat timing show that the single-cycle trunk cannot close, the fallback is
+one registered station in every slice with a delay of 3 - row cycles selected by a row strap, which gives
+six cycles at every slice.
+
+Slice port budgets
+------------------
+
+The trunk of row 3 crosses three slices in one cycle, so each slice must keep every segment to its own
+share, not merely meet the period alone. Counted from the mean clock arrival at the registers, at SS with
+OCV (estimates until flat timing replaces them):
+
+=========================================================  =======
+Segment                                                    Budget
+=========================================================  =======
+launch clock-to-output (about 100 ps) and top band to row 0  140 ps
+feedthrough through one slice, pin to pin                  110 ps
+channel hop between slices                                 10 ps
+row 3: ``bc_in`` to its input register, with setup           150 ps
+uncertainty 27 ps, data and clock OCV, skew between levels   185 ps
+total for row 3: 140 + 3 x 120 + 150 + 185                 835 ps
+=========================================================  =======
+
+That leaves 69 ps of the 904 ps period. The slice's constraints express each segment as a port delay, with
+the 27 ps setup uncertainty applied on top:
+
+=================================================  ===================  ========================================
+Path                                               Budget               Port delay
+=================================================  ===================  ========================================
+``bc_in_*``, ``res_out_ready[0]``, ``rst_n``,      150 ps with setup    input 904 - 27 - 150 = 727 ps
+``slice_id`` to the first register
+``bc_in_*`` to ``bc_out_*``                        110 ps               output 904 - 27 - 727 - 110 = 40 ps
+own output register to ``res_out`` lane 0          140 ps               output 904 - 27 - 140 = 737 ps
+``res_in`` lane k to ``res_out`` lane k+1          110 ps               input 904 - 27 - 737 - 110 = 30 ps
+``res_out_ready[k+1]`` to ``res_in_ready[k]``      110 ps               output 40 ps (input 727 ps)
+=================================================  ===================  ========================================
+
+Because ``res_out_ready[0]`` loads only the one flop of the own link's output stage, its 150 ps hold
+easily. Flat timing across both levels checks the sums.
+
+Power
+-----
+
+Slice rails are on M1 and M2, straps on M3, M5 and M6, and supply pins on M6. The top uses the same below
+M7, M7 straps to reach the slices, and M8 and M9 meshes. Power enters from flip-chip bumps over the block at
+a 50 um pitch per rail, each with a 16 um pad. The top's analysis feeds the grid at the strap points under
+each pad. M8 and M9 are widened under the pads and get their resistance (8.4e-3 and 8.9e-3) in the flow.
+
+The static IR drop limit of 2% per rail is shared as 0.4% inside the slice and 1.6% in the top, because
+their drops add. SRAM power is taken as 2 mW for each active 256x64 and 3 mW for each active 64x256, so the
+88 SRAMs alone are 200 mW.
+
+Test
+----
+
+The design has full scan with clock gating. Scan flops replace plain flops after the floorplan, and chains
+are stitched by location after global placement. Each slice has four chains of its own on
+``scan_in[3:0]`` and ``scan_out[3:0]``. The top has 36 chains: chain 4s + k runs through chain k of slice s,
+with a lockup latch at the slice's chain output, and chains 32 to 35 hold the top's own flops. No chain
+ends on a synchronizer's first stage, and the synchronizers' first stages are not on chains.
+
+Clock gates are ASAP7 ICG cells behind ``clock_gate``, enabled in ``test_mode`` and during reset. The
+platform's stock don't-use list bars ``SDF*`` and ``ICG*``; the project's flow lifts both entries.
