@@ -1,0 +1,84 @@
+source /opt/signoff/sdc.tcl
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# CLOCK
+if {$mode eq "shift"} {
+  set period 5000
+} else {
+  set period 904
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAMs have a typical view only, so they carry 10% both ways.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+
+# MODE
+if {$mode eq "shift"} {
+  # Shift runs with the scan enable and test mode held high.
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  # Test mode is static in functional operation. The scan enable stays free so
+  # that the flow repairs hold on the chains.
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# PORT ELECTRICAL
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 $outputs
+
+set outside [at_mean_arrival clk]
+
+# PORT BUDGETS
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max 1000 $inputs
+  set_input_delay {*}$outside -min 0 $inputs
+  set_output_delay {*}$outside -max 1000 $outputs
+  set_output_delay {*}$outside -min 0 $outputs
+} else {
+  # REGISTER BRANCH
+  set register_inputs [get_ports {rst_n slice_id[*] bc_in_valid bc_in_data[*] res_out_ready[*]}]
+  set_input_delay {*}$outside -max 727 $register_inputs
+  set_input_delay {*}$outside -min 0 $register_inputs
+
+  # BROADCAST FEEDTHROUGH
+  set broadcast_outputs [get_ports {bc_out_valid bc_out_data[*]}]
+  set_output_delay {*}$outside -max 40 $broadcast_outputs
+  set_output_delay {*}$outside -min 0 $broadcast_outputs
+
+  # RESULT LINKS
+  set link_inputs [get_ports {res_in_valid[*] res_in_data[*]}]
+  set_input_delay {*}$outside -max 30 $link_inputs
+  set_input_delay {*}$outside -min 0 $link_inputs
+
+  set link_outputs [get_ports {res_out_valid[*] res_out_data[*]}]
+  set_output_delay {*}$outside -max 737 $link_outputs
+  set_output_delay {*}$outside -min 0 $link_outputs
+
+  set ready_outputs [get_ports {res_in_ready[*]}]
+  set_output_delay {*}$outside -max 40 $ready_outputs
+  set_output_delay {*}$outside -min 0 $ready_outputs
+
+  # TEST
+  set test_inputs [get_ports {scan_en scan_in[*]}]
+  set_input_delay {*}$outside -max 450 $test_inputs
+  set_input_delay {*}$outside -min 0 $test_inputs
+
+  set test_outputs [get_ports {scan_out[*]}]
+  set_output_delay {*}$outside -max 450 $test_outputs
+  set_output_delay {*}$outside -min 0 $test_outputs
+}

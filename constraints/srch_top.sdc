@@ -1,0 +1,111 @@
+source /opt/signoff/sdc.tcl
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# CLOCKS
+# In shift both clock ports carry the scan clock under their own names.
+if {$mode eq "shift"} {
+  create_clock -name clk -period 5000 [get_ports clk]
+  create_clock -name ctl_clk -period 5000 [get_ports ctl_clk]
+} else {
+  create_clock -name clk -period 904 [get_ports clk]
+  create_clock -name ctl_clk -period 4069 [get_ports ctl_clk]
+}
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# MODE
+if {$mode eq "shift"} {
+  # Shift runs with the scan enable and test mode held high.
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  # Test mode is static in functional operation. The scan enable stays free so
+  # that the flow repairs hold on the chains.
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# PORT ELECTRICAL
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 $outputs
+
+set main [at_mean_arrival clk]
+set control [at_mean_arrival ctl_clk]
+
+# RESETS
+# Both resets are asynchronous and enter through their synchronizers, so each
+# path from the pin is bounded by one period and has no hold check.
+set resets [get_ports {rst_n ctl_rst_n}]
+set_max_delay 904 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# CLOCK CROSSING
+# The register port crosses between the asynchronous clocks by a four-phase
+# handshake whose held words are stable when sampled, so each direction is
+# bounded by one main clock period and has no hold check.
+set_max_delay 904 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctl_clk]
+set_max_delay 904 -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ctl_clk]
+set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks clk]
+
+# PORT BUDGETS
+# Scan chain 35 holds the flops of the control clock, so its ports count
+# against that clock.
+set main_scan_inputs [get_ports {scan_en scan_in[*]}]
+set main_scan_inputs [lsearch -all -inline -not -exact [lmap port $main_scan_inputs { get_name $port }] {scan_in[35]}]
+set main_scan_outputs [lsearch -all -inline -not -exact [lmap port [get_ports {scan_out[*]}] { get_name $port }] {scan_out[35]}]
+
+if {$mode eq "shift"} {
+  set shift_inputs [concat [get_ports {dfe_* cand_ready}] [get_ports $main_scan_inputs]]
+  set_input_delay {*}$main -max 1000 $shift_inputs
+  set_input_delay {*}$main -min 0 $shift_inputs
+  set control_inputs [get_ports {ctl_req ctl_we ctl_addr[*] ctl_wdata[*] scan_in[35]}]
+  set_input_delay {*}$control -max 1000 $control_inputs
+  set_input_delay {*}$control -min 0 $control_inputs
+  set shift_outputs [concat [get_ports {cand_valid cand_data[*]}] [get_ports $main_scan_outputs]]
+  set_output_delay {*}$main -max 1000 $shift_outputs
+  set_output_delay {*}$main -min 0 $shift_outputs
+  set control_outputs [get_ports {ctl_ack ctl_rdata[*] scan_out[35]}]
+  set_output_delay {*}$control -max 1000 $control_outputs
+  set_output_delay {*}$control -min 0 $control_outputs
+} else {
+  # FRONT END
+  set front_end [get_ports {dfe_*}]
+  set_input_delay {*}$main -max 360 $front_end
+  set_input_delay {*}$main -min 0 $front_end
+
+  # CANDIDATES
+  set_input_delay {*}$main -max 450 [get_ports cand_ready]
+  set_input_delay {*}$main -min 0 [get_ports cand_ready]
+  set_output_delay {*}$main -max 450 [get_ports {cand_valid cand_data[*]}]
+  set_output_delay {*}$main -min 0 [get_ports {cand_valid cand_data[*]}]
+
+  # REGISTER PORT
+  set register_inputs [get_ports {ctl_req ctl_we ctl_addr[*] ctl_wdata[*]}]
+  set_input_delay {*}$control -max 1800 $register_inputs
+  set_input_delay {*}$control -min 0 $register_inputs
+  set register_outputs [get_ports {ctl_ack ctl_rdata[*]}]
+  set_output_delay {*}$control -max 1800 $register_outputs
+  set_output_delay {*}$control -min 0 $register_outputs
+
+  # TEST
+  set_input_delay {*}$main -max 450 [get_ports $main_scan_inputs]
+  set_input_delay {*}$main -min 0 [get_ports $main_scan_inputs]
+  set_output_delay {*}$main -max 450 [get_ports $main_scan_outputs]
+  set_output_delay {*}$main -min 0 [get_ports $main_scan_outputs]
+  set_input_delay {*}$control -max 450 [get_ports {scan_in[35]}]
+  set_input_delay {*}$control -min 0 [get_ports {scan_in[35]}]
+  set_output_delay {*}$control -max 450 [get_ports {scan_out[35]}]
+  set_output_delay {*}$control -min 0 [get_ports {scan_out[35]}]
+}

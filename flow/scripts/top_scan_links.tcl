@@ -1,0 +1,34 @@
+source $::env(FLOW_SCRIPTS)/scan_nets.tcl
+
+set block [ord::get_db_block]
+set latch [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+
+# SLICE CHAINS
+# Top chain 4s+k runs through chain k of u_slice_s. A latch that is open while
+# the clock is low holds each slice chain's output through the high phase, so
+# the next stage cannot take the bit a cycle early.
+for {set slice 0} {$slice < 8} {incr slice} {
+  set inst [$block findInst u_slice_$slice]
+  set clock_net [[$inst findITerm clk] getNet]
+  for {set lane 0} {$lane < 4} {incr lane} {
+    set chain [expr {4 * $slice + $lane}]
+    rewire [$inst findITerm scan_in\[$lane\]] [port_net scan_in\[$chain\]]
+
+    set output [$inst findITerm scan_out\[$lane\]]
+    set slice_net [$output getNet]
+    if {$slice_net eq "NULL"} {
+      set slice_net [odb::dbNet_create $block u_slice_${slice}_scan_out_$lane]
+      $output connect $slice_net
+    }
+    set lockup [odb::dbInst_create $block $latch u_slice_${slice}_lockup_$lane]
+    [$lockup findITerm D] connect $slice_net
+    [$lockup findITerm CLK] connect $clock_net
+    set held [odb::dbNet_create $block u_slice_${slice}_scan_held_$lane]
+    [$lockup findITerm Q] connect $held
+    set pin [$output getBBox]
+    $lockup setLocation [$pin xMin] [expr {[$pin yMin] - [ord::microns_to_dbu 2.0]}]
+    $lockup setPlacementStatus PLACED
+    drive_port scan_out\[$chain\] $held
+  }
+}
+puts "scan: 32 slice chains linked with lockup latches"

@@ -1,0 +1,35 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+export DESIGN_NAME = srch_slice
+export DESIGN_NICKNAME = srch_slice
+export PLATFORM = asap7
+
+# LIBRARIES
+# The first threshold gives flops, clock buffers, taps and ties.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                    $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# SYNTHESIS
+export SDC_FILE = $(PROJECT_DIR)/constraints/srch_slice.sdc
+export RTL_FILE_LIST ?= $(PROJECT_DIR)/rtl/slice.f
+export SYNTH_LIB_FILES = $(SLOW_LIB_FILES)
+export SYNTH_LEF_FILES = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+
+# STAGES
+include $(PROJECT_DIR)/flow/srch_slice/floorplan.mk
+include $(PROJECT_DIR)/flow/srch_slice/place.mk
+
+# REPORTS
+export SKIP_REPORT_METRICS = 0

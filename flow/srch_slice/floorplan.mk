@@ -1,0 +1,16 @@
+# Core of 3,075 sites by 582 rows (166.05 x 157.14 um). Its left edge lies on
+# an M5 track and on the site grid.
+export DIE_AREA = 0 0 167.778 159.30
+export CORE_AREA = 0.864 1.08 166.914 158.22
+export SLICE_PIN_START = 44.0
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/slice_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
+export PDN_M5_WIDTH = 0.12
+export PDN_M5_SPACING = 0.072
+export PDN_M5_PITCH = 5.376
+export PDN_M5_OFFSET = 0.30
+
