@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and read only the
+requirements and the plan. A second round worked concrete cases through the plan later. Each row gives the
+failing case that was shown, its severity, what was done, and the testbench run (``+test=NAME``) or flow run
+that covers it. Runs are described in the verification note (FOLIGNO-SRCH verification plan).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The stock ``fakeram_256x64`` model ORs each write into the old word and starts unknown. A first-period
+       write of 256 over a stale 243 stores 499, and cleared bits stay X.
+     - serious
+     - The project models both macros: a write replaces the word, a read returns the old word. Every
+       simulation uses these models.
+     - ``workload`` and ``limits`` (every accumulator is first written, then added to, then read back and
+       checked through the list); sign-off gate simulation with the same models
+   * - R2
+     - With a 460 ps ``bc_in`` budget the slice may spend 417 ps to its input register. Row 3's ``bc_in``
+       arrives at about 455 ps, so the trunk misses 904 ps although every slice passes alone. The ready path
+       into the own link has the same hole.
+     - serious
+     - Each segment has its own budget (register branch 150 ps, feedthrough 110 ps, 185 ps allowance),
+       port registers sit at the pins, and the own link's ready loads one flop.
+     - slice sign-off timing with the budgets of the specification, section "Slice port budgets"; flat
+       timing of row 3's trunk and result lanes at SS and FF
+   * - R3
+     - About 250 to 300 mW over 0.23 mm2 with one feed point per 50 um bump drops 1.8 to 2.2% in the top
+       alone.
+     - serious
+     - Each bump feeds the straps under its 16 um pad; M8 and M9 are widened under the pads and given
+       their resistance; the 2% limit is shared as 0.4% slice and 1.6% top.
+     - both levels' IR figures and their sum per rail (own script)
+   * - R4
+     - With 1,024 positions over four periods, position 0 is final about 147,000 cycles before its window's
+       mean exists, and nothing stores candidates.
+     - moderate
+     - A readout phase after the last period sends window sums, then candidates, then an end word. The
+       list streams after all eight end words.
+     - ``workload`` (multi-period search, list order and last flag checked against the model)
+   * - R5
+     - A window of 1,024 positions with a summed power of 700 has an integer mean of 0, so every candidate
+       divides by zero.
+     - moderate
+     - Slices send the 31-bit window sum; the top forms power x length / sum with 10 fraction bits, and a
+       sum of zero gives zero.
+     - ``zero_input`` (all-zero input, and a window with one non-zero position)
+   * - R6
+     - Loading replicas takes about 3 us, so a search started then correlates the first 230 positions
+       against unwritten (X) or pre-reset window words.
+     - moderate
+     - Window words read as zero until first written after reset, by a flag per word. This replaces the
+       plan's clearing pass, which would have cost the first slot's write time after reset.
+     - ``resets`` (a main reset mid-search followed at once by a new search) and ``limits`` (a strobe in
+       the first slot after reset)
+   * - R7
+     - A main reset between the main side raising acknowledge and the control side capturing read data
+       clears the held data, so the DSP gets zeros. The mirror case clears a pending write's address.
+     - moderate
+     - Only request and acknowledge are reset; held address, data and read data are not. The interface note
+       gives each outcome, and the minimum reset lengths cover the handshake's round trip.
+     - ``reset_sweep`` (each reset alone in each cycle of a read and of a write)
+   * - R8
+     - A register behind a closed clock gate never sees its synchronous reset and reads X afterwards.
+     - moderate
+     - ``clock_gate`` forces its enable while the domain's reset is asserted; the minimum reset length
+       covers its latch.
+     - four-state simulation after reset with no unknown control output (own script); ``resets``
+   * - R9
+     - With ``cand_ready`` low for a long time, search B either inserts into list A while it streams or
+       stalls until search C overwrites it.
+     - moderate
+     - A start is accepted only after the previous list has gone out in full; a start while busy is
+       refused and flagged.
+     - ``backpressure`` (``cand_ready`` low across two start commands)
+   * - R10
+     - At 0.11 um2 a cell the slice would be 58% utilized in the planned outline.
+     - moderate
+     - The outline is derived from the first synthesis' area (specification, section "Size"), with room for
+       the SRAM hold buffers in the pin gaps.
+     - floorplan check script on the first floorplan (utilization at start)
+   * - R11
+     - Only 24 and 32 divide 3,072 in the accepted range; 40 lanes would take 84 cycles and need 640 bits a
+       cycle.
+     - moderate
+     - The slot is computed with rounding for every value in the range; only 32 fills every lane with
+       aligned reads (specification, section "Slot schedule and the choice of LANES").
+     - ``workload`` (throughput figure ``bench_msps`` at 32 lanes)
+   * - R12
+     - Rows 1 to 3 have a south lane 3 with no partner, so six ``res_out_ready[3]`` pins are undriven.
+     - minor
+     - The top ties them high.
+     - structure check of the top netlist (sign-off ``structure``)
+   * - R13
+     - The platform's stock don't-use list bars ``SDF*`` and ``ICG*``.
+     - minor
+     - The flow lifts both entries.
+     - floorplan and scan check script in CI (scan flops and clock gates in the placed netlist)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - No position passes the threshold, the list is empty, and the DSP waits for a last word that never
+       comes; the sequencer stays busy.
+     - serious
+     - The list always ends with a status word that carries the last flag and the entry count, even when
+       the count is zero. Its transfer ends the search.
+     - ``zero_input`` (empty list, then a start that is accepted)
+   * - S2
+     - The strongest peak is at the last position of the last slice to finish; the list could be sent while
+       it is still in the divider.
+     - serious
+     - End words pass through the divider and the list in order with the candidates; the list is sent when
+       the eighth end word has left ``top_rank``.
+     - ``last_peak``
+   * - S3
+     - A replica write during a search must either displace lane reads or be dropped after it was
+       acknowledged.
+     - moderate
+     - Every configuration write while busy is refused, flagged and acknowledged.
+     - ``registers`` (refused writes in each phase)
+   * - S4
+     - An integer metric ties a peak of 5,900 with noise of 5,000 to 5,100 at a mean of 1,000, and ties are
+       broken by arrival order.
+     - moderate
+     - The metric has 10 fraction bits (floor), and the list orders equal metrics by hypothesis, root and
+       position.
+     - ``ties``
+   * - S5
+     - After a frequency change the first window positions mix samples derotated at the old and the new
+       frequency.
+     - moderate
+     - After a write to ``FREQ_BASE`` or ``FREQ_STEP`` the NCOs restart and strobes are ignored until 255
+       samples have been taken at the new setting.
+     - ``freq_rule`` (strobes just before and at the limit)

@@ -1,0 +1,29 @@
+include = "signoff/srch_top.limits.toml"
+design = "designs/srch_top.json"
+
+[files]
+synth = "build/srch_top/synth/srch_top.v"
+def = "build/srch_top/final/srch_top.def"
+gds = "build/srch_top/final/srch_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/srch_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/srch_top.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, lockup latches and chains are inserted after the floorplan"
