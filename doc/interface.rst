@@ -127,6 +127,12 @@ NCO increments are fractions of a turn per sample in units of 2\ :sup:`-32`. The
 hypotheses at -37.5 kHz to +37.5 kHz in steps of 5 kHz (5,000 / 7.68e6 x 2\ :sup:`32` = 2,796,202.67,
 rounded to 0x002AAAAB).
 
+``STATUS`` shows the effect of a sample to every read whose request reaches the pins 24 ``clk`` cycles or
+more after that sample. ``PHASE`` is 1 from an accepted start until the last in-window sample of the
+last period has been broadcast, 2 until the eighth end word has reached the list, and 3 until the status
+word moves; ``BUSY`` and ``PHASE`` fall one cycle after that transfer. ``SATURATED`` and ``LIST_COUNT`` are
+written when the status word moves.
+
 ``STATUS``:
 
 =======  =================  ======  ===================================================================
@@ -162,7 +168,9 @@ Collisions and order
   set ``CFG_REFUSED`` and are acknowledged. A search therefore always runs with the settings and replicas
   that stood when it started.
 - A start while ``BUSY`` is 1 is refused and sets ``START_REFUSED``. A start while idle clears the list,
-  ``SATURATED`` and ``PERIOD``, and sets ``BUSY``.
+  ``SATURATED``, ``LIST_COUNT`` and ``PERIOD``, and sets ``BUSY``. It applies to every sample that reaches
+  the pins after its ``ctl_ack``; a sample that arrives while the start is crossing may or may not see it.
+- Writes to ``ID``, and writes to ``CTRL`` with bit 0 clear, change nothing and set no flag, busy or not.
 - A write of 1 to a W1C bit in the same cycle as the event that sets it leaves it set.
 - Writes reach the slices as broadcast words in the order they were acknowledged. A write to
   ``FREQ_BASE`` or ``FREQ_STEP`` takes effect for every sample that reaches the pins after its
@@ -178,8 +186,8 @@ A start arms the search. A strobe then starts period 0 when the 255 samples befo
 with the current frequency settings (always true unless ``FREQ_BASE`` or ``FREQ_STEP`` was written less
 than 255 samples earlier). The window of a period is the ``WIN_LEN_M1`` + 1 samples from the strobe
 sample plus ``WIN_OFFSET`` on; window position p is the sample p after the first. Strobes that come before
-the window of the current period has ended, and strobes refused by the frequency rule, are ignored and set
-``STROBE_IGNORED``. The next strobe after a window ends starts the next period. After the last period the
+the window of the current period has ended (a strobe on its last sample included), and strobes refused by
+the frequency rule, are ignored and set ``STROBE_IGNORED``. The next strobe after a window ends starts the next period. After the last period the
 design reads out, ranks and sends the list as described above, and ``BUSY`` falls when the status word
 moves. A strobe while idle, in readout or in the list phase has no effect.
 
@@ -192,7 +200,8 @@ Reset         Minimum length                 What it does
 ``rst_n``     32 ``clk`` cycles, clk running  resets the main domain: registers to their reset values, the search
                                              and the list are dropped, every slice's window store reads as zero
                                              history, the NCOs restart at phase 0. The replica store keeps its
-                                             contents. ``cand_valid`` is low from the first edge of the reset.
+                                             contents. ``cand_valid`` is low after the first edge that samples
+                                             ``rst_n`` low.
 ``ctl_rst_n`` 8 ``ctl_clk`` cycles,           resets the control side of the register port only. The search
               ctl_clk running                and every register are unaffected.
 ============  =============================  ===================================================================
@@ -202,8 +211,10 @@ register. Let E0 be the first rising edge of ``clk`` at which ``rst_n`` is sampl
 leaves reset at E2, and the first sample it accepts is one presented at E3 or later. Likewise the control
 side takes a request presented at the third ``ctl_clk`` edge after the first edge that samples
 ``ctl_rst_n`` high, or later. No port accepts a transfer while the logic
-behind it is in reset: samples during the main reset are dropped, ``cand_valid`` stays low, and no request
-is performed or acknowledged while either reset is asserted.
+behind it is in reset: samples during the main reset are dropped (a sample at E2 included, which sets no
+flag), ``cand_valid`` stays low, and no request is performed while either reset is asserted. An
+acknowledge that is already in the control side's synchronizer when the main reset is asserted is still
+delivered, because its request was performed before the reset.
 
 A register transfer that meets a reset ends as follows. The held address, write data and read data are not
 reset, so whatever completes uses the request's own values.

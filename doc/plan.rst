@@ -43,6 +43,12 @@ In ``test_mode`` the synchronizer output is replaced by the pin. The main domain
 the ``rst_n`` port of all eight slices, so every slice leaves reset in the same cycle. Each slice registers
 its ``rst_n`` once at the pin, which keeps the slice's reset tree inside its own timing budget.
 
+The synchronizer output itself, which falls at once when a reset is asserted, also clears the output
+valid of the candidate port and both sides of the register port handshake at the first edge of the reset.
+Release always waits for the reset register. The slice's copies of ``THRESHOLD``, ``FREQ_BASE`` and
+``FREQ_STEP`` reset to the register reset values, because the top sends no configuration word after a
+reset.
+
 A register behind a clock gate resets through its D input only while its clock runs, so ``clock_gate``
 forces its enable while its domain's reset is asserted. The minimum lengths cover that gate's latch.
 
@@ -72,7 +78,7 @@ NCO angle                   u8                phase bits 31:24, 256 steps per tu
 sine and cosine             s8                round(127 sin(2 pi a / 256)), half away from zero
 derotated sample            s8 I and Q        rounded half up, saturated; the window format
 replica tap                 s3 I and Q        -4 to 3
-tap product                 s11               real and imaginary part
+tap product                 s12               real and imaginary part (up to 1,024)
 correlation                 s20 I and Q       exact sum of 256 tap products
 power of one antenna        u22               (I^2 + Q^2) >> 16
 power of a correlation      u23               sum over the two antennas
@@ -131,7 +137,8 @@ Power and accumulation
 For each hypothesis and root, the power is P = ((I0^2 + Q0^2) >> 16) + ((I1^2 + Q1^2) >> 16) over the
 two antennas' correlations. For an in-window sample at position p, the accumulator of (h, r, p) becomes
 min(P, 2,097,151) in the first period and min(A + P, 2,097,151) in later ones, where A is its value so
-far. A clipped result marks the slice as saturated for this search.
+far. A clipped result marks the slice as saturated for this search; the mark is cleared by the in-window
+sample of position 0 in the first period.
 
 In the last period each slice also forms, for each of its hypotheses and roots, the window sum: the sum
 of the accumulator values that the last period writes, over all positions of the window. It fits in 31
@@ -266,19 +273,22 @@ The first synthesis' cell count is compared with the 25,000-cell estimate under 
 Slot at LANES = 32, counted from the cycle in which the sample word is in the slice's broadcast input
 register (cycle 0):
 
-============  ==========================================================================================
-Cycles        Work
-============  ==========================================================================================
-1 to 8        derotation of the four streams on the shared multiplier
-about 4 to    window writes: four reads and four writes on the SRAM that holds entry n mod 256
-20
-after the     96 lane cycles: roots r = 0, 1, 2; blocks j = 0..7; streams q = 0..3 (innermost). Each cycle
-writes        reads window address 8q + j from both SRAMs (512 bits). The replica segment for (r, j) is
-              rotated once and serves four cycles. Root r needs nine replica words, which are read ahead
-              into a 64-tap register.
-to about      lane pipeline, power, antenna sum, accumulator read-add-write for both hypotheses, window
-135           sums. Done before cycle 144.
-============  ==========================================================================================
+==============  ========================================================================================
+Cycles          Work
+==============  ========================================================================================
+2               accumulator reads of both hypotheses (later periods)
+1 to 9          derotation of the four streams on the shared multiplier
+4 to 13         window writes: reads at 4, 5, 9, 10 and writes at 7, 8, 12, 13, on the SRAM that holds
+                entry n mod 256
+14 to 109       96 lane cycles: roots r = 0, 1, 2; blocks j = 0..7; streams q = 0..3 (innermost). Each
+                cycle reads window address 8q + j from both SRAMs (512 bits). The replica segment for
+                (r, j) is rotated once and serves four cycles. Root r needs nine replica words, read at
+                cycle 10 + 32r and 11 + 4g into a 64-tap register.
+49 to 121       correlations of root r leave the lanes at 49 + 32r to 52 + 32r; powers follow six cycles
+                later
+123             accumulator writes of both hypotheses
+124             window-sum update; 20 cycles of the slot are spare
+==============  ========================================================================================
 
 The window read bandwidth used is 96 x 512 bits in 144 cycles (67% of the cycles). The replica store
 is read 27 times a slot.
@@ -314,6 +324,31 @@ and ``reset_sync``. In the crossing only the request and acknowledge levels are 
 write data and read data are not, so a transfer whose acknowledge has left completes with correct data
 across a reset of either domain.
 
+Size
+----
+
+The first synthesis at ``LANES`` = 32 (RVT, LVT and SLVT cells, SS corner) gave these counts:
+
+=============  ========  =========  =====================  ===============================================
+Level          Cells     Registers  Standard-cell area     Compared with the plan
+=============  ========  =========  =====================  ===============================================
+``srch_slice``  25,068   5,489      3,556 um2              25,000 estimated
+``srch_top``    about    6,442      about 3,300 um2        14,000 estimated; corrected to 19,000
+                19,000
+=============  ========  =========  =====================  ===============================================
+
+The slice lands on its estimate, so ``LANES`` stays at 32. The lanes take 10,000 of its cells, the
+derotator 3,200, the accumulator 2,100 and the window store 2,000. The top's estimate left out the
+specified storage: the table of 48 window sums with its read multiplexer (about 3,000 cells), the divider
+of one candidate per cycle (about 6,000), the eight link queues (1,568 flops) and the list of 16 (944 flops
+and 16 comparators). We correct the planned top size to 19,000 cells, which is inside the specification's
+limit for the level.
+
+The slice's core is sized from the first synthesis. Its macros cover 10,286 um2 and its standard cells,
+with scan flops, about 3,800 um2, so 54% utilization at start gives 26,090 um2. The core is 166.05 x 157.14
+um (3,075 sites by 582 rows), with the die 167.78 x 159.30 um. The top's outline is given in the
+integration notes (FOLIGNO-SRCH integration notes, section "Outline").
+
 Bus plan
 --------
 
@@ -336,7 +371,8 @@ clock            1            top tree up the central channel to   M7, M6       
 ===============  ===========  ===================================  ============  =========  =================
 
 Broadcast latency is three cycles at every slice: the pins into ``top_ingress`` (1), the launch register in
-``top_seq`` (2), and the slice's broadcast input register in ``slice_ctrl`` (3). Three of the allowed six
+``top_seq`` (2), and the slice's broadcast input register in ``slice_ctrl`` (3). A sample sampled at the pins
+by edge E is in every slice's input register after edge E + 2. Three of the allowed six
 cycles stay in reserve. Should flat timing show that the single-cycle trunk cannot close, the fallback is
 one registered station in every slice with a delay of 3 - row cycles selected by a row strap, which gives
 six cycles at every slice.

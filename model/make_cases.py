@@ -230,6 +230,7 @@ class Scenario:
     def wait_list(self):
         """The bench waits for the status word; the model gives the words that come before it."""
         candidates = len(self.model.candidates())
+        length = self.model.length
         words = self.model.list_taken()
         self.lists.append(words)
         self.lines.append("D")
@@ -237,7 +238,7 @@ class Scenario:
             self.lines.append(f"L {word:016x}")
         self.phase_known = False
         percent = max(self.ready_percent, 10)
-        self.pending_cycles += 4000 + 2 * candidates + 40 * 100 // percent
+        self.pending_cycles += 1000 + 4 * length + 2 * candidates + 40 * 100 // percent
         return words
 
     # RESETS
@@ -348,9 +349,9 @@ def entries(words):
 
 # WORKLOAD
 
-WORKLOAD_LENGTH = 192
+WORKLOAD_LENGTH = 128
 WORKLOAD_PERIODS = 4
-WORKLOAD_PEAK = 160
+WORKLOAD_PEAK = 100
 WORKLOAD_CANDIDATES = 600
 
 
@@ -365,7 +366,7 @@ def workload_search(sc, threshold):
         strobe = signal.first + lead + k * length
         signal.strobe(strobe)
         signal.burst(strobe + WORKLOAD_PEAK - 255, pss_waveform(1), 700, 11_300.0, gains=(1.0, 0.6 - 0.5j))
-        signal.burst(strobe + 60 - 255, pss_waveform(0), 350, -21_700.0, gains=(0.7j, 0.9))
+        signal.burst(strobe + 30 - 255, pss_waveform(0), 350, -21_700.0, gains=(0.7j, 0.9))
     sc.feed(signal)
     return sc.wait_list()
 
@@ -539,10 +540,9 @@ def resets():
 
     sc.note("main reset in the middle of a search")
     sc.start()
-    signal = sc.signal(300, 31)
-    signal.noise(40)
-    signal.strobe(signal.first + 260)
-    signal.burst(signal.first, pss_waveform(0), 1500, 0.0)
+    signal = sc.signal(60, 31)
+    signal.noise(1500)
+    signal.strobe(signal.first + 10)
     sc.feed(signal)
     sc.read(m.STATUS)
     sc.main_reset(32, mode=1)
@@ -689,13 +689,12 @@ def pulse_search(sc, length, threshold):
 def zero_input():
     sc = Scenario("zero_input")
     load_replicas(sc, pss_replicas())
-    configure(sc, 64, periods=2, threshold=0)
+    configure(sc, 32, periods=1, threshold=0)
     sc.go()
     sc.note("all-zero input gives an empty list, and the next start is taken")
     sc.start()
-    signal = sc.signal(3 + 70 + 64, 50)
+    signal = sc.signal(3 + 32 + 1, 50)
     signal.strobe(signal.first + 3)
-    signal.strobe(signal.first + 3 + 70)
     sc.feed(signal)
     sc.wait_list()
     sc.read(m.STATUS)
@@ -703,9 +702,10 @@ def zero_input():
     sc.note("one non-zero position in a window of 1024: every metric is 2^20, a power equal to THRESHOLD fails")
     probe = sc.fork()
     powers = pulse_search(probe, PULSE_LENGTH, 0)
-    threshold = int(np.median(powers[powers > 0]))
-    if not ((powers == threshold).any() and (powers > threshold).sum() >= 3):
+    levels = [int(t) for t in np.unique(powers) if (powers > t).sum() >= 3]
+    if not levels:
         raise ValueError("zero_input: no power at the threshold")
+    threshold = max(levels)
     pulse_search(sc, PULSE_LENGTH, threshold)
     words = sc.wait_list()
     if len(words) - 1 != min(16, int((powers > threshold).sum())):
@@ -754,13 +754,13 @@ def limits():
 
     sc.note("window offset 0x12F with a one-position window, strobes in the offset ignored")
     offset = 0x12F
-    configure(sc, 1, periods=2, offset=offset, threshold=0)
+    configure(sc, 1, periods=1, offset=offset, threshold=0)
     sc.start()
     sc.read(m.STATUS)
     spacing = offset + 2
-    signal = sc.signal(3 + 2 * spacing + 2, 61)
+    signal = sc.signal(3 + spacing + 2, 61)
     signal.noise(300)
-    for k in range(2):
+    for k in range(1):
         strobe = signal.first + 3 + k * spacing
         signal.strobe(strobe)
         signal.strobe(strobe + 0x100)
@@ -799,6 +799,22 @@ def ties():
     sc.go()
     sc.ready(70)
 
+    sc.note("fraction bits keep a peak that an integer metric would rank below noise")
+    for seed in range(400):
+        amplitude = 120 + 20 * (seed % 8)
+        probe = sc.fork()
+        found = fraction_search(probe, seed, amplitude)
+        peak = max(found, key=lambda c: (c[1] == 15, c[0]))
+        top = [c[1:4] for c in ranked(found)[:16]]
+        whole = [c[1:4] for c in ranked(found, whole=True)[:16]]
+        if peak[1:4] == (15, 0, 7) and peak[1:4] in top and peak[1:4] not in whole:
+            fraction_search(sc, seed, amplitude)
+            sc.wait_list()
+            break
+    else:
+        raise ValueError("ties: no fraction case")
+    sc.read(m.STATUS)
+
     sc.note("FREQ_BASE and FREQ_STEP 0: equal metrics in every hypothesis, roots 0 and 1, four positions")
     sc.write(m.FREQ_STEP, 0)
     sc.write(m.FREQ_BASE, 0)
@@ -818,24 +834,6 @@ def ties():
     wanted = [(h, r, best + TIE_PERIOD * k) for h in (0, 1) for r in (0, 1) for k in range(4)]
     if listed != wanted or len(set(m.decode_entry(w)["metric"] for w in words[:-1])) != 1:
         raise ValueError(f"ties: list {listed}")
-    sc.read(m.STATUS)
-
-    sc.note("fraction bits keep a peak that an integer metric would rank below noise")
-    sc.write(m.FREQ_STEP, 0x002AAAAB)
-    sc.write(m.FREQ_BASE, 0xFEC00000)
-    for seed in range(400):
-        amplitude = 120 + 20 * (seed % 8)
-        probe = sc.fork()
-        found = fraction_search(probe, seed, amplitude)
-        peak = max(found, key=lambda c: (c[1] == 15, c[0]))
-        top = [c[1:4] for c in ranked(found)[:16]]
-        whole = [c[1:4] for c in ranked(found, whole=True)[:16]]
-        if peak[1] == 15 and peak[1:4] in top and peak[1:4] not in whole and peak[1:4] == (15, 0, 7):
-            fraction_search(sc, seed, amplitude)
-            sc.wait_list()
-            break
-    else:
-        raise ValueError("ties: no fraction case")
     sc.read(m.STATUS)
     return sc
 

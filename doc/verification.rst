@@ -1,0 +1,242 @@
+FOLIGNO-SRCH verification
+=========================
+
+FOLIGNO-SRCH is verified at the ports of ``srch_top`` by one self-checking testbench, ``srch_tb``, against
+a bit-exact reference model. Both were written from the specification (FOLIGNO-SRCH specification) and the
+interface note (FOLIGNO-SRCH interface) alone. The design stands once, as ``dut``, with its eight slices
+``dut.u_slice_0`` to ``dut.u_slice_7`` in place, so the top-level bench is also the bench of
+``srch_slice``. Every list word and every register read of every run is compared with the model.
+
+Reference model
+---------------
+
+``model/srch_model.py`` holds the class ``SrchModel`` (Python 3 and NumPy). It advances one accepted
+sample at a time and applies register accesses between samples, in the order of their acknowledges. It
+computes everything the specification defines bit by bit: the NCOs and the derotation table, the window
+store with its zero history, the 256-tap correlations, the power and accumulation with saturation, the
+window sums, the coarse threshold, the metric with its 10 fraction bits, and the ranking. It also holds
+the search phases, the strobe and frequency rules, the registers with their masks, refusals and W1C bits,
+and the sample overrun. The design alone knows when the status word moves, so the caller reports it.
+
+===========================  ==========================================================================
+Call                         Effect
+===========================  ==========================================================================
+``SrchModel()``              power-up: registers at their reset values, replica taps unwritten
+``reset_main()``             main reset: registers, search, list, window history and NCOs; replica kept
+``write(address, data)``     a write acknowledged before the next sample, with refusal and flags
+``read(address)``            ``(value, mask)``: the read data and the bits defined at this point
+``sample(ant0, ant1, ssb)``  one accepted sample, ``(I, Q)`` in s12 per antenna, ``ssb`` the strobe
+``drop_sample()``            a sample dropped for its spacing (``SAMPLE_OVERRUN``)
+``list_taken()``             the status word has moved: the list words, best first, status word last
+``candidates()``             ``(metric, hypothesis, root, position, power)`` of the finished search
+``power(n)``                 the powers of sample ``n``, for every hypothesis and root
+===========================  ==========================================================================
+
+A search started with replica taps that were never written raises an error, because the replica store
+is undefined from power-up. ``read()`` leaves out the bits that the interface note does not fix at that
+point (see "Readings of the interface note").
+
+Case files
+----------
+
+``model/make_cases.py`` writes one case file per run into ``tests/cases/``. Each case is built by a
+``Scenario`` that drives the model and writes the bench script in step with it, so the expected words
+and read data cannot drift from the stimulus. Thresholds and amplitudes are chosen on a copy of the
+scenario (``Scenario.fork()``), which runs the same search first. All cases together take about 150 KB.
+
+A register access whose outcome depends on the sample it falls between goes into a slot of its own: the
+bench waits until the previous sample has been driven and 24 cycles more, and fails if the access is not
+acknowledged before the next sample. This covers starts, writes of ``FREQ_BASE`` and ``FREQ_STEP``, and
+``STATUS`` accesses in the accumulate phase. Other accesses run as soon as the previous one is done.
+
+==========================  =============================================================================
+Line                        Meaning
+==========================  =============================================================================
+``S word``                  a sample: bit 48 the strobe, bits 47:0 as in the broadcast sample word
+``Z count``                 ``count`` zero samples
+``G``                       samples start, on the 144-cycle grid of the last sample
+``@ n``                     wait for the slot before script sample ``n``, as above
+``W address data``          register write
+``R address data mask``     register read, checked under ``mask``
+``B 1``, ``B 0``            back-to-back requests on or off (``ctl_req`` stays high after ``ctl_ack``)
+``P phase``                 poll ``STATUS`` until ``PHASE`` shows ``phase``
+``D``                       wait for the status word of the running search
+``L word``                  the next expected list word
+``C mode percent``          ``cand_ready`` low (0), high (1) or high in ``percent`` of the cycles (2)
+``O cycles``                an extra sample ``cycles`` after the last one, which must be dropped
+``X cycles mode``           main reset, low for ``cycles`` edges; samples resume at E3 (0), on ``G`` (1),
+                            or at E3 after one at E2 that must be dropped (2)
+``Y cycles``                control reset, low for ``cycles`` edges; the next request is taken at F3
+``J main control``          both resets asserted together
+``Q domain op first last``  reset sweep over delays ``first - 256`` to ``last - 256`` (below)
+``T cycles``, ``K cycles``  wait, watchdog limit
+``F``                       print ``FIGURE msps`` at the end
+==========================  =============================================================================
+
+Numbers are hexadecimal. Lines starting with ``#`` are notes.
+
+Testbench
+---------
+
+``tb/srch_tb.sv`` (file list ``tb/tb.f``) drives ``clk`` with the period of ``+period_ns`` and
+``ctl_clk`` at 4.069 ns with a start offset of 1.3177 ns. The two periods in picoseconds are coprime, so
+the phase between the clocks does not repeat within a run. Inputs change at falling edges and outputs are
+sampled at rising edges. The front end gets exactly one sample every 144 cycles from the case file, with
+random data and strobe while ``dfe_valid`` is low. The register port behaves as the DSP: it holds a
+request until ``ctl_ack`` and lowers it, or presents the next one, in the cycle after. ``+test=NAME``
+selects the case and ``+seed=N`` the ``cand_ready`` pattern. Every run has a watchdog.
+
+The following are checked with assertions in every cycle:
+
+- the next list word equals the next expected word, and none arrives unexpected
+- ``cand_valid`` and ``cand_data`` hold until the transfer
+- ``cand_valid`` is low after the first edge at which ``rst_n`` is low
+- ``ctl_ack`` is high for one cycle, only for an outstanding request and while ``ctl_req`` is high
+- ``ctl_rdata`` holds from a read acknowledge to the next one
+- no unknown value on ``cand_valid`` or ``ctl_ack`` after reset, nor on ``cand_data`` with
+  ``cand_valid`` or ``ctl_rdata`` with a read acknowledge (in the four-state simulator)
+- every request gets its acknowledge within 400 ``ctl_clk`` cycles, and a timed access lands in its slot
+
+Reset sweeps
+~~~~~~~~~~~~
+
+The sweeps assert one reset at every ``clk`` cycle of a register transfer, from 12 cycles before the
+request to 44 cycles after it for the main reset and from 0 to 40 cycles for the control reset. That
+covers the request, the acknowledge and the return to idle. Each step checks the outcome that the interface note gives under "Resets":
+
+- main reset, write of ``THRESHOLD``: exactly one acknowledge. Acknowledged before the reset, the
+  register reads its reset value after it. Acknowledged after the reset, it reads the written value.
+  Acknowledged during the reset, either is accepted.
+- main reset, read of ``THRESHOLD``: one acknowledge, with the old value before the reset, the reset
+  value after it, and one of the two during it. A zero read is a failure (held data cleared).
+- control reset, write of ``REPLICA_DATA`` with root 3: no acknowledge unless it came before the reset.
+  ``REPLICA_PTR`` then shows the write performed once, or once or not at all.
+- control reset, read of ``THRESHOLD`` or ``ID``: no acknowledge, and the next reads (taken at F3) return
+  ``REPLICA_PTR``, ``ID`` and ``THRESHOLD`` exactly.
+
+Runs
+----
+
+Each run is one plusargs entry, ``+test=NAME``. Cycles are ``clk`` cycles at 904 ps. Wall times are
+those of the sign-off command's bench check (Verilator 5.046, one core, load average about 4).
+
+================  ========================================================================  ===========  ======  =======  ======
+Run               Content                                                                   Findings     Second  Cycles   Wall s
+                                                                                                         review
+================  ========================================================================  ===========  ======  =======  ======
+``workload``      sustained 7.68 Msps without a gap; four periods of 128 positions over     R1, R4, R11          114,387  2.5
+                  16 hypotheses, PSS roots 1 and 0 at +11.3 and -21.7 kHz in noise, about
+                  600 candidates; prints ``FIGURE msps``
+``registers``     reset values of every register and of 13 unused addresses, masks of       R1, R9       c       75,284   2.4
+                  four patterns, writes to read-only and unused addresses, 12 aliases,
+                  back-to-back requests, ``REPLICA_PTR`` increment and wrap, root 3,
+                  replica load, W1C bits, ``SAMPLE_OVERRUN`` at 100 and 143 cycles; every
+                  configuration write and a start refused in the accumulate phase,
+                  writes refused in readout and list phase, then the same search again
+``resets``        main reset mid-search, then a new search with the strobe in the first     R6, R7, R8           96,431   2.5
+                  slot; a sample at E2 dropped and one at E3 taken; control resets in
+                  transfers during a search; both resets at minimum length together,
+                  each alone, requests at F3; main reset with a list held back
+``reset_sweep``   the four reset sweeps above                                               R7                   30,520   0.7
+``backpressure``  ``cand_ready`` low across two starts: the second refused and flagged in   R9                   56,994   1.6
+                  the list phase, strobes without effect, the first list intact at 35%
+                  ready; the next start taken
+``zero_input``    all-zero input gives an empty list; a window of 1,024 positions with one  R5           a       175,614  6.0
+                  non-zero position, metric 2\ :sup:`20`, powers equal to ``THRESHOLD``
+                  left out
+``limits``        one-position window over 64 periods on 64 consecutive strobes, first                            81,618   1.3
+                  saturating in period 59; ``WIN_OFFSET`` 0x12F, a strobe in the offset
+``ties``          fraction bits keep a peak of hypothesis 15 that an integer metric would   R5           d       117,330  2.5
+                  push out; ``FREQ_BASE`` = ``FREQ_STEP`` = 0 and roots 0 and 1 equal: 128
+                  equal metrics listed by hypothesis, root and position
+``last_peak``     hypotheses 480 kHz apart, the peak at the last position of hypothesis 15  R4           b       66,642   1.2
+                  root 2, slice 7 with the most candidates
+``freq_rule``     after ``FREQ_BASE`` and after ``FREQ_STEP``: a strobe at 254 samples      R11                  101,166  1.9
+                  ignored, one at 255 starts period 0
+================  ========================================================================  ===========  ======  =======  ======
+
+The ten runs take 0.92 million cycles. Built and run by the sign-off command they took 22.5 s together,
+and 13 s from our own build on a quiet machine. The same runs pass in the four-state simulator (see
+tools/), which is the check of R8: no control output is unknown after reset.
+
+Second-review cases
+~~~~~~~~~~~~~~~~~~~
+
+a. A search without a candidate ends with the status word of count 0, and the next start is taken:
+   ``zero_input`` (all-zero input), and ``STATUS`` reads ``LIST_COUNT`` 0 after it.
+b. The strongest peak at the last position read by the last slice to finish is in the list, with no
+   entry repeated: ``last_peak``. The generator checks that slice 7 has more candidates than any other
+   slice and that the peak (hypothesis 15, root 2, position 39) is its last candidate word.
+c. Configuration writes during a search are refused and flagged in each phase: ``registers``. All eight
+   configuration registers in the accumulate phase, ``THRESHOLD`` in readout, ``REPLICA_DATA`` and
+   ``FREQ_STEP`` in the list phase. The second search shows the replica and settings unchanged.
+d. Ties are ordered by hypothesis, root and position whatever the arrival order, and the fraction bits
+   keep a peak that an integer quotient would tie with noise: ``ties``. The generator checks that the
+   peak falls out of an integer-metric top 16.
+e. After a write to ``FREQ_BASE`` or ``FREQ_STEP`` a strobe 254 samples later is ignored and sets
+   ``STROBE_IGNORED``, and one at 255 starts the search: ``freq_rule``, once for each register.
+
+Review findings
+~~~~~~~~~~~~~~~
+
+- R1: every simulation uses the project's SRAM models. Accumulators are overwritten by the first period
+  of a later search (``registers``, ``resets``) and added to over four periods (``workload``), so a model
+  that ORs writes changes list words.
+- R4: multi-period searches with candidate order and the last flag checked (``workload``, ``last_peak``).
+- R5: all-zero input and a window with one non-zero position (``zero_input``), equal window sums
+  (``ties``).
+- R6: main reset mid-search followed at once by a search whose strobe is in the first slot (``resets``).
+- R7: the reset sweeps (``reset_sweep``) and control resets during a search (``resets``).
+- R8: the four-state runs and the unknown-value assertions.
+- R9: ``cand_ready`` held low across two starts (``backpressure``).
+- R11: ``FIGURE msps`` of ``workload`` at LANES = 32 (7.682).
+
+R2, R3, R10, R12 and R13 concern timing, the power grid, the outline, the netlist and the flow, and are
+checked by sign-off and the flow, not by the bench.
+
+Readings of the interface note
+------------------------------
+
+Where the interface note leaves a point open, the bench takes the reading below or keeps out of the case.
+
+- A strobe on the last sample of a window (``WIN_OFFSET`` 0 and more than one position) may count as
+  inside the window. No case has one. The model ignores it.
+- A strobe between the last window of a search and the readout command may be in the accumulate phase.
+  No case has one.
+- ``PHASE`` between the last in-window sample and the readout command, ``PERIOD`` between two windows,
+  ``LIST_COUNT`` while busy, and ``SATURATED`` in readout and list are not checked.
+- A start, like a write of ``FREQ_BASE``, applies from the first sample that reaches the pins after its
+  acknowledge. The cases keep a sample, often a strobe, at least one slot after it.
+- A ``STATUS`` read issued 24 cycles after a sample shows that sample's effect.
+- A sample dropped during a main reset (at E2) does not set ``SAMPLE_OVERRUN``.
+- A write of 0 to ``CTRL``, or of any value to ``ID``, while busy sets no flag.
+- An acknowledge already crossing when a reset is asserted, or already on ``ctl_ack``, belongs to a
+  finished request. The main reset sweeps see such an acknowledge during the reset.
+- ``cand_valid`` "low from the first edge of the reset" is read as low after the first edge at which
+  ``rst_n`` is sampled low.
+
+Not covered
+-----------
+
+- A W1C write in the same cycle as the event that sets the bit, because the port gives no cycle control
+  across the crossing.
+- A sample that arrives while a ``FREQ_*`` write is crossing, whose setting is left open.
+- Scan shift and ``test_mode``, which have their own scan simulation.
+- ``WIN_OFFSET`` above 0x12F and more than one period at 1,024 positions, for run time.
+- Searches whose list takes longer than the bench allows before its next timed step (1,000 cycles, four
+  per window position, two per candidate and the list at the ``cand_ready`` rate). Such a design fails
+  with "script late" although the interface note sets no bound on the readout.
+
+Running
+-------
+
+From the repository root, with the build folder outside the repository:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module srch_tb -f rtl/slice.f -f rtl/top.f sim/*.sv \
+       -f tb/tb.f --Mdir build/verif/obj -o srch_tb
+   build/verif/obj/srch_tb +test=workload +period_ns=0.904
+
+The last line of a passing run is ``BENCH PASS``. The cases are regenerated with
+``python3 model/make_cases.py``.
