@@ -9,7 +9,7 @@ SYNTH_SUMMARY = grep -E 'FLOW-040|PROOF-001'
 
 # LAYOUT
 # The stock flow's scripts run on the layout tool, which takes OpenROAD's commands.
-LAYOUT_TOOL_VARS = OPENROAD_EXE=$(LAYPNR)
+LAYOUT_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl
 
 # PICTURES
 # The layout tool draws no picture, so a DEF is drawn in OpenROAD.
