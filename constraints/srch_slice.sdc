@@ -1,8 +1,10 @@
 source /opt/signoff/sdc.tcl
 
 set mode func
+set in_flow 1
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
   set mode $::env(SIGNOFF_MODE)
+  set in_flow 0
 }
 
 # CLOCK
@@ -28,9 +30,13 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 } else {
-  # Test mode is static in functional operation. The scan enable stays free so
-  # that the flow repairs hold on the chains.
+  # Test mode is static in functional operation.
   set_case_analysis 0 [get_ports test_mode]
+  if {!$in_flow} {
+    # The scan enable is low in functional operation. The flow leaves it free,
+    # so that hold is repaired on the shift paths of the chains as well.
+    set_case_analysis 0 [get_ports scan_en]
+  }
 }
 
 # PORT ELECTRICAL

@@ -1,8 +1,10 @@
 source /opt/signoff/sdc.tcl
 
 set mode func
+set flow 1
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
   set mode $::env(SIGNOFF_MODE)
+  set flow 0
 }
 
 # CLOCKS
@@ -27,9 +29,13 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 } else {
-  # Test mode is static in functional operation. The scan enable stays free so
-  # that the flow repairs hold on the chains.
+  # Test mode is static in functional operation.
   set_case_analysis 0 [get_ports test_mode]
+  if {!$flow} {
+    # The scan enable is static in functional operation too. The flow leaves it
+    # free, so that hold is repaired on the chains.
+    set_case_analysis 0 [get_ports scan_en]
+  }
 }
 
 # PORT ELECTRICAL
@@ -49,6 +55,17 @@ set control [at_mean_arrival ctl_clk]
 set resets [get_ports {rst_n ctl_rst_n}]
 set_max_delay 904 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+
+# In shift the reset pins reach the logic behind the synchronizers through
+# their bypass, within the bound above. The flow times the functional mode
+# alone, where the control side of that logic has the whole control period, so
+# the flow bounds it from the synchronizer's output as shift does from the pin.
+if {$flow} {
+  set control_sync [get_cells -quiet {u_ctl_reset_sync.stage2*}]
+  if {[llength $control_sync] > 0} {
+    set_max_delay 904 -from $control_sync
+  }
+}
 
 # CLOCK CROSSING
 # The register port crosses between the asynchronous clocks by a four-phase
@@ -100,6 +117,13 @@ if {$mode eq "shift"} {
   set_output_delay {*}$control -min 0 $register_outputs
 
   # TEST
+  # The flow times the free scan enable at the functional period, into which
+  # the climb to row 3 and the slice's own enable tree behind its pin do not
+  # fit. Its setup belongs to shift, which that mode times, so the flow repairs
+  # only its hold.
+  if {$flow} {
+    set_false_path -setup -from [get_ports scan_en]
+  }
   set_input_delay {*}$main -max 450 [get_ports $main_scan_inputs]
   set_input_delay {*}$main -min 0 [get_ports $main_scan_inputs]
   set_output_delay {*}$main -max 450 [get_ports $main_scan_outputs]
@@ -109,3 +133,11 @@ if {$mode eq "shift"} {
   set_output_delay {*}$control -max 450 [get_ports {scan_out[35]}]
   set_output_delay {*}$control -min 0 [get_ports {scan_out[35]}]
 }
+
+# BROADCAST
+# Bit 61 is 0 in every broadcast word, so row 0 takes it from a tie. The
+# slices' views pass no constant through a feedthrough, which would leave bit
+# 61 at rows 1 to 3 with no path at all, so its value is stated at each
+# bc_out_data[61] that feeds the row above.
+set_case_analysis 0 [get_pins {u_slice_0/bc_out_data[61] u_slice_1/bc_out_data[61] u_slice_2/bc_out_data[61]
+  u_slice_4/bc_out_data[61] u_slice_5/bc_out_data[61] u_slice_6/bc_out_data[61]}]

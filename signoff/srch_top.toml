@@ -22,6 +22,12 @@ model = ["sim/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
+[[macro]]
+name = "srch_slice"
+lef = "build/srch_slice/abstract/srch_slice.lef"
+gds = "build/srch_slice/final/srch_slice.gds"
+lib = { slow = "build/srch_slice/abstract/srch_slice_slow.lib", typical = "build/srch_slice/abstract/srch_slice_typical.lib", fast = "build/srch_slice/abstract/srch_slice_fast.lib" }
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

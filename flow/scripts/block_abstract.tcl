@@ -2,9 +2,18 @@ foreach lib $::env(VIEW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(VIEW_ODB)
+
+# The constraints read the built tree, so that port delays count from the
+# registers' mean clock arrival as in sign-off.
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+source $::env(VIEW_WIRE_RC)
+if {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # The view counts from the block's clock pin, so the source latency is left out.
 set_clock_latency -source 0 [all_clocks]

@@ -20,6 +20,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
+# LAYERS
+# Signals route on M2 to M6 and the supply pins are on M6. The platform
+# prices clock wires far above what M4 and M5 give, so estimates read a file
+# of their own.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/slice_wire_rc.tcl
+
 # SYNTHESIS
 export SDC_FILE = $(PROJECT_DIR)/constraints/srch_slice.sdc
 export RTL_FILE_LIST ?= $(PROJECT_DIR)/rtl/slice.f
@@ -30,6 +38,8 @@ export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
 # STAGES
 include $(PROJECT_DIR)/flow/srch_slice/floorplan.mk
 include $(PROJECT_DIR)/flow/srch_slice/place.mk
+include $(PROJECT_DIR)/flow/srch_slice/cts.mk
+include $(PROJECT_DIR)/flow/srch_slice/grt.mk
 
 # REPORTS
 export SKIP_REPORT_METRICS = 0

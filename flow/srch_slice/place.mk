@@ -5,6 +5,21 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -timing_driven
+
+# PORT CELLS
+# The hook buffers the ports itself, builds the feedthroughs and holds the
+# port cells and registers at their pins through global placement.
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_port_cells.tcl
+export PORT_BUFFER = BUFx4f_ASAP7_75t_SL
+export FEEDTHROUGH_BUFFERS = BUFx12f_ASAP7_75t_SL INVx8_ASAP7_75t_SL INVx6_ASAP7_75t_SL
+export FEEDTHROUGH_LAYER = M5
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/slice_port_release.tcl
+
+# SCAN
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/slice_port_cells.tcl
 export SCAN_CHAINS = clk:0:4
+
+# REPAIR
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_place_repair.tcl
+export PLACE_SETUP_MARGIN = 10

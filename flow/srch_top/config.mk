@@ -26,3 +26,5 @@ export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
 # STAGES
 include $(PROJECT_DIR)/flow/srch_top/floorplan.mk
 include $(PROJECT_DIR)/flow/srch_top/place.mk
+include $(PROJECT_DIR)/flow/srch_top/cts.mk
+include $(PROJECT_DIR)/flow/srch_top/route.mk

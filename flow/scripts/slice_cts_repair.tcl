@@ -1,0 +1,203 @@
+source $::env(LAYOUT_HOOKS)
+source $::env(FLOW_SCRIPTS)/slice_budgets.tcl
+source $::env(FLOW_SCRIPTS)/slice_port_branch.tcl
+global sram_clock_pins
+set block [ord::get_db_block]
+
+proc center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc signal_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# UNGATED TREE
+# The nets of the tree that the clock port reaches through buffers and
+# inverters alone, with no clock gate between, so that an SRAM hung on one of
+# them is clocked in every cycle.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set tree_nets {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    if {[$net getFirstOutput] ne "NULL"} {
+      lappend tree_nets $net
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        lappend next [[signal_output $inst] getNet]
+      }
+    }
+  }
+  set nets $next
+}
+
+# The registers' mean clock arrival at the slow corner is the aim, less a
+# lead. The SRAM paths have hundreds of picoseconds of setup slack and their
+# inputs ask 50 ps of hold, so an earlier SRAM clock saves hold buffers.
+set arrivals [lmap pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == CLK"] {
+  get_property $pin arrival_max_rise
+}]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set aim [expr {$mean - $::env(SRAM_CLOCK_LEAD)}]
+puts "clock tree: [llength $arrivals] registers, mean arrival [format %.1f $mean] ps, SRAM aim [format %.1f $aim] ps"
+
+# SRAM CLOCK PINS
+# Each SRAM gets a buffer of its own, which stands beside a load pin (a tap)
+# of the ungated tree and drives the wire on to the SRAM, so that the tree net
+# takes one more pin and no long wire. The tap is the one whose arrival, with
+# the buffer and the wire, comes nearest the aim. Wire and buffer are first
+# estimated and then measured, and each SRAM is moved to another tap by its
+# own error for three more rounds. It keeps the tap of its best round.
+proc tree_taps {nets} {
+  set taps {}
+  foreach net $nets {
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && ![string match sram_clock_* [$inst getName]]} {
+        set load_pin [get_pins [$inst getName]/[[$load getMTerm] getName]]
+        lappend taps [list $net {*}[center [$load getBBox]] [get_property $load_pin arrival_max_rise]]
+      }
+    }
+  }
+  return $taps
+}
+
+proc best_tap {taps x y aim} {
+  set best ""
+  set best_error ""
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y arrival
+    set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+    set error [expr {abs($arrival + $::buffer_delay + $::wire_delay * $distance - $aim)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $tap
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+global buffer_delay wire_delay
+set buffer_delay 25.0
+set wire_delay 0.2
+set db [ord::get_db]
+set buffers {}
+set count 0
+foreach entry $sram_clock_pins {
+  lassign $entry name pin
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(SRAM_CLOCK_BUFFER)] sram_clock_[incr count]]
+  set sram_net [odb::dbNet_create $block sram_clock_net_$count]
+  $sram_net setSigType CLOCK
+  [[$block findInst $name] findITerm $pin] connect $sram_net
+  [signal_output $buffer] connect $sram_net
+  dict set buffers $name $buffer
+  dict set aims $name $aim
+}
+proc hang {buffer net x y} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] eq $net} {
+    return
+  }
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+set rounds 4
+set best {}
+for {set round 0} {$round < $rounds} {incr round} {
+  set taps [tree_taps $tree_nets]
+  dict for {name buffer} $buffers {
+    set pin [lindex [lsearch -exact -inline -index 0 $sram_clock_pins $name] 1]
+    lassign [center [[[$block findInst $name] findITerm $pin] getBBox]] x y
+    hang $buffer {*}[lrange [best_tap $taps $x $y [dict get $aims $name]] 0 2]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  dict for {name buffer} $buffers {
+    set pin [lindex [lsearch -exact -inline -index 0 $sram_clock_pins $name] 1]
+    set at [get_property [get_pins $name/$pin] arrival_max_rise]
+    set error [expr {$at - $aim}]
+    if {![dict exists $best $name] || abs($error) < abs([lindex [dict get $best $name] 0])} {
+      set input [$buffer findITerm A]
+      dict set best $name [list $error [$input getNet] {*}[$buffer getLocation]]
+    }
+    dict set aims $name [expr {[dict get $aims $name] - $error}]
+  }
+}
+
+# Each SRAM goes back to the tap of its best round.
+dict for {name buffer} $buffers {
+  hang $buffer {*}[lrange [dict get $best $name] 1 3]
+}
+detailed_placement
+estimate_parasitics -placement
+foreach entry $sram_clock_pins {
+  lassign $entry name pin
+  set at [get_property [get_pins $name/$pin] arrival_max_rise]
+  puts "clock tree: $name clocked at [format %.1f $at] ps, [format %+.1f [expr {$at - $mean}]] ps from the registers"
+}
+dict for {name buffer} $buffers {
+  $buffer setDoNotTouch 1
+}
+global_connect
+
+# CONSTRAINTS
+# Port delays count from the mean clock arrival of the registers, which the
+# constraints read from the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+# Setup at the slow corner and hold at both, with margins for the routing to
+# come and for the flat timing with the top.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_past_fixed_ends
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+estimate_parasitics -placement
+balance_port_branches [lmap port [get_ports $::env(REGISTER_BRANCH_PORTS)] { get_full_name $port }]
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# REPORT
+set report $::env(REPORTS_DIR)/4_cts_repair.rpt
+report_wns > $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_design_area >> $report
+report_port_budgets $report
+set arrivals [lmap pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == CLK"] {
+  get_property $pin arrival_max_rise
+}]
+set spread [format "register clock arrival at the slow corner: %.1f to %.1f ps, mean %.1f ps" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+puts "clock tree: $spread"
+set channel [open $report a]
+puts $channel $spread
+close $channel
+report_clock_skew >> $report
+report_clock_latency >> $report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

@@ -1,0 +1,29 @@
+# CLOCK TREE
+# The SRAM clock pins are set aside for the build and hung on the register
+# tree after it. Timing is repaired in the hook, after the constraints are
+# read again against the built tree.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SLICE_SDC = $(PROJECT_DIR)/constraints/srch_slice.sdc
+
+# REPAIR MARGINS
+# The SRAM inputs ask about 50 ps of hold at every corner. Hold is padded
+# 10 ps past each check, as flat timing with the top reads hold inside the
+# slice some 5 ps worse than the slice alone.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+
+# REGISTER BRANCH
+# Inputs whose first register has both the budget and the hold padding to
+# meet. The hooks swap cells on these branches to SLVT where setup fails.
+export REGISTER_BRANCH_PORTS = rst_n slice_id[*] bc_in_valid bc_in_data[*] res_out_ready[0]
+
+# TREE CELLS
+# Tree buffers are SLVT, which took the latency from 280 to 190 ps, and every
+# port budget pays a share of the latency in OCV.
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+
+# SRAM CLOCKS
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+export SRAM_CLOCK_LEAD = 25
