@@ -79,7 +79,8 @@
   "model": "model/srch_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "srch_slice"
   ],
   "platform": "asap7",
   "flow": {

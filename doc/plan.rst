@@ -344,10 +344,38 @@ of one candidate per cycle (about 6,000), the eight link queues (1,568 flops) an
 and 16 comparators). We correct the planned top size to 19,000 cells, which is inside the specification's
 limit for the level.
 
-The slice's core is sized from the first synthesis. Its macros cover 10,286 um2 and its standard cells,
-with scan flops, about 3,800 um2, so 54% utilization at start gives 26,090 um2. The core is 166.05 x 157.14
-um (3,075 sites by 582 rows), with the die 167.78 x 159.30 um. The top's outline is given in the
+The slice's core was sized from the first synthesis, before the scan swap. Its macros cover 10,286 um2
+and its standard cells were taken as about 3,800 um2, so 54% utilization at start gave 26,090 um2: a core of
+166.05 x 157.14 um (3,075 sites by 582 rows) and a die of 167.78 x 159.30 um. After the scan swap the
+cells take 4,190 um2, and the floorplan is at 55.5%. At 54% the core must be about 26,800 um2, for example
+170.5 x 157.14 um; until the outline is re-derived this is an open item of the project. The top's outline is given in the
 integration notes (FOLIGNO-SRCH integration notes, section "Outline").
+
+Floorplan
+---------
+
+The slice's floorplan follows its data flow. The three 64x256 macros stand in a column along the west
+edge, mirrored so that their pins face east into the alignment and the lane array, with the replica in the
+middle next to both window banks. The eight accumulator macros stand in two rows, banks 0 to 3 along the
+south edge and 4 to 7 along the north edge, set back 10.26 um from the edge for the port registers and
+feedthrough buffers. They form back-to-back pairs with their pins facing out, so that every pin edge faces
+a gap of at least 15 um. The channel between the two south pairs takes two pin edges and the result logic
+that feeds the own link at the south pins, so it is the widest (23 um). The derotator, the accumulator
+logic and the readout sit between the rows, east of the lanes.
+
+The SRAM inputs need about 50 ps of hold at every corner, about five buffers an input at worst. A 256x64
+macro has 75 inputs along its 42 um edge and a 64x256 macro 265 along 46.8 um, so at 0.07 um2 a buffer
+their hold buffers take a strip of 0.7 and 2.1 um. The rest of each gap is for the read-merge-write logic
+and the 139 or 521 pin connections of the edge.
+
+Pins sit on M5 tracks in a band along the south and the north edge. A bus bit takes five slots: the
+broadcast, then result lanes 0 to 3. North lane k stands above south lane k+1, so a link climbs one slot
+per slice, and each ``bc_out`` bit stands above its ``bc_in`` bit. Every feedthrough runs straight north to
+south on M5, which is free over the SRAMs (they block M1 to M4 only), with a buffer at each pin and one
+repeater halfway.
+
+The top's floorplan, its pin order and the slices' placements are in the integration notes (FOLIGNO-SRCH
+integration notes).
 
 Bus plan
 --------
@@ -430,7 +458,11 @@ Test
 The design has full scan with clock gating. Scan flops replace plain flops after the floorplan, and chains
 are stitched by location after global placement. Each slice has four chains of its own on
 ``scan_in[3:0]`` and ``scan_out[3:0]``. The top has 36 chains: chain 4s + k runs through chain k of slice s,
-with a lockup latch at the slice's chain output, and chains 32 to 35 hold the top's own flops. No chain
+with a lockup latch at the slice's chain output, and chains 32 to 35 hold the top's own flops (chain 35 the
+``ctl_clk`` flops). The lockup latch opens on the falling edge, so it launches at half the period and no
+route could meet the 450 ps functional output budget from it. Each chain through a slice therefore ends
+latch, AND with ``test_mode``, port: in ``func`` the port is held at 0 and has no timing path, and in
+``shift`` the AND passes the chain. No chain
 ends on a synchronizer's first stage, and the synchronizers' first stages are not on chains.
 
 Clock gates are ASAP7 ICG cells behind ``clock_gate``, enabled in ``test_mode`` and during reset. The

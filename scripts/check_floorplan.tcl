@@ -1,0 +1,651 @@
+source [file join [file dirname [info script]] check_lib.tcl]
+
+check::begin "check_floorplan [file tail [check::input CHECK_DEF]]"
+
+# A bit's x, from the middle of its pin.
+proc pin_x {bterm} {
+  set box [$bterm getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+proc pin_side {bterm die} {
+  set box [$bterm getBBox]
+  if {[$box yMin] == [$die yMin]} { return south }
+  if {[$box yMax] == [$die yMax]} { return north }
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  return inside
+}
+
+proc base_name {name} {
+  regsub {\[[0-9]+\]$} $name "" base
+  return $base
+}
+
+proc is_repeater {master} {
+  regexp {^(BUF|INV|HB)} [$master getName]
+}
+
+proc is_latch {master} {
+  regexp {^(DLL|DHL)} [$master getName]
+}
+
+proc signal_inputs {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+proc signal_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# The side of an SRAM that holds all of its signal pins.
+proc pin_edge {inst} {
+  set box [$inst getBBox]
+  set sides {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] == [$box xMin]} {
+      dict incr sides west
+    } elseif {[$pin xMax] == [$box xMax]} {
+      dict incr sides east
+    } elseif {[$pin yMin] == [$box yMin]} {
+      dict incr sides south
+    } elseif {[$pin yMax] == [$box yMax]} {
+      dict incr sides north
+    } else {
+      dict incr sides inside
+    }
+  }
+  if {[dict size $sides] != 1 || [dict exists $sides inside]} {
+    error "[check::plain [$inst getName]] has signal pins on $sides, not on one edge"
+  }
+  lindex [dict keys $sides] 0
+}
+
+# The strip of the given depth in front of one side of a box.
+proc strip_in_front {box side depth} {
+  switch $side {
+    west  { list [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] [$box yMax] }
+    east  { list [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax] }
+    south { list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin] }
+    north { list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}] }
+  }
+}
+
+proc box_overlaps {corners box} {
+  lassign $corners x1 y1 x2 y2
+  expr {$x1 < [$box xMax] && [$box xMin] < $x2 && $y1 < [$box yMax] && [$box yMin] < $y2}
+}
+
+proc box_inside {corners box} {
+  lassign $corners x1 y1 x2 y2
+  expr {$x1 >= [$box xMin] && $y1 >= [$box yMin] && $x2 <= [$box xMax] && $y2 <= [$box yMax]}
+}
+
+# A gate whose other inputs come from the test ports only, such as one that
+# holds a scan output low outside shift.
+proc is_test_gate {inst through} {
+  set master [$inst getMaster]
+  if {[check::is_flop $master] || [is_latch $master] || [$master isBlock]} {
+    return 0
+  }
+  foreach iterm [signal_inputs $inst] {
+    if {$iterm ne $through && [driving_port [$iterm getNet]] ni {scan_en test_mode}} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Follows a net through repeaters and test gates to the next element of a
+# scan chain: the scan input of a flop, the data input of a lockup latch, a
+# block's scan input or a scan output port.
+proc chain_successors {net} {
+  set found {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[string match {scan_out*} [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[$master isBlock]} {
+        if {[regexp {^scan_in\[([0-9]+)\]$} $pin -> index]} {
+          lappend found [list block $inst $index]
+        }
+      } elseif {[check::is_scan_flop $master] && $pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[is_latch $master] && $pin eq "D"} {
+        lappend found [list latch $inst]
+      } elseif {[is_repeater $master] || [is_test_gate $inst $iterm]} {
+        lappend pending [signal_output $inst]
+      }
+    }
+  }
+  return $found
+}
+
+# The port that drives a net through repeaters, if any.
+proc driving_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [[$driver getInst] getMaster]]} {
+      return ""
+    }
+    set net [[lindex [signal_inputs [$driver getInst]] 0] getNet]
+  }
+  return ""
+}
+
+proc layer_number {name} {
+  if {![regexp {^M([0-9]+)$} $name -> number]} {
+    error "cannot read layer name '$name'"
+  }
+  return $number
+}
+
+# The [routing] table of the level's limits file.
+proc routing_limit {file key} {
+  set channel [open $file r]
+  set text [read $channel]
+  close $channel
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*\[([^]]+)\]\s*$} $line -> section]} {
+      continue
+    }
+    if {$section eq "routing" && [regexp "^\\s*$key\\s*=\\s*\"(\[^\"\]+)\"" $line -> value]} {
+      return $value
+    }
+  }
+  error "$file has no $key under \[routing\]"
+}
+
+# Port edges from the port table under a heading of the interface note.
+proc interface_sides {file heading} {
+  set channel [open $file r]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set start [lsearch -exact $lines $heading]
+  if {$start < 0} {
+    error "$file has no section '$heading'"
+  }
+  set sides {}
+  set rules 0
+  foreach line [lrange $lines [expr {$start + 2}] end] {
+    if {[regexp {^=+(\s+=+)+\s*$} $line]} {
+      incr rules
+      if {$rules == 3} {
+        break
+      }
+      continue
+    }
+    # A line that starts with a space carries on the text of the row above.
+    if {$rules != 2 || [string trim $line] eq "" || [string match {[ \t]*} $line]} {
+      continue
+    }
+    if {![regexp {^``([a-z_]+)``\s+(in|out)\s+([0-9]+)\s+(south|north|east|west)\s} $line -> port dir width side]} {
+      error "$file, section '$heading': cannot read the row '$line'"
+    }
+    dict set sides $port $side
+  }
+  if {[dict size $sides] == 0} {
+    error "$file, section '$heading': no port table"
+  }
+  return $sides
+}
+
+# Instance names of the synchronizer wrappers in the RTL.
+proc synchronizer_instances {file_list} {
+  set names {}
+  set channel [open $file_list r]
+  set files [split [read $channel] "\n"]
+  close $channel
+  foreach file $files {
+    set file [string trim [regsub {//.*$|#.*$} $file ""]]
+    if {$file eq "" || [string match {[-+]*} $file]} {
+      continue
+    }
+    if {![file isfile $file]} {
+      error "$file_list names $file, which does not exist"
+    }
+    set channel [open $file r]
+    set text [read $channel]
+    close $channel
+    foreach {match name} [regexp -all -inline -line {^\s*(?:sync_cell|reset_sync)\s+(?:#\s*\([^;]*?\)\s*)?(\w+)\s*\(} $text] {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+check::run {
+  set def [check::input_file CHECK_DEF]
+  set block [check::read_layout $def]
+  set design [$block getName]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set limits [check::input_file CHECK_LIMITS]
+
+  set macros {}
+  set srams {}
+  set slices {}
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      lappend cells $inst
+      continue
+    }
+    lappend macros $inst
+    if {[string match fakeram* [$master getName]]} {
+      lappend srams $inst
+    } elseif {[$master getName] eq "srch_slice"} {
+      lappend slices $inst
+    }
+  }
+
+  # UTILIZATION AT THE FLOORPLAN
+  # Standard cells of the netlist and macros over the core, before placement
+  # adds buffers. Taps are not counted.
+  if {[info exists ::env(CHECK_UTILIZATION)] && [check::wanted utilization]} {
+    set target [check::input CHECK_UTILIZATION]
+    set floorplan [check::input_file CHECK_FLOORPLAN_DEF]
+    set db [odb::dbDatabase_create]
+    odb::read_lef $db [check::input TECH_LEF]
+    foreach lef [concat [check::input SC_LEF] [check::input ADDITIONAL_LEFS]] {
+      odb::read_lef $db $lef
+    }
+    set chip [odb::read_def [$db getTech] $floorplan]
+    if {$chip eq "NULL"} {
+      error "cannot read $floorplan"
+    }
+    set floorplan_block [$chip getBlock]
+    set area 0.0
+    foreach inst [$floorplan_block getInsts] {
+      set master [$inst getMaster]
+      if {![check::is_physical $master]} {
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+      }
+    }
+    set floorplan_core [$floorplan_block getCoreArea]
+    set core_area [expr {double([$floorplan_core dx]) * [$floorplan_core dy]}]
+    set percent [expr {100.0 * $area / $core_area}]
+    check::result utilization [expr {abs($percent - $target) <= 1.0}] \
+      [format "%.1f%% of a core of %.0f um2 at the floorplan, target %s%% within one point" \
+        $percent [expr {$core_area / $dbu / $dbu}] $target]
+  }
+
+  # HALOS
+  # No standard cell, tap or filler may lie in a macro's halo.
+  if {[check::wanted halo]} {
+    set halo_x [ord::microns_to_dbu [check::input MACRO_ROWS_HALO_X]]
+    set halo_y [ord::microns_to_dbu [check::input MACRO_ROWS_HALO_Y]]
+    set intruders {}
+    foreach macro $macros {
+      set box [$macro getBBox]
+      set zone [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+        [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+      foreach inst $cells {
+        if {[box_overlaps $zone [$inst getBBox]]} {
+          lappend intruders "[check::plain [$inst getName]] in the halo of [check::plain [$macro getName]]"
+        }
+      }
+    }
+    check::result halo [expr {[llength $macros] > 0 && [llength $intruders] == 0}] \
+      "[llength $macros] macros with a halo of [check::input MACRO_ROWS_HALO_X] x [check::input MACRO_ROWS_HALO_Y] um, cells inside: [llength $intruders][check::listing $intruders]"
+  }
+
+  # PIN-ACCESS GAPS AND SRAM ORIENTATION
+  # The strip in front of each SRAM's pin edge must lie in the core, so that
+  # the pins face the logic and not the die edge, and hold no other macro.
+  if {[llength $srams] > 0} {
+    set gap_um [check::input CHECK_PIN_GAP]
+    set gap [ord::microns_to_dbu $gap_um]
+    set facing {}
+    set blocked {}
+    foreach sram $srams {
+      set name [check::plain [$sram getName]]
+      set side [pin_edge $sram]
+      set strip [strip_in_front [$sram getBBox] $side $gap]
+      if {![box_inside $strip $core]} {
+        lappend facing "$name in [$sram getOrient] has its pins on the $side side, within $gap_um um of the core edge"
+      }
+      foreach other $macros {
+        if {$other ne $sram && [box_overlaps $strip [$other getBBox]]} {
+          lappend blocked "[check::plain [$other getName]] lies within $gap_um um of the pins of $name"
+        }
+      }
+    }
+    if {[check::wanted orientation]} {
+      check::result orientation [expr {[llength $facing] == 0}] \
+        "[llength $srams] SRAMs, with pins toward the die edge: [llength $facing][check::listing $facing]"
+    }
+    if {[check::wanted pin_gap]} {
+      check::result pin_gap [expr {[llength $blocked] == 0}] \
+        "[llength $srams] SRAMs with a pin-access gap of $gap_um um, macros in a gap: [llength $blocked][check::listing $blocked]"
+    }
+  }
+
+  # SLICE ARRAY
+  # Row r of column c is u_slice_(4c+r), all in R0, row 0 next to the pin edge.
+  if {[llength $slices] > 0 && [check::wanted slices]} {
+    set channel_um [check::input CHECK_CHANNEL]
+    set faults {}
+    set columns [lsort -integer -unique [lmap inst $slices { [$inst getBBox] xMin }]]
+    set rows [lsort -integer -unique [lmap inst $slices { [$inst getBBox] yMin }]]
+    if {[llength $slices] != 8 || [llength $columns] != 2 || [llength $rows] != 4} {
+      lappend faults "[llength $slices] slices in [llength $columns] columns and [llength $rows] rows, not 8 in 2 and 4"
+    }
+    foreach inst $slices {
+      set name [$inst getName]
+      if {[$inst getOrient] ne "R0"} {
+        lappend faults "$name is in [$inst getOrient]"
+      }
+      set box [$inst getBBox]
+      set expected u_slice_[expr {4 * [lsearch $columns [$box xMin]] + [lsearch $rows [$box yMin]]}]
+      if {$name ne $expected} {
+        lappend faults "$name stands where $expected belongs"
+      }
+    }
+    set first [lindex $slices 0]
+    set width [[$first getBBox] getDX]
+    set height [[$first getBBox] getDY]
+    set channels {}
+    for {set index 1} {$index < [llength $columns]} {incr index} {
+      lappend channels [expr {[lindex $columns $index] - [lindex $columns $index-1] - $width}]
+    }
+    for {set index 1} {$index < [llength $rows]} {incr index} {
+      lappend channels [expr {[lindex $rows $index] - [lindex $rows $index-1] - $height}]
+    }
+    set widest [tcl::mathfunc::max 0 {*}$channels]
+    if {$widest > [ord::microns_to_dbu $channel_um]} {
+      lappend faults "a channel of [check::um $widest] um"
+    }
+    check::result slices [expr {[llength $faults] == 0}] \
+      "[llength $slices] slices, channels of [join [lmap channel $channels {check::um $channel}] {, }] um, at most $channel_um um[check::listing $faults]"
+  }
+
+  # PIN SIDES
+  if {[check::wanted pins]} {
+    set faults {}
+    set signals {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ni {POWER GROUND}} {
+        dict set signals [$bterm getName] $bterm
+      }
+    }
+    if {[info exists ::env(CHECK_INTERFACE)]} {
+      set sides [interface_sides [check::input_file CHECK_INTERFACE] [check::input CHECK_INTERFACE_SECTION]]
+    } else {
+      set sides {}
+    }
+    dict for {name bterm} $signals {
+      set base [base_name $name]
+      if {[dict size $sides] == 0} {
+        set wanted south
+      } elseif {[dict exists $sides $base]} {
+        set wanted [dict get $sides $base]
+      } else {
+        lappend faults "$name is not in the port table"
+        continue
+      }
+      set side [pin_side $bterm $die]
+      if {$side ne $wanted} {
+        lappend faults "$name is on the $side edge, not $wanted"
+      }
+    }
+
+    # Each feedthrough output stands at the x of the input that it copies.
+    set pairs 0
+    dict for {name bterm} $signals {
+      set partner ""
+      if {[regexp {^bc_out_(.*)$} $name -> rest]} {
+        set partner bc_in_$rest
+      } elseif {[regexp {^res_in_(valid|ready)\[([0-9]+)\]$} $name -> kind lane]} {
+        set partner res_out_$kind\[[expr {$lane + 1}]\]
+      } elseif {[regexp {^res_in_data\[([0-9]+)\]$} $name -> bit]} {
+        set partner res_out_data\[[expr {$bit + 64}]\]
+      }
+      if {$partner eq ""} {
+        continue
+      }
+      incr pairs
+      if {![dict exists $signals $partner]} {
+        lappend faults "$name has no partner $partner"
+      } elseif {[pin_x $bterm] != [pin_x [dict get $signals $partner]]} {
+        lappend faults "$name at x [check::um [pin_x $bterm]] is not above $partner at x [check::um [pin_x [dict get $signals $partner]]]"
+      }
+    }
+    check::result pins [expr {[dict size $signals] > 0 && [llength $faults] == 0}] \
+      "[dict size $signals] signal ports and $pairs feedthrough pairs, faults: [llength $faults][check::listing $faults]"
+  }
+
+  # SCAN CHAINS
+  # Each chain is traced from its scan input port through the netlist. Every
+  # flop must be a scan flop on exactly one chain, but the synchronizers' own,
+  # and no synchronizer's first stage may be on a chain.
+  if {[check::wanted chains]} {
+    set expected_chains [check::input CHECK_CHAINS]
+    set synchronizers [synchronizer_instances [check::input_file CHECK_RTL_LIST]]
+    set faults {}
+    set on_chain {}
+    set chain_sizes {}
+    for {set chain 0} {$chain < $expected_chains} {incr chain} {
+      set port [$block findBTerm scan_in\[$chain\]]
+      if {$port eq "NULL"} {
+        lappend faults "no port scan_in\[$chain\]"
+        continue
+      }
+      set net [$port getNet]
+      set flops 0
+      set slices_passed {}
+      set ended ""
+      for {set step 0} {$step < 1000000} {incr step} {
+        set next [chain_successors $net]
+        if {[llength $next] != 1} {
+          lappend faults "chain $chain splits or stops after $flops flops ([llength $next] successors)"
+          break
+        }
+        lassign [lindex $next 0] kind object index
+        if {$kind eq "port"} {
+          set ended $object
+          break
+        }
+        set key [list $object $index]
+        if {[dict exists $on_chain $key]} {
+          lappend faults "chain $chain meets [check::plain [$object getName]] a second time"
+          break
+        }
+        dict set on_chain $key $chain
+        switch $kind {
+          flop {
+            incr flops
+            set net [signal_output $object]
+          }
+          latch {
+            if {[llength $slices_passed] == 0} {
+              lappend faults "chain $chain has a latch [check::plain [$object getName]] outside a slice's output"
+            }
+            set net [signal_output $object]
+          }
+          block {
+            lappend slices_passed "[$object getName]:$index"
+            set output [$object findITerm scan_out\[$index\]]
+            set net [$output getNet]
+            set after [chain_successors $net]
+            if {[llength $after] != 1 || [lindex $after 0 0] ne "latch"} {
+              lappend faults "chain $chain leaves [$object getName] without a lockup latch"
+            }
+          }
+        }
+      }
+      if {$ended ne "" && $ended ne "scan_out\[$chain\]"} {
+        lappend faults "chain $chain from scan_in\[$chain\] ends at $ended"
+      }
+      foreach passed $slices_passed {
+        lassign [split $passed :] slice lane
+        if {![regexp {^u_slice_([0-9]+)$} $slice -> number] || $chain != 4 * $number + $lane} {
+          lappend faults "chain $chain passes through chain $lane of $slice"
+        }
+      }
+      lappend chain_sizes $flops
+    }
+    if {[$block findBTerm scan_in\[$expected_chains\]] ne "NULL"} {
+      lappend faults "more scan inputs than the $expected_chains chains"
+    }
+
+    set plain_synchronizer 0
+    set total 0
+    foreach inst $cells {
+      set master [$inst getMaster]
+      if {![check::is_flop $master]} {
+        continue
+      }
+      incr total
+      set name [check::plain [$inst getName]]
+      set wrapper ""
+      foreach sync $synchronizers {
+        if {[regexp "(^|\\.)$sync\\." $name]} {
+          set wrapper $sync
+        }
+      }
+      if {$wrapper ne ""} {
+        # A first stage takes its data from outside its own wrapper.
+        set data [$inst findITerm D]
+        if {$data eq "NULL"} {
+          set data [$inst findITerm SI]
+        }
+        set source [[$data getNet] getFirstOutput]
+        set first 1
+        if {$source ne "NULL" && [regexp "(^|\\.)$wrapper\\." [check::plain [[$source getInst] getName]]]} {
+          set first 0
+        }
+        if {$first && [dict exists $on_chain [list $inst {}]]} {
+          lappend faults "synchronizer first stage $name is on chain [dict get $on_chain [list $inst {}]]"
+        }
+        if {![check::is_scan_flop $master]} {
+          incr plain_synchronizer
+        }
+        continue
+      }
+      if {![check::is_scan_flop $master]} {
+        lappend faults "$name is a plain flop ([$master getName])"
+      } elseif {![dict exists $on_chain [list $inst {}]]} {
+        lappend faults "$name is on no chain"
+      } elseif {[driving_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
+        lappend faults "$name has its scan enable from elsewhere than scan_en"
+      }
+    }
+    check::result chains [expr {$total > 0 && [llength $faults] == 0}] \
+      "[llength $chain_sizes] of $expected_chains chains with [join $chain_sizes {, }] flops, $total flops of which $plain_synchronizer plain in synchronizers[check::listing $faults]"
+  }
+
+  # SCAN FLOPS AND CLOCK GATES
+  # Both must be in the netlist, and the flow's don't-use list must bar
+  # neither kind.
+  if {[check::wanted scan_cells]} {
+    set faults {}
+    set counts {SDF 0 ICG 0}
+    foreach inst $cells {
+      set master_name [[$inst getMaster] getName]
+      foreach kind {SDF ICG} {
+        if {[string match $kind* $master_name]} {
+          dict incr counts $kind
+        }
+      }
+    }
+    dict for {kind count} $counts {
+      if {$count == 0} {
+        lappend faults "no $kind cell in the netlist"
+      }
+    }
+    set barred {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        set master_name [$master getName]
+        if {![regexp {^(SDF|ICG)} $master_name]} {
+          continue
+        }
+        foreach pattern [check::input DONT_USE_CELLS] {
+          if {[string match $pattern $master_name]} {
+            lappend barred "$master_name by $pattern"
+          }
+        }
+      }
+    }
+    if {[llength $barred] > 0} {
+      lappend faults "the don't-use list bars [llength $barred] scan or clock gate cells"
+      lappend faults {*}$barred
+    }
+    check::result scan_cells [expr {[llength $faults] == 0}] \
+      "[dict get $counts SDF] scan flops, [dict get $counts ICG] clock gates[check::listing $faults]"
+  }
+
+  # ROUTING LAYERS
+  # The flow's top routing layer is the level's limit, no signal pin lies
+  # above it, and the supply pins are on their own layer.
+  set top_layer [routing_limit $limits top_layer]
+  set supply_layer [routing_limit $limits top_supply_layer]
+  if {[check::wanted routing_layer]} {
+    set flow_layer [check::input MAX_ROUTING_LAYER]
+    check::result routing_layer [expr {$flow_layer eq $top_layer}] \
+      "the flow routes signals up to $flow_layer, the limit is $top_layer"
+  }
+  if {[check::wanted pin_layers]} {
+    set faults {}
+    set supply_pins 0
+    foreach bterm [$block getBTerms] {
+      set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set layer [[$box getTechLayer] getName]
+          if {$supply} {
+            incr supply_pins
+            if {$layer ne $supply_layer} {
+              lappend faults "supply pin [$bterm getName] on $layer, not $supply_layer"
+            }
+          } elseif {[layer_number $layer] > [layer_number $top_layer]} {
+            lappend faults "pin [$bterm getName] on $layer, above $top_layer"
+          }
+        }
+      }
+    }
+    if {$supply_pins == 0} {
+      lappend faults "no supply pins"
+    }
+    check::result pin_layers [expr {[llength $faults] == 0}] \
+      "$supply_pins supply pin shapes on $supply_layer, signal pins up to $top_layer[check::listing $faults]"
+  }
+}

@@ -1,0 +1,97 @@
+lassign $argv kind file
+if {[llength $argv] < 2 || ![file isfile $file]} {
+  puts stderr "usage: tclsh damage.tcl KIND FILE \[ARGS\]"
+  exit 2
+}
+set channel [open $file r]
+set text [read $channel]
+close $channel
+
+# Replaces one match of a pattern, and fails where nothing matches.
+proc replace_once {pattern replacement} {
+  if {![regsub -line $pattern $::text $replacement ::text]} {
+    puts stderr "damage $::kind: nothing in $::file matches $pattern"
+    exit 1
+  }
+}
+
+switch $kind {
+  flip-sram {
+    # A window SRAM turned about its own axis, so its pins face the die edge.
+    replace_once {^(\s+- u_window\.g_bank\\\[0\\\]\.u_sram\.u_macro fakeram7_64x256 \+ FIXED \( [0-9]+ [0-9]+ \)) FN ;} {\1 N ;}
+  }
+  crowd-sram {
+    # An accumulator bank moved 10 um toward the pins of its neighbour.
+    set pattern {^(\s+- u_accum\.g_bank\\\[2\\\]\.u_sram\.u_macro fakeram_256x64 \+ FIXED \( )([0-9]+)( [0-9]+ \))}
+    if {![regexp -line $pattern $text -> head x tail]} {
+      puts stderr "damage $kind: no accumulator bank 2 in $file"
+      exit 1
+    }
+    replace_once $pattern "\\1[expr {$x - 10000}]\\3"
+  }
+  cell-in-halo {
+    # The first scan flop moved to touch the east side of the replica SRAM.
+    set pattern {^\s+- u_replica\.u_sram\.u_macro fakeram7_64x256 \+ FIXED \( ([0-9]+) ([0-9]+) \)}
+    if {![regexp -line $pattern $text -> x y]} {
+      puts stderr "damage $kind: no replica SRAM in $file"
+      exit 1
+    }
+    replace_once {^(\s+- \S+ SDFHx[0-9]_ASAP7_75t_[A-Z]+ \+ PLACED \( )[0-9]+ [0-9]+( \))} \
+      "\\1[expr {$x + 33250 + 270}] [expr {$y + 10800}]\\2"
+  }
+  move-pin {
+    # A broadcast output pin moved one track off its input's x.
+    set pattern {^(\s+\+ (?:PLACED|FIXED) \( )([0-9]+)( [0-9]+ \) [A-Z]+ ;)}
+    set start [string first "- bc_out_data\[5\] + NET bc_out_data\[5\]" $text]
+    if {$start < 0} {
+      puts stderr "damage $kind: no pin bc_out_data\[5\] in $file"
+      exit 1
+    }
+    set head [string range $text 0 [expr {$start - 1}]]
+    set rest [string range $text $start end]
+    if {![regexp -line -indices $pattern $rest match]} {
+      puts stderr "damage $kind: no placement of bc_out_data\[5\] in $file"
+      exit 1
+    }
+    regexp -line $pattern $rest -> before x after
+    set rest [string replace $rest {*}$match "$before[expr {$x + 48}]$after"]
+    set text "$head$rest"
+  }
+  cut-chain {
+    # The scan input of one flop taken off its chain.
+    replace_once {^(\s+- [^\n]*) \( [^ ()]+ SI \)} {\1}
+  }
+  supply-pin-layer {
+    # The first shape of the VDD pin moved from M6 to M5.
+    replace_once {^(\s+- VDD \+ NET VDD \+ SPECIAL[^\n]*\n\s+\+ PORT\n\s+\+ LAYER )M6 } {\1M5 }
+  }
+  turn-slice {
+    # One slice of the top mirrored about its horizontal axis.
+    replace_once {^(\s+- u_slice_5 srch_slice \+ FIXED \( [0-9]+ [0-9]+ \)) N ;} {\1 FS ;}
+  }
+  all-slvt {
+    # Every regular threshold cell swapped for its SLVT twin.
+    if {![regsub -all {(\s- \S+ [A-Za-z0-9]+_ASAP7_75t_)R } $text {\1SL } text]} {
+      puts stderr "damage $kind: no RVT cell in $file"
+      exit 1
+    }
+  }
+  replace {
+    lassign [lrange $argv 2 end] old new
+    set at [string first $old $text]
+    if {$old eq "" || $at < 0} {
+      puts stderr "damage replace: $file does not contain '$old'"
+      exit 1
+    }
+    set text [string replace $text $at [expr {$at + [string length $old] - 1}] $new]
+  }
+  default {
+    puts stderr "damage: unknown kind $kind"
+    exit 2
+  }
+}
+
+set channel [open $file w]
+puts -nonewline $channel $text
+close $channel
+puts "damage $kind: $file"
