@@ -163,36 +163,69 @@ $(SLICE_KEYS)/grt.done: $(SLICE_KEYS)/grt.key
 # A target of its own, outside the chain of the views, while timing is judged
 # at global route. The routed slice is timed on extracted parasitics, and the
 # register branches get their SLVT swaps again on those.
+BRANCH_SETUP_MARGIN := 4
+
 $(SLICE_KEYS)/route.key: FORCE $(SLICE_KEYS)/grt.done
 	$(call write_key,$@,$(SLICE_KEYS)/grt.done flow/scripts/slice_route_timing.tcl flow/scripts/slice_budgets.tcl \
-	  flow/scripts/slice_port_branch.tcl,)
+	  flow/scripts/slice_port_branch.tcl,$(BRANCH_SETUP_MARGIN))
 
 $(SLICE_KEYS)/route.done: $(SLICE_KEYS)/route.key
 	$(call begin_stage,srch_slice,route)
 	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	. $(SLICE_VARS) && ROUTE_ODB=$(SLICE_RESULTS)/5_route.odb SLICE_SDC=constraints/srch_slice.sdc \
-	  ROUTE_REPORT=$(SLICE_REPORTS)/5_route_timing.rpt $(LAYOUT_SCRIPT_CMD) flow/scripts/slice_route_timing.tcl \
+	  BRANCH_SETUP_MARGIN=$(BRANCH_SETUP_MARGIN) ROUTE_REPORT=$(SLICE_REPORTS)/5_route_timing.rpt \
+	  $(LAYOUT_SCRIPT_CMD) flow/scripts/slice_route_timing.tcl \
 	  > $(SLICE_LOGS)/5_route_timing.log 2>&1
 	$(call export_layout,SLICE,5_route)
 	$(call publish,SLICE,srch_slice,5_route.def,route/srch_slice.def)
 	$(call end_stage,srch_slice,route,$(addprefix $(SLICE_RESULTS)/5_route,.def .sdc))
 
+# FINAL
+# The routed slice, its rows filled at detailed route, becomes the final
+# database, DEF and netlist, and KLayout streams the DEF with the cells' GDS.
+# The SRAMs have no layout and stay empty cells, which sign-off takes as black
+# boxes. Every pin shape of the stream lies on drawn metal of its layer, so no
+# pin shapes are copied.
+$(SLICE_KEYS)/final.key: FORCE $(SLICE_KEYS)/route.done
+	$(call write_key,$@,$(SLICE_KEYS)/route.done flow/srch_slice/config.mk flow/scripts/save_picture.tcl,)
+
+$(SLICE_KEYS)/final.done: $(SLICE_KEYS)/final.key
+	$(call begin_stage,srch_slice,final)
+	$(SLICE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(SLICE_ORFS) do-gds
+	. $(SLICE_VARS) && DEF_FILE=$(SLICE_RESULTS)/6_final.def IMAGE_FILE=$(SLICE_REPORTS)/6_final.png \
+	  $(PICTURE_CMD) flow/scripts/save_picture.tcl > $(SLICE_LOGS)/6_final_picture.log 2>&1
+	$(foreach suffix,odb def v sdc gds,$(call publish,SLICE,srch_slice,6_final.$(suffix),final/srch_slice.$(suffix))$(newline))
+	$(call end_stage,srch_slice,final,$(addprefix $(SLICE_RESULTS)/6_final,.def .v .sdc .gds))
+
+# POWER SOURCES
+# Sign-off feeds the slice where the top's M7 straps cross its M6 straps. The
+# first VDD and VSS straps over u_slice_0 lie at these distances from its
+# origin. The points go into the [power] table of the sign-off configuration.
+TOP_STRAP_PITCH := 10.8
+TOP_STRAP_VDD_X := 0.928
+TOP_STRAP_VSS_X := 10.64
+
+.PHONY: slice-power-sources
+slice-power-sources: $(SLICE_KEYS)/final.done
+	. $(SLICE_VARS) && SOURCE_ODB=$(SLICE_RESULTS)/6_final.odb SOURCE_TOML=$(BUILD)/srch_slice/final/power_sources.toml \
+	  TOP_STRAP_PITCH=$(TOP_STRAP_PITCH) TOP_STRAP_VDD_X=$(TOP_STRAP_VDD_X) TOP_STRAP_VSS_X=$(TOP_STRAP_VSS_X) \
+	  $(LAYOUT_SCRIPT_CMD) flow/scripts/slice_power_sources.tcl
+
 # One session for each corner, and no driving cell on the inputs, so that each
 # view holds its own corner's delays and no arc counts a driver twice. The
-# views come from the most advanced database, the globally routed slice.
+# views come from the final database, timed on its extracted parasitics.
 # $(1) level, $(2) design, $(3) corner, $(4) more settings
 define block_view
-. $($(1)_VARS) && VIEW_LIB_FILES="$$$(shell echo $(3) | tr a-z A-Z)_LIB_FILES" VIEW_ODB=$($(1)_RESULTS)/5_1_grt.odb \
-  VIEW_WIRE_RC=flow/scripts/slice_wire_rc.tcl \
-  SDC_FILE=constraints/$(2).sdc SDC_NO_DRIVERS=1 VIEW_LIB=$(BUILD)/$(2)/abstract/$(2)_$(3).lib $(4) \
+. $($(1)_VARS) && VIEW_LIB_FILES="$$$(shell echo $(3) | tr a-z A-Z)_LIB_FILES" VIEW_ODB=$($(1)_RESULTS)/6_final.odb \
+  VIEW_RCX_RULES="$$RCX_RULES" SDC_FILE=constraints/$(2).sdc SDC_NO_DRIVERS=1 VIEW_LIB=$(BUILD)/$(2)/abstract/$(2)_$(3).lib $(4) \
   $(LAYOUT_SCRIPT_CMD) flow/scripts/block_abstract.tcl > $($(1)_LOGS)/abstract_$(3).log 2>&1
 endef
 
 VIEW_CORNERS := slow fast typical
 
-$(SLICE_KEYS)/abstract.key: FORCE $(SLICE_KEYS)/grt.done
-	$(call write_key,$@,$(SLICE_KEYS)/grt.done flow/scripts/block_abstract.tcl flow/scripts/slice_wire_rc.tcl \
-	  constraints/srch_slice.sdc,$(VIEW_CORNERS))
+$(SLICE_KEYS)/abstract.key: FORCE $(SLICE_KEYS)/final.done
+	$(call write_key,$@,$(SLICE_KEYS)/final.done flow/scripts/block_abstract.tcl constraints/srch_slice.sdc,$(VIEW_CORNERS))
 
 $(SLICE_KEYS)/abstract.done: $(SLICE_KEYS)/abstract.key
 	$(call begin_stage,srch_slice,abstract)
@@ -216,7 +249,7 @@ $(TOP_KEYS)/synth.done: $(TOP_KEYS)/synth.key
 $(TOP_KEYS)/floorplan.key: FORCE $(TOP_KEYS)/synth.done
 	$(call write_key,$@,$(TOP_KEYS)/synth.done $(SLICE_KEYS)/abstract.done flow/srch_top/config.mk flow/srch_top/floorplan.mk \
 	  flow/scripts/scan_nets.tcl flow/scripts/scan_swap.tcl flow/scripts/top_pins.tcl flow/scripts/top_floorplan.tcl \
-	  flow/scripts/top_pdn.tcl flow/scripts/top_dont_use.tcl,)
+	  flow/scripts/top_pdn.tcl flow/scripts/top_bumps.tcl flow/scripts/top_dont_use.tcl,)
 
 $(TOP_KEYS)/floorplan.done: $(TOP_KEYS)/floorplan.key
 	$(call begin_stage,srch_top,floorplan)
@@ -260,6 +293,57 @@ $(TOP_KEYS)/grt.done: $(TOP_KEYS)/grt.key
 	$(call publish,TOP,srch_top,5_1_grt.def,grt/srch_top.def)
 	$(call end_stage,srch_top,grt,$(addprefix $(TOP_RESULTS)/5_1_grt,.def .sdc))
 
+# The scan inputs may drive only repeaters, slice scan inputs and SI pins, or
+# the functional cut on them is void.
+# $(1) database name
+define top_scan_check
+. $(TOP_VARS) && CHECK_ODB=$(TOP_RESULTS)/$(1).odb CHECK_REPORT=$(TOP_REPORTS)/$(1)_scan_inputs.rpt \
+  $(LAYOUT_SCRIPT_CMD) flow/scripts/top_scan_inputs.tcl > $(TOP_LOGS)/$(1)_scan_inputs.log 2>&1 \
+  || { grep -h FAULT $(TOP_REPORTS)/$(1)_scan_inputs.rpt; tail -5 $(TOP_LOGS)/$(1)_scan_inputs.log; exit 1; }
+@grep '^scan inputs' $(TOP_LOGS)/$(1)_scan_inputs.log
+endef
+
+# DETAILED ROUTE
+$(TOP_KEYS)/route.key: FORCE $(TOP_KEYS)/grt.done
+	$(call write_key,$@,$(TOP_KEYS)/grt.done flow/srch_top/config.mk flow/srch_top/route.mk \
+	  flow/scripts/top_scan_inputs.tcl,)
+
+$(TOP_KEYS)/route.done: $(TOP_KEYS)/route.key
+	$(call begin_stage,srch_top,route)
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call top_scan_check,5_route)
+	$(call export_layout,TOP,5_route)
+	$(call publish,TOP,srch_top,5_route.def,route/srch_top.def)
+	$(call end_stage,srch_top,route,$(addprefix $(TOP_RESULTS)/5_route,.def .sdc))
+
+# FINAL
+# The stream takes the slice's own final GDS, which must exist.
+SLICE_GDS := $(BUILD)/srch_slice/final/srch_slice.gds
+
+$(TOP_KEYS)/final.key: FORCE $(TOP_KEYS)/route.done
+	@test -f $(SLICE_GDS) || { echo "$(SLICE_GDS) is missing"; exit 1; }
+	$(call write_key,$@,$(TOP_KEYS)/route.done $(SLICE_GDS) flow/srch_top/config.mk flow/srch_top/final.mk \
+	  flow/scripts/top_layer_rc.tcl flow/scripts/top_picture.tcl,)
+
+$(TOP_KEYS)/final.done: $(TOP_KEYS)/final.key
+	$(call begin_stage,srch_top,final)
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TOP_ORFS) do-gds
+	. $(TOP_VARS) && DEF_FILE=$(TOP_RESULTS)/6_final.def IMAGE_FILE=$(TOP_REPORTS)/6_final.png IMAGE_WIDTH=1200 \
+	  $(PICTURE_CMD) flow/scripts/top_picture.tcl > $(TOP_LOGS)/6_final_picture.log 2>&1
+	$(foreach suffix,odb def v sdc gds,$(call publish,TOP,srch_top,6_final.$(suffix),final/srch_top.$(suffix))$(newline))
+	. $(TOP_VARS) && DEF_FILE=$(TOP_RESULTS)/6_final.def IMAGE_FILE=$(BUILD)/srch_top/final/srch_top.png IMAGE_WIDTH=500 \
+	  $(PICTURE_CMD) flow/scripts/top_picture.tcl > $(TOP_LOGS)/6_final_small_picture.log 2>&1
+	$(call end_stage,srch_top,final,$(addprefix $(TOP_RESULTS)/6_final,.def .v .sdc .gds))
+
+# POWER SOURCES
+# Sign-off feeds the top's grid at the M9 straps under each bump pad. The
+# points go into the [power] table of the top's sign-off configuration.
+.PHONY: top-power-sources
+top-power-sources: $(TOP_KEYS)/final.done
+	. $(TOP_VARS) && SOURCE_ODB=$(TOP_RESULTS)/6_final.odb SOURCE_TOML=$(BUILD)/srch_top/final/power_sources.toml \
+	  $(LAYOUT_SCRIPT_CMD) flow/scripts/top_power_sources.tcl
+
 # FLAT TIMING
 # Both levels from their latest databases, with extracted parasitics where a
 # level has them and estimates until then, in both modes at both corners.
@@ -290,14 +374,15 @@ flat-timing:
 	$(call flat_export,SLICE,srch_slice)
 	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_run,$(mode),$(corner))$(newline)))
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-abstract ci-flow
-.PHONY: top-synth top-floorplan top-place top-cts top-grt
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-abstract ci-flow
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
 slice-synth: $(SLICE_KEYS)/synth.done
 slice-floorplan: $(SLICE_KEYS)/floorplan.done
 slice-place: $(SLICE_KEYS)/place.done
 slice-cts: $(SLICE_KEYS)/cts.done
 slice-grt: $(SLICE_KEYS)/grt.done
 slice-route: $(SLICE_KEYS)/route.done
+slice-final: $(SLICE_KEYS)/final.done
 slice-abstract: $(SLICE_KEYS)/abstract.done
 ci-flow: slice-place
 top-synth: $(TOP_KEYS)/synth.done
@@ -305,3 +390,125 @@ top-floorplan: $(TOP_KEYS)/floorplan.done
 top-place: $(TOP_KEYS)/place.done
 top-cts: $(TOP_KEYS)/cts.done
 top-grt: $(TOP_KEYS)/grt.done
+top-route: $(TOP_KEYS)/route.done
+top-final: $(TOP_KEYS)/final.done
+
+# CI
+# make ci runs two streams side by side, the function checks and the layout
+# parts, and goes on past a failed part, so that one run shows every failure.
+# The function checks read only the sources, so the streams share no build
+# step. Each part can also be made on its own. The check-* targets check what
+# the flow left in build/ and rebuild nothing.
+include tools/eqcheck.mk
+
+CI_JOBS ?= 6
+CI_LOGS := $(BUILD)/ci
+CI_SUMMARY := $(CI_LOGS)/summary.txt
+CI_FUNCTION_PARTS := ci-slice-function ci-top-function
+CI_LAYOUT_PARTS := ci-flow top-place slice-eqcheck ci-slice-early ci-top-early ci-slice-floorplan \
+  ci-top-floorplan ci-slice-vt ci-top-vt
+SIGNOFF_FUNCTION := lock,design,bench,mutants
+
+.PHONY: ci $(CI_FUNCTION_PARTS) $(CI_LAYOUT_PARTS) slice-eqcheck check-slice-equivalence
+.PHONY: check-slice-floorplan check-top-floorplan check-slice-vt check-top-vt
+
+# $(1) parts, made one after the other
+define ci_stream
+for part in $(1); do \
+  part_start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $$part > $(CI_LOGS)/$$part.log 2>&1; then result=PASS; else result=FAIL; fi; \
+  echo "$$result $$part $$(( $$(date +%s) - part_start )) s" | tee -a $(CI_SUMMARY); \
+done
+endef
+
+# A passed part shows its verdict lines, a failed one its whole log.
+ci:
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@touch $(CI_SUMMARY)
+	@ci_start=$$(date +%s); \
+	{ $(call ci_stream,$(CI_FUNCTION_PARTS)); } & \
+	{ $(call ci_stream,$(CI_LAYOUT_PARTS)); }; \
+	wait; \
+	echo "ci took $$(( $$(date +%s) - ci_start )) s"
+	@for part in $(CI_FUNCTION_PARTS) $(CI_LAYOUT_PARTS); do \
+	  echo "== $$part"; \
+	  if grep -q "^PASS $$part " $(CI_SUMMARY); then \
+	    grep -E '^(PASS|FAIL|ERROR|SIGNOFF|figures|== )' $(CI_LOGS)/$$part.log; \
+	  else \
+	    cat $(CI_LOGS)/$$part.log; \
+	  fi; \
+	done
+	@cat $(CI_SUMMARY)
+	@echo "ci: $$(grep -c '^PASS' $(CI_SUMMARY)) passed, $$(grep -c '^FAIL' $(CI_SUMMARY)) failed"
+	@! grep -q '^FAIL' $(CI_SUMMARY)
+
+# FUNCTION
+ci-slice-function:
+	signoff run signoff/srch_slice.toml -j $(CI_JOBS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_slice
+
+ci-top-function:
+	signoff run signoff/srch_top.toml -j $(CI_JOBS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_top
+
+# EQUIVALENCE
+# Synthesis keeps its intermediate stages, which guide the proof.
+SLICE_STAGES := $(CURDIR)/$(BUILD)/srch_slice/stages
+$(SLICE_KEYS)/synth.done: export SYNTH_STAGES_DIR = $(SLICE_STAGES)
+
+slice-eqcheck: slice-place
+	@$(MAKE) --no-print-directory check-slice-equivalence
+
+check-slice-equivalence:
+	$(call equivalence_check,SLICE,srch_slice,$(SLICE_FILE_LIST),3_place.odb,$(SLICE_STAGES),tools/eqcheck_slice.yaml,$(BUILD)/srch_slice/eqcheck)
+
+# CONSTRAINTS AND TAPS
+ci-slice-early: slice-place
+	signoff run signoff/srch_slice.toml -j $(CI_JOBS) --early $(BUILD)/srch_slice/place/srch_slice.def \
+	  --out $(BUILD)/signoff/early_slice
+
+ci-top-early: top-place
+	signoff run signoff/srch_top.toml -j $(CI_JOBS) --early $(BUILD)/srch_top/place/srch_top.def \
+	  --out $(BUILD)/signoff/early_top
+
+# FLOORPLAN AND SCAN
+# CHECKS narrows a run to some of the checks, by name.
+SLICE_UTILIZATION := 54
+SRAM_PIN_GAP_UM := 15.0
+SLICE_CHANNEL_UM := 12.0
+SLVT_PERCENT := 35
+
+# $(1) level, $(2) design, $(3) script, $(4) settings
+define layout_check
+. $($(1)_VARS) && CHECKS='$(CHECKS)' CHECK_DEF=$(BUILD)/$(2)/place/$(2).def CHECK_LIMITS=signoff/$(2).limits.toml CHECK_PENDING=signoff/pending CHECK_KEY=$(2)_$(basename $(notdir $(3))) $(4) \
+  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit $(3) > $(BUILD)/$(2)/$(basename $(notdir $(3))).log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|OPEN)|^  ' $(BUILD)/$(2)/$(basename $(notdir $(3))).log \
+  || tail -20 $(BUILD)/$(2)/$(basename $(notdir $(3))).log; exit $$status
+endef
+
+ci-slice-floorplan: slice-place
+	@$(MAKE) --no-print-directory check-slice-floorplan
+
+ci-top-floorplan: top-place
+	@$(MAKE) --no-print-directory check-top-floorplan
+
+check-slice-floorplan:
+	$(call layout_check,SLICE,srch_slice,scripts/check_floorplan.tcl,CHECK_FLOORPLAN_DEF=$(BUILD)/srch_slice/floorplan/srch_slice.def \
+	  CHECK_UTILIZATION=$(SLICE_UTILIZATION) CHECK_PIN_GAP=$(SRAM_PIN_GAP_UM) CHECK_CHAINS=4 CHECK_RTL_LIST=$(SLICE_FILE_LIST) \
+	  CHECK_INTERFACE=doc/interface.rst CHECK_INTERFACE_SECTION='Slice interface')
+
+check-top-floorplan:
+	$(call layout_check,TOP,srch_top,scripts/check_floorplan.tcl,CHECK_CHANNEL=$(SLICE_CHANNEL_UM) CHECK_CHAINS=36 \
+	  CHECK_RTL_LIST=$(TOP_FILE_LIST))
+
+# THRESHOLD SHARE
+ci-slice-vt: slice-place
+	@$(MAKE) --no-print-directory check-slice-vt
+
+ci-top-vt: top-place
+	@$(MAKE) --no-print-directory check-top-vt
+
+check-slice-vt:
+	$(call layout_check,SLICE,srch_slice,scripts/check_vt_share.tcl,CHECK_SLVT_PERCENT=$(SLVT_PERCENT))
+
+check-top-vt:
+	$(call layout_check,TOP,srch_top,scripts/check_vt_share.tcl,CHECK_SLVT_PERCENT=$(SLVT_PERCENT))

@@ -124,6 +124,12 @@ if {$mode eq "shift"} {
   if {$flow} {
     set_false_path -setup -from [get_ports scan_en]
   }
+
+  # With the scan enable at 0 the scan inputs reach only the SI pins of
+  # unselected scan muxes, a case that the slice's view cannot carry, so its
+  # setup arc on scan_in stays. Their setup is cut in this mode and timed at
+  # the shift period. Hold stays, since the port is clocked.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
   set_input_delay {*}$main -max 450 [get_ports $main_scan_inputs]
   set_input_delay {*}$main -min 0 [get_ports $main_scan_inputs]
   set_output_delay {*}$main -max 450 [get_ports $main_scan_outputs]

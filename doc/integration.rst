@@ -3,7 +3,7 @@ FOLIGNO-SRCH integration notes
 
 ``srch_top`` holds the top logic and eight copies of the hardened slice ``srch_slice``. The slices stand in
 two columns of four, all in R0, over a band of top logic along the south edge, and every external pin is on
-that edge. The top is wired to the slices' views, so its figures are estimates until the slice is routed.
+that edge. The top is wired to the slices' views, which the slice's flow writes from its final database.
 Ports and their timing are specified in the interface note (FOLIGNO-SRCH interface, section "Ports of
 srch_top").
 
@@ -27,11 +27,11 @@ channels and the north margin.
 
 We sized the band from the top's own area. Synthesis gives 3,146 um2 for its 18,000 cells, the scan swap
 adds 470 um2, and the clock tree, the repairs and the hold buffers bring it to some 4,700 um2 by global
-routing (4,634 um2 measured, taps included). The band should be at most half full, which leaves room for
-the buses that cross it and for the hold buffers in front of the port registers. That takes
-4,700 / (0.5 x 349.8) = 26.9 um of rows, plus the 1.08 um halo of row 0, so we kept 112 rows (30.24 um).
-At global routing the band's rows are 40% full. The 89% reported at the floorplan is the design area with
-the eight slices over the core. The top's own cells take 14% of the area outside the slices.
+routing (4,605 um2 measured at the final stage, taps included). The band should be at most half full, which
+leaves room for the buses that cross it and for the hold buffers in front of the port registers. That takes
+4,700 / (0.5 x 349.8) = 26.9 um of rows, plus the 1.08 um halo of row 0, so we kept 112 rows (30.24 um). At
+global routing the band's rows are 40% full. The 89% reported at the floorplan is the design area with the
+eight slices over the core. The top's own cells take 14% of the area outside the slices.
 
 The channels and the margins carry soft placement blockages. They are kept for the clock trunk and the test
 repeaters, which are placed there by script, and without them global placement spills the band's logic up
@@ -50,15 +50,16 @@ Instance        Column  Row     x (um)     y (um)     Orientation
 ``u_slice_1``   0       1       3.024      201.42     R0
 ``u_slice_2``   0       2       3.024      371.52     R0
 ``u_slice_3``   0       3       3.024      541.62     R0
-``u_slice_4``   1       0       181.602    31.32      R0
-``u_slice_5``   1       1       181.602    201.42     R0
-``u_slice_6``   1       2       181.602    371.52     R0
-``u_slice_7``   1       3       181.602    541.62     R0
+``u_slice_4``   1       0       181.632    31.32      R0
+``u_slice_5``   1       1       181.632    201.42     R0
+``u_slice_6``   1       2       181.632    371.52     R0
+``u_slice_7``   1       3       181.632    541.62     R0
 ==============  ======  ======  =========  =========  ===========
 
-Because every slice is in R0, each ``bc_out`` bit meets the ``bc_in`` pin of the same bit in the slice
-above it, and each north ``res_in`` pin of lane k meets the south ``res_out`` pin of lane k of the slice
-above. Every hop between rows is a straight wire of 10.8 um across the channel.
+The macro placer moves column 1 from the computed 181.602 um to 181.632 um, so the central channel is 10.83
+um wide. Because every slice is in R0, each ``bc_out`` bit meets the ``bc_in`` pin of the same bit in the
+slice above it, and each north ``res_in`` pin of lane k meets the south ``res_out`` pin of lane k of the
+slice above. Every hop between rows is a straight wire of 10.8 um across the channel.
 
 Pin order
 ---------
@@ -71,32 +72,33 @@ between the two column roots, and the candidate port is at the east end.
 =====================  =========  ============  ===========
 Port                   Direction  First x (um)  Last x (um)
 =====================  =========  ============  ===========
-``ctl_clk``            in         6.000
-``ctl_rst_n``          in         6.768
-``ctl_req``            in         7.536
-``ctl_we``             in         8.304
-``ctl_addr[11:0]``     in         9.072         17.520
-``ctl_wdata[31:0]``    in         18.288        42.096
-``ctl_ack``            out        42.864
-``ctl_rdata[31:0]``    out        43.632        67.440
-``scan_en``            in         127.824
-``test_mode``          in         128.592
-``scan_in[35:0]``      in         129.360       156.240
-``scan_out[35:0]``     out        157.008       183.888
-``clk``                in         184.656
-``rst_n``              in         185.424
-``dfe_valid``          in         186.192
-``dfe_ssb``            in         186.960
-``dfe_ant0_i[11:0]``   in         187.728       196.176
-``dfe_ant0_q[11:0]``   in         196.944       205.392
-``dfe_ant1_i[11:0]``   in         206.160       214.608
-``dfe_ant1_q[11:0]``   in         215.376       223.824
-``cand_valid``         out        281.712
-``cand_data[63:0]``    out        282.480       330.864
-``cand_ready``         in         331.632
+``ctl_clk``            in         6.012
+``ctl_rst_n``          in         6.780
+``ctl_req``            in         7.548
+``ctl_we``             in         8.316
+``ctl_addr[11:0]``     in         9.084         17.532
+``ctl_wdata[31:0]``    in         18.300        42.108
+``ctl_ack``            out        42.876
+``ctl_rdata[31:0]``    out        43.644        67.452
+``scan_en``            in         127.836
+``test_mode``          in         128.604
+``scan_in[35:0]``      in         129.372       156.252
+``scan_out[35:0]``     out        157.020       183.900
+``clk``                in         184.668
+``rst_n``              in         185.436
+``dfe_valid``          in         186.204
+``dfe_ssb``            in         186.972
+``dfe_ant0_i[11:0]``   in         187.740       196.188
+``dfe_ant0_q[11:0]``   in         196.956       205.404
+``dfe_ant1_i[11:0]``   in         206.172       214.620
+``dfe_ant1_q[11:0]``   in         215.388       223.836
+``cand_valid``         out        281.724
+``cand_data[63:0]``    out        282.492       330.876
+``cand_ready``         in         331.644
 =====================  =========  ============  ===========
 
-The x values are the centres of the pins. Each group starts on the 48 nm grid of the M5 tracks. The scan
+The x values are the centres of the pins. Each group starts on an M5 track, and these lie every 48 nm from
+12 nm, as the slices' pins do. A pin off the tracks breaks the router's on-grid rule for M5. The scan
 ports start from the middle because the scan inputs of row 3 have to reach their slices within the
 functional input budget, and the middle is nearest to both columns.
 
@@ -104,9 +106,8 @@ Slice views
 -----------
 
 The top reads the slice as a hardened block: its abstract LEF and one Liberty view for each corner (slow,
-fast and typical), which the slice's flow writes in one session a corner from its latest layout. Until the
-slice is routed these views rest on its placement or clock tree and are estimates, and so is every top
-figure taken with them.
+fast and typical), which the slice's flow writes in one session a corner from its final database, timed on
+its extracted parasitics. The GDS of the top takes the slice's own final GDS.
 
 The LEF has every signal pin on M5 and the supply pins on M6, and it blocks M1 to M6 over the whole slice.
 The top therefore routes over a slice on M7 only, places cells only in the band, the channels and the
@@ -159,11 +160,18 @@ The registers that face the slices or the pins are placed by script from the dat
 Clock
 -----
 
-``clk`` enters at 184.656 um. A root buffer at the pin drives a trunk up the central channel to its middle,
+``clk`` enters at 184.668 um. A root buffer at the pin drives a trunk up the central channel to its middle,
 between rows 1 and 2, where it splits into a branch down to the middle of rows 0 and 1 and one up to the
-middle of rows 2 and 3. Each branch feeds a leaf buffer under each of its four slices, which drives the
-slice's clock pin and its four lockup latches. Every slice pin is thus five buffers and about 630 um of
-wire from the port. The trunk nets run on M6 and M7.
+middle of rows 2 and 3. Each branch feeds a row buffer in the central channel at the height of each of its
+two rows' leaves, and the row buffer drives a leaf buffer under each of the row's two slices. The leaf
+drives the slice's clock pin and its four lockup latches. Every slice pin is thus six buffers and about
+630 um of wire from the port. The trunk nets run on M6 and M7 and are named after their driver with
+``_out`` after it (``clk_leaf_6_out``).
+
+A branch that drives its four leaves directly reaches the farthest at 340 ps of slew, against the library's
+320 ps, through 190 um of M6 and M7, which the row buffers avoid. A net must never share its name with an
+instance. The extractor writes the nodes of such a net as ``name:index``, which the timer then reads as a
+pin of the instance, and sign-off finds the net unannotated.
 
 The band's registers have a tree of their own, built by the stock tree builder, whose root is fed from the
 branch of rows 0 and 1 by a buffer in the band. The band shares the trunk up to that branch with the
@@ -184,7 +192,8 @@ passes the chain in shift.
 The long test nets are buffered by script, before the flow's repairs:
 
 - every scan input and every scan output of rows 1 to 3 gets a repeater in the band and one in each channel
-  on its way, about 170 um apart
+  on its way, about 170 um apart (BUFx16f on the inputs and BUFx12f on the outputs, since a BUFx4 reached
+  355 ps of slew at the end of the 180 um leg from the first channel to the band)
 - ``scan_en``, ``test_mode`` and the slice reset climb the central channel with a trunk buffer in the band
   and in each channel, which drives that row's two slices and the next buffer
 - the nets between these repeaters run on M6 and M7
@@ -192,35 +201,93 @@ The long test nets are buffered by script, before the flow's repairs:
 In the flow ``scan_en`` is left free, so that hold is repaired on the chains, and its setup is not timed at
 the functional period. Sign-off holds it at 0 in the functional mode and at 1 in shift.
 
+With ``scan_en`` at 0 a scan input reaches only the SI pins of scan flops whose mux does not select them.
+The slice's Liberty view cannot carry that case, so its setup arc on ``scan_in`` stays, and the longest
+input (``scan_in[28]`` into ``u_slice_7``) missed the functional budget by 26 ps at global routing. The
+constraints therefore cut the setup of every ``scan_in`` path in the functional mode and in the flow, and
+shift times these paths at 5 ns. Hold stays in every mode. The cut holds only while each scan input drives
+nothing but repeaters, slice ``scan_in`` pins and SI pins. The route stage checks this on the routed
+database and writes each input's repeater count and end to ``5_route_scan_inputs.rpt``, and it fails on any
+other load.
+
+Power grid
+----------
+
+Below M7 the top repeats the slice's grid: rails on M1 and M2 and straps on M5 and M6 every 5.4 um, in the
+band, the channels and the margins. M7 straps (0.544 um, a VDD and VSS pair every 10.8 um) run north to
+south over the whole die and cross every M6 supply strap of the slices. M8 (east to west) and M9 (north to
+south) carry the supply down from the bumps and run only under the bump rows and columns.
+
+Power enters from flip-chip bumps over the block. Each rail's bumps stand on a square lattice centred on the
+die, and the other rail's lattice is offset by half a pitch in both directions, so every pad lies over the
+crossing of its own rail's M8 and M9 straps.
+
+==================================  ==================================================================
+Item                                Value
+==================================  ==================================================================
+bump pitch, each rail               50 um
+pad                                 16 x 16 um
+VDD bumps                           91, at x = 176.202 + 50 i um and y = 352.08 + 50 j um
+VSS bumps                           84, offset from VDD by 25 um in x and in y
+straps under a bump row or column   5 on M8 and 5 on M9, each 2.0 um wide and 1.2 um apart (14.8 um)
+via cut pitch, M6 to M7             0.078 um
+via cut pitch, M8 to M9             0.114 um
+M8 and M9 resistance in the flow    8.4e-3 and 8.9e-3 ohm/um
+==================================  ==================================================================
+
+The deck allows no M8 or M9 shape wider than 2 um, so the group of five straps stands in for one strap as
+wide as the pad. The cut pitches are wider than pdngen's default, whose via arrays break the V6 spacing
+rule between M6 and M7 and fail the trace of the GDS between M8 and M9. The platform gives M8 and M9 no
+resistance, which stops the drop analysis of the final report, so the flow sets them before it.
+
+The drop analysis of sign-off feeds each bump at its rail's M9 straps under the pad, three points along
+each strap (at the pad's centre row and 6 um to either side), not at one point per bump and not over every
+strap. ``make top-power-sources`` writes these points (1,365 for VDD and 1,260 for VSS) from the final
+database as a ``[power]`` table for the top's sign-off configuration.
+
+Routing and final layout
+------------------------
+
+Detailed routing uses M2 to M7, and the fill cells follow it. The kit has no antenna rules. The final stage
+extracts the routed top, runs the flow's timing and drop reports and streams the DEF with the cells' GDS
+and the slice's final GDS, whose SRAMs stay empty cells. ``make top-route`` and ``make top-final`` write
+``build/srch_top/route`` and ``build/srch_top/final``, and ``srch_top.png`` there is a picture of the whole
+top.
+
 Figures
 -------
 
-These are the figures of the last run at global routing, with the slice's views written from its clock tree,
-so they are estimates until the slice is routed.
+These are the figures of the routed top on the slice's final views and GDS. The flow's figures are the
+layout tool's, on its estimates at global routing and on its extraction at the final stage. Sign-off's are
+those of its slack, clocks, electrical and parasitics checks on the final DEF.
 
 ==========================================  ==========
 Figure                                      Value
 ==========================================  ==========
-setup WNS, SS, flow constraints             -26.2 ps
-setup TNS, SS, flow constraints             -26.2 ps
-setup WNS, SS, functional mode              -22.8 ps
-setup WNS, SS, shift mode                   0 ps
-hold WNS, FF                                +6.7 ps
+setup WNS, SS, global routing               +34.3 ps
+setup WNS, SS, final                        +32.7 ps
+setup TNS, SS, final                        0
+hold WNS, FF, final                         +5.5 ps
 global routing overflow                     0
-cells (taps included)                       38,644
-cell area (taps included)                   4,634 um2
-band rows taken                             40%
+router markers after detailed routing       0
+cells (taps included, fill left out)        38,718
+cell area (taps included)                   4,605 um2
+signal wire length                          WIRE_LENGTH
+sign-off setup, functional, SS / TT / FF    +42.1 / +212.3 / +260.1 ps
+sign-off setup, shift, SS                   +199.1 ps
+sign-off hold, both modes, FF / SS          +5.2 / +16.7 ps
+sign-off clock latency, skew, port skew     388 / 123 / 115 ps
 ==========================================  ==========
 
-The one miss is ``scan_in[28]`` into ``u_slice_7``, the longest scan input. Its input delay counts from the
-band's registers, while the slice pins are clocked about 140 ps ahead of the band and the view asks setup
-before the pin. The repeater chain takes about 250 ps for 690 um, which leaves no room.
+The worst setup paths are the divider steps of ``u_norm`` inside the band, and the worst hold paths are the
+scan links between the occupancy registers of ``u_links`` and the front-end inputs.
 
-Flat timing at the same stage, both levels on global routing estimates, gives at SS +283.8 and +204.1 ps on
-the broadcast trunks of row 3 (columns 0 and 1), +227.2 and +133.7 ps on their result lanes and +421.6 and
-+362.7 ps on the readies, and at FF +147.3, +143.2, +181.2, +183.3, +132.8 and +152.4 ps. Flat timing counts
-port budgets from the mean clock arrival of the registers of both levels, not of the band alone, so its port
-paths read differently from the top's own figures.
+Flat timing at the final stage, both levels on their extracted parasitics, reads +5.2 ps at SS (a path
+inside ``u_slice_3``) and +2.0 ps at FF. On the row 3 trunks it gives at SS +214.0 and +205.5 ps on the
+broadcast (columns 0 and 1), +269.6 and +143.1 ps on the result lanes and +430.9 and +394.7 ps on the
+readies, and at FF +153.0, +156.5, +151.7, +151.8, +137.5 and +153.6 ps in the same order. Flat timing
+counts port budgets from the mean clock arrival of the registers of both levels, not of the band alone, so
+its port paths read differently from the top's own figures.
 
 Flat timing across both levels (``make flat-timing``) reads both netlists, links the top over the eight
 slices, reads each level's parasitics (the slice's once for each copy) and times both modes at SS and FF.

@@ -8,12 +8,7 @@ read_db $::env(VIEW_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source $::env(VIEW_WIRE_RC)
-if {[grt::have_routes]} {
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
-}
+extract_parasitics -for_timing -ext_model_file $::env(VIEW_RCX_RULES)
 
 # The view counts from the block's clock pin, so the source latency is left out.
 set_clock_latency -source 0 [all_clocks]

@@ -139,9 +139,31 @@ for {set round 0} {$round < $rounds} {incr round} {
   }
 }
 
-# Each SRAM goes back to the tap of its best round.
+# Each SRAM goes back to the tap of its best round. Buffers that share a tap
+# would stand side by side on one pair of rails, where their current broke the
+# supply drop limit. Each further buffer within 2 um of another therefore
+# moves up four rows, onto rails of its own.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set near [ord::microns_to_dbu 2.0]
+set taken {}
 dict for {name buffer} $buffers {
-  hang $buffer {*}[lrange [dict get $best $name] 1 3]
+  lassign [lrange [dict get $best $name] 1 3] net x y
+  set crowded 1
+  while {$crowded} {
+    set crowded 0
+    foreach spot $taken {
+      lassign $spot other_x other_y
+      if {abs($other_x - $x) + abs($other_y - $y) < $near} {
+        set crowded 1
+        incr y [expr {4 * $row_height}]
+        break
+      }
+    }
+  }
+  lappend taken [list $x $y]
+  hang $buffer $net $x $y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 detailed_placement
 estimate_parasitics -placement

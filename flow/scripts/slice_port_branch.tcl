@@ -11,7 +11,7 @@ proc branch_slack {pin side} {
   get_property $pin slack_$side
 }
 
-proc balance_port_branches {ports} {
+proc balance_port_branches {ports {setup_margin 0}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set swapped 0
@@ -44,7 +44,7 @@ proc balance_port_branches {ports} {
     }
     set data_pin [get_pins [$register getName]/D]
     foreach inst $cells {
-      if {[branch_slack $data_pin max] >= 0} {
+      if {[branch_slack $data_pin max] >= $setup_margin} {
         break
       }
       set master [$inst getMaster]

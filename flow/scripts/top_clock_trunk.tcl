@@ -51,8 +51,11 @@ proc place_cell {master name x y} {
   return $inst
 }
 
+# A net takes the name of its driver with "_out" after it. A net named like
+# an instance makes the parasitics of its nodes read as pins of that instance,
+# and sign-off then finds the net unannotated.
 proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_out]
   $net setSigType CLOCK
   return $net
 }
@@ -62,10 +65,11 @@ proc clock_net {name} {
 # in every row of a column. The trunk climbs the central channel to its
 # middle, between rows 1 and 2, and splits there into a branch down to the
 # middle of rows 0 and 1 and one up to the middle of rows 2 and 3. Each branch
-# feeds a leaf buffer under each of its slices, which drives that slice's
-# clock pin and its four lockup latches. Every pin is thus the same five
-# buffers and about the same length of wire from the clock port. Trunk nets
-# run on M6 and M7, the only layers free over a slice.
+# feeds a row buffer for each of its rows and, through it, a leaf buffer under
+# each slice, which drives that slice's clock pin and its four lockup latches.
+# Every pin is thus the same six buffers and about the same length of wire
+# from the clock port. Trunk nets run on M6 and M7, the only layers free over
+# a slice.
 set port_net [[$block findBTerm clk] getNet]
 set port_box [[$block findBTerm clk] getBBox]
 set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
@@ -76,7 +80,7 @@ proc trunk_buffer {name x y input} {
   [$inst findITerm A] connect $input
   set net [clock_net $name]
   [$inst findITerm Y] connect $net
-  route_on_layers $name M6-M7
+  route_on_layers [$net getName] M6-M7
   return $net
 }
 
@@ -84,7 +88,7 @@ set root [place_cell BUFx16f_ASAP7_75t_SL clk_trunk_root $port_x [expr {$core_bo
 [$root findITerm A] connect $port_net
 set feed [clock_net clk_trunk_root]
 [$root findITerm Y] connect $feed
-route_on_layers clk_trunk_root M6-M7
+route_on_layers [$feed getName] M6-M7
 
 set rise [trunk_buffer clk_trunk_rise $middle_x [lindex $::channel_y 1] $feed]
 set split_y [expr {([lindex $::channel_y 1] + [lindex $::channel_y 2]) / 2}]
@@ -93,16 +97,21 @@ set branches [list \
   [trunk_buffer clk_trunk_low $middle_x [expr {([lindex $::row_y 0] + [lindex $::row_y 1]) / 2}] $split] \
   [trunk_buffer clk_trunk_high $middle_x [expr {([lindex $::row_y 2] + [lindex $::row_y 3]) / 2}] $split]]
 
+# A branch that drove its four leaves directly reached the farthest at 340 ps
+# of slew, against the 320 ps limit, through 190 um of M6 and M7. Each branch
+# therefore feeds a row buffer in the central channel at the height of each of
+# its two rows' leaves, and that buffer drives the two leaves of its row.
 set leaves {}
 for {set row 0} {$row < 4} {incr row} {
   set y [expr {$row == 0 ? $leaf_y : [lindex $::channel_y $row]}]
+  set row_net [trunk_buffer clk_trunk_row_$row $middle_x $y [lindex $branches [expr {$row / 2}]]]
   foreach slice [list $row [expr {$row + 4}]] {
     set inst [$block findInst u_slice_$slice]
     set pin [$inst findITerm clk]
     set box [$pin getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set leaf [place_cell BUFx24_ASAP7_75t_SL clk_leaf_$slice $x $y]
-    [$leaf findITerm A] connect [lindex $branches [expr {$row / 2}]]
+    [$leaf findITerm A] connect $row_net
     set net [clock_net clk_leaf_$slice]
     [$leaf findITerm Y] connect $net
     $pin connect $net
@@ -131,7 +140,7 @@ foreach iterm [$port_net getITerms] {
     incr moved
   }
 }
-puts "clock: trunk of 5 buffers, 8 leaves and the band feed before $moved tree roots"
+puts "clock: trunk of 6 buffers, 8 leaves and the band feed before $moved tree roots"
 
 # BALANCE
 # The slice pins are evened out to the latest of them, and the band's

@@ -11,10 +11,11 @@ proc bus {name width} {
 
 # The flow sources this file inside a procedure, so the pitch is global.
 set ::pin_pitch 0.768
-# A group starts on the M5 track grid (48 nm), as the pins of the slices do.
+# A group starts on an M5 track (48 nm pitch from 12 nm), as the pins of the
+# slices do. A pin off the tracks breaks the router's on-grid rule.
 proc place_group {names start} {
   set length 0.192
-  set x [expr {round($start / 0.048) * 0.048}]
+  set x [expr {0.012 + round(($start - 0.012) / 0.048) * 0.048}]
   foreach name $names {
     place_pin -pin_name $name -layer M5 -location [list $x [expr {$length / 2}]] -pin_size [list 0.024 $length]
     set x [expr {$x + $::pin_pitch}]

@@ -181,7 +181,9 @@ for {set chain 0} {$chain < 32} {incr chain} {
 
 # SCAN OUTPUTS
 # The same way back, from the test mode gate after the lockup latch to the
-# port buffer. These paths are timed in shift alone.
+# port buffer. These paths are timed in shift alone. The leg from the first
+# channel down to the band is 180 um of M6 and M7, which a BUFx4 drove at
+# 355 ps of slew in sign-off's extraction, so the repeaters are BUFx12f.
 for {set chain 0} {$chain < 32} {incr chain} {
   set slice [expr {$chain / 4}]
   set row [expr {$slice % 4}]
@@ -204,7 +206,7 @@ for {set chain 0} {$chain < 32} {incr chain} {
   for {set channel 1} {$channel < $row} {incr channel} {
     lappend points [list $x [lindex $::channel_y $channel]]
   }
-  incr repeaters [repeat $load $points BUFx4_ASAP7_75t_R scan_out_${chain}_repeater]
+  incr repeaters [repeat $load $points BUFx12f_ASAP7_75t_R scan_out_${chain}_repeater]
 }
 
 # TRUNKS

@@ -9,7 +9,11 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
-export PDN_M5_WIDTH = 0.12
+
+# The SRAM current reaches the M6 pins through the M5 to M6 vias, whose cuts
+# gave most of the SRAMs' supply drop at 0.12 um (two cuts a crossing). The
+# next width that M5 allows, 0.216 um, takes four.
+export PDN_M5_WIDTH = 0.216
 export PDN_M5_SPACING = 0.072
 export PDN_M5_PITCH = 5.376
 export PDN_M5_OFFSET = 0.30

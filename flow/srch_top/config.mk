@@ -28,3 +28,4 @@ include $(PROJECT_DIR)/flow/srch_top/floorplan.mk
 include $(PROJECT_DIR)/flow/srch_top/place.mk
 include $(PROJECT_DIR)/flow/srch_top/cts.mk
 include $(PROJECT_DIR)/flow/srch_top/route.mk
+include $(PROJECT_DIR)/flow/srch_top/final.mk

@@ -23,3 +23,8 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# BUMPS
+# Flip-chip bumps over the block, one lattice for each rail.
+export TOP_BUMP_PITCH = 50
+export TOP_BUMP_PAD = 16
