@@ -407,7 +407,7 @@ CI_SUMMARY := $(CI_LOGS)/summary.txt
 CI_FUNCTION_PARTS := ci-slice-function ci-top-function
 CI_LAYOUT_PARTS := ci-flow top-place slice-eqcheck ci-slice-early ci-top-early ci-slice-floorplan \
   ci-top-floorplan ci-slice-vt ci-top-vt
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 
 .PHONY: ci $(CI_FUNCTION_PARTS) $(CI_LAYOUT_PARTS) slice-eqcheck check-slice-equivalence
 .PHONY: check-slice-floorplan check-top-floorplan check-slice-vt check-top-vt

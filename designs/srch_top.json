@@ -72,7 +72,8 @@
       "+test=limits",
       "+test=last_peak",
       "+test=ties",
-      "+test=freq_rule"
+      "+test=freq_rule",
+      "+test=long_window"
     ]
   },
   "spec": "doc/plan.rst",

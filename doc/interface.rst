@@ -158,7 +158,9 @@ taps 4g to 4g+3 of root ``REPLICA_PTR[7:6]``, with g = ``REPLICA_PTR[5:0]``, and
 ``REPLICA_PTR`` (wrapping from 255 to 0, so the next root follows on). Tap 4g+k sits in bits 6k+5 to 6k:
 bits 6k+2 to 6k are I and bits 6k+5 to 6k+3 are Q. With root 3 the write changes no replica but still
 moves the pointer. The replica store is not cleared by any reset; its contents are undefined from power-up
-until written.
+until written. A ``REPLICA_DATA`` write acknowledged fewer than 16 ``clk`` cycles before a main reset may
+be cut off inside the slices, and the replica word then keeps its old taps, so the DSP loads the replicas
+again after a main reset before it starts a search.
 
 Collisions and order
 ~~~~~~~~~~~~~~~~~~~~

@@ -118,45 +118,49 @@ Runs
 ----
 
 Each run is one plusargs entry, ``+test=NAME``. Cycles are ``clk`` cycles at 904 ps. Wall times are
-those of the sign-off command's bench check (Verilator 5.046, one core, load average about 4).
+those of the sign-off command's bench check (Verilator 5.046, one core, load average about 12).
 
 ================  ========================================================================  ===========  ======  =======  ======
 Run               Content                                                                   Findings     Second  Cycles   Wall s
                                                                                                          review
 ================  ========================================================================  ===========  ======  =======  ======
-``workload``      sustained 7.68 Msps without a gap; four periods of 128 positions over     R1, R4, R11          114,387  2.5
+``workload``      sustained 7.68 Msps without a gap; four periods of 128 positions over     R1, R4, R11          114,387  3.9
                   16 hypotheses, PSS roots 1 and 0 at +11.3 and -21.7 kHz in noise, about
                   600 candidates; prints ``FIGURE msps``
-``registers``     reset values of every register and of 13 unused addresses, masks of       R1, R9       c       75,284   2.4
+``registers``     reset values of every register and of 13 unused addresses, masks of       R1, R9       c       75,284   2.0
                   four patterns, writes to read-only and unused addresses, 12 aliases,
                   back-to-back requests, ``REPLICA_PTR`` increment and wrap, root 3,
                   replica load, W1C bits, ``SAMPLE_OVERRUN`` at 100 and 143 cycles; every
                   configuration write and a start refused in the accumulate phase,
                   writes refused in readout and list phase, then the same search again
-``resets``        main reset mid-search, then a new search with the strobe in the first     R6, R7, R8           96,431   2.5
+``resets``        main reset mid-search, then a new search with the strobe in the first     R6, R7, R8           96,431   2.8
                   slot; a sample at E2 dropped and one at E3 taken; control resets in
                   transfers during a search; both resets at minimum length together,
                   each alone, requests at F3; main reset with a list held back
-``reset_sweep``   the four reset sweeps above                                               R7                   30,520   0.7
-``backpressure``  ``cand_ready`` low across two starts: the second refused and flagged in   R9                   56,994   1.6
+``reset_sweep``   the four reset sweeps above                                               R7                   30,520   0.9
+``backpressure``  ``cand_ready`` low across two starts: the second refused and flagged in   R9                   56,994   1.7
                   the list phase, strobes without effect, the first list intact at 35%
                   ready; the next start taken
-``zero_input``    all-zero input gives an empty list; a window of 1,024 positions with one  R5           a       175,614  6.0
+``zero_input``    all-zero input gives an empty list; a window of 1,024 positions with one  R5           a       175,614  5.2
                   non-zero position, metric 2\ :sup:`20`, powers equal to ``THRESHOLD``
                   left out
-``limits``        one-position window over 64 periods on 64 consecutive strobes, first                            81,618   1.3
+``limits``        one-position window over 64 periods on 64 consecutive strobes, first                            81,618   2.0
                   saturating in period 59; ``WIN_OFFSET`` 0x12F, a strobe in the offset
-``ties``          fraction bits keep a peak of hypothesis 15 that an integer metric would   R5           d       117,330  2.5
+``ties``          fraction bits keep a peak of hypothesis 15 that an integer metric would   R5           d       117,330  3.2
                   push out; ``FREQ_BASE`` = ``FREQ_STEP`` = 0 and roots 0 and 1 equal: 128
                   equal metrics listed by hypothesis, root and position
-``last_peak``     hypotheses 480 kHz apart, the peak at the last position of hypothesis 15  R4           b       66,642   1.2
+``last_peak``     hypotheses 480 kHz apart, the peak at the last position of hypothesis 15  R4           b       66,642   1.8
                   root 2, slice 7 with the most candidates
-``freq_rule``     after ``FREQ_BASE`` and after ``FREQ_STEP``: a strobe at 254 samples      R11                  101,166  1.9
+``freq_rule``     after ``FREQ_BASE`` and after ``FREQ_STEP``: a strobe at 254 samples      R11                  101,166  2.5
                   ignored, one at 255 starts period 0
+``long_window``   ``FREQ_STEP`` 30 kHz; 1,024 positions with nine PSS peaks, one in every                        269,970  8.0
+                  quarter of hypotheses 0 and 1 and one in quarter 2 of hypothesis 5, all
+                  listed; then constant replicas and a growing tone between hypotheses 12
+                  and 13, whose six window sums have bit 23 set and all reach the list
 ================  ========================================================================  ===========  ======  =======  ======
 
-The ten runs take 0.92 million cycles. Built and run by the sign-off command they took 22.5 s together,
-and 13 s from our own build on a quiet machine. The same runs pass in the four-state simulator (see
+The eleven runs take 1.19 million cycles. Built and run by the sign-off command they took 33.9 s
+together, of which ``long_window`` took 8.0 s. All eleven pass in the four-state simulator (see
 tools/), which is the check of R8: no control output is unknown after reset.
 
 Second-review cases
@@ -193,6 +197,98 @@ Review findings
 
 R2, R3, R10, R12 and R13 concern timing, the power grid, the outline, the netlist and the flow, and are
 checked by sign-off and the flow, not by the bench.
+
+Mutants
+-------
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20 in control logic, once at
+the level of ``srch_slice`` (the bench sees it as ``dut.u_slice_0``) and once at ``srch_top``. A mutant
+is caught when some run fails or hangs, and the bars are 26 of 30 and 14 of 20. The draw follows the
+text of each expression, so it stays put while the RTL is unchanged. The figures for eleven runs come
+from ``signoff run signoff/srch_slice.toml --only mutants`` and ``signoff run signoff/srch_top.toml
+--only mutants`` (reports in ``build/signoff/v2_mut_slice`` and ``build/signoff/v2_mut_top``). The
+figures for ten runs are those of the same check before ``long_window`` was added.
+
+============  =======  =========  ===========  ==========
+Level         Draw     Ten runs   Eleven runs  Bar
+============  =======  =========  ===========  ==========
+srch_slice    all      24 of 30   26 of 30     26 of 30
+srch_slice    control  18 of 20   18 of 20     14 of 20
+srch_top      all      24 of 30   26 of 30     26 of 30
+srch_top      control  19 of 20   19 of 20     14 of 20
+============  =======  =========  ===========  ==========
+
+``long_window`` catches four mutants that the ten runs let through:
+
+- ``u_accum.store_enable[1]`` stuck at 0 in slice 0. Bank 1 (hypothesis 0, positions 256 to 511) is
+  never written, and the peak at position 330 is replaced by words that were never stored.
+- ``u_accum.accum_data[147]`` stuck at 1 in the scan of slice 0. Bit 19 of root 0 in bank 2
+  (hypothesis 0, positions 512 to 767) lifts every position of that quarter over ``THRESHOLD``.
+- ``u_links.g_link[6].g_entry[1].data[23]`` stuck at 0. Link 6 writes its four entries in turn, so
+  one of the six sum words of slice 6 always passes entry 1. All six sums have bit 23 set and every
+  hypothesis and root of slice 6 has a listed candidate, so the lost bit shows in a metric.
+- the clock of ``u_slice_2.u_accum.g_bank[6]`` inverted. The bank then answers half a cycle after its
+  address, and in the scan the next read replaces the word before it is taken. The peak of
+  hypothesis 5 at position 640 (bank 6) is listed at position 639.
+
+Before ``long_window`` no run had power at positions 256 to 1,023 of a slice other than in the single
+pulse of ``zero_input``, so the upper accumulator banks were never checked with data.
+
+Survivors
+~~~~~~~~~
+
+We found no test for the survivors below. Most change no value that a zero-delay simulation can see at
+the ports. The proof that would set them aside does not finish on a design of this size.
+
+==========  ===========================================  ================================================
+Level       Mutant                                       Reason
+==========  ===========================================  ================================================
+srch_slice  ``u_derot.u_cg_increment.enable`` stuck at   Clock gate held open. The register behind it
+            1 (all), ``u_align.u_cg_align``              loads again, with the same value or with one
+            ``enable_or_reset`` stuck at 1 (all)         that is replaced before it is used, so only
+                                                         power changes.
+srch_slice  ``u_align.coarse_load`` with                 The coarse shift register also loads in the
+            ``slot_cycle[1:0] == 2'b10`` stuck at 1      three cycles between fine loads. The fine stage
+            (all)                                        takes it only at cycles 3 mod 4, after a load at
+                                                         2 mod 4 from the same replica window, so the
+                                                         aligned taps do not change.
+srch_slice  ``u_align.fine_load`` with ``slot_lanes``    Extra fine loads in slots without lanes. We
+            stuck at 1 (all)                             expect their aligned taps to be reloaded before
+                                                         the next slot with lanes uses them.
+srch_slice  ``u_mean.update_valid`` with                 The sum register loads on the cycles without a
+            ``result_valid`` inverted (control)          result, from update registers that still hold
+                                                         the last result, which writes the same value.
+                                                         The last update of a window lands one cycle
+                                                         later, long before the sum words are read.
+                                                         ``long_window`` checks sums that differ by
+                                                         hypothesis and root and it still passes.
+srch_slice  reset of ``u_replica.store_enable`` lost     Only a replica store that is under way in the
+            (control)                                    slice when the main reset is asserted now
+                                                         completes. The interface note does not say
+                                                         whether a ``REPLICA_DATA`` write performed just
+                                                         before a main reset must reach the store, so
+                                                         the bench keeps out of that window.
+srch_top    clock pin of                                 The sum register takes its data at the falling
+            ``u_norm.g_hypothesis[12].g_root[1]``        edge of the same cycle. Data and enable hold
+            ``.u_cg_sum.u_icg`` inverted (all)           from the rising edge, so every rising edge sees
+                                                         the same values. Only timing can show it.
+srch_top    ``u_slice_0.u_ctrl.frequency_base[8]``       The increment of hypotheses 0 and 1 is off by
+            inverted (all)                               256. The angle is phase bits 31:24, so n
+                                                         samples after a phase restart it is one step
+                                                         (1.4 degrees) off with a chance of about
+                                                         n / 65,536, and such a step seldom changes a
+                                                         rounded window sample. No run has more than
+                                                         1,840 samples after a restart.
+srch_top    ``u_norm.g_step[5].zero`` stuck at 0 (all)   The flag marks a window sum of 0. The power of a
+                                                         candidate is above ``THRESHOLD``, so at least 1,
+                                                         and is a term of its own window sum. No input
+                                                         sets the flag.
+srch_top    ``u_slice_0.u_derot.u_cg_increment``         Clock gates held open, as in the slice.
+            ``enable_or_reset`` with ``rst_n`` stuck at
+            0 (all), ``u_slice_3.u_derot``
+            ``.u_cg_increment.enable`` stuck at 1
+            (control)
+==========  ===========================================  ================================================
 
 Readings of the interface note
 ------------------------------

@@ -918,6 +918,94 @@ def freq_rule():
     return sc
 
 
+# LONG WINDOW AND LARGE SUMS
+
+LONG_STEP = 0x01000000                 # 30 kHz, so a burst on one hypothesis is nulled in the others
+LONG_LENGTH = 1024
+LONG_PEAKS = ((0, 0, 100), (0, 1, 330), (0, 2, 600), (0, 0, 880),
+              (1, 2, 180), (1, 0, 460), (1, 1, 700), (1, 2, 1000), (5, 1, 640))
+SUM_LENGTH = 96
+SUM_GROWTH = 1.001                     # tone amplitude per sample, so later positions rank first
+SUM_REPLICAS = (3 + 3j, -4 + 2j, 1 - 4j)
+
+
+def long_search(sc, threshold):
+    configure(sc, LONG_LENGTH, periods=1, threshold=threshold)
+    sc.start()
+    lead = 260
+    signal = sc.signal(lead + LONG_LENGTH + 2, 111)
+    signal.noise(60)
+    strobe = signal.first + lead
+    signal.strobe(strobe)
+    for hypothesis, root, position in LONG_PEAKS:
+        hz = increment_to_hz(increment(hypothesis, step=LONG_STEP))
+        signal.burst(strobe + position - 255, pss_waveform(root), 600, hz, gains=(1.0, 0.7 + 0.4j))
+    sc.feed(signal)
+    return sc.model.last_accum
+
+
+def sum_search(sc, amplitude, threshold):
+    configure(sc, SUM_LENGTH, periods=1, threshold=threshold)
+    sc.start()
+    lead = 260
+    signal = sc.signal(lead + SUM_LENGTH + 2, 121)
+    inc = (increment(12, step=LONG_STEP) + increment(13, step=LONG_STEP)) // 2
+    n = np.arange(signal.first, signal.first + signal.x.shape[1])
+    envelope = amplitude * SUM_GROWTH ** (n - signal.first)
+    rotation = np.exp(2j * np.pi * inc * n / 2 ** 32)
+    signal.x[0] = envelope * rotation
+    signal.x[1] = 0.8j * envelope * rotation
+    signal.noise(3)
+    signal.strobe(signal.first + lead)
+    sc.feed(signal)
+    return sc.model.last_accum
+
+
+def long_window():
+    sc = Scenario("long_window")
+    sc.filler_sigma = 60
+    load_replicas(sc, pss_replicas())
+    sc.go()
+    sc.write(m.FREQ_STEP, LONG_STEP)
+
+    sc.note("1024 positions with peaks in every quarter of slice 0 and in quarter 2 of hypothesis 5")
+    probe = sc.fork()
+    accum = long_search(probe, m.ACCUM_MAX)
+    peaks = [int(accum[h, r, p]) for h, r, p in LONG_PEAKS]
+    beside = [int(accum[h, r, p + side]) for h, r, p in LONG_PEAKS for side in (-1, 1) if p + side < LONG_LENGTH]
+    threshold = max(beside)
+    if threshold >= min(peaks):
+        raise ValueError("long_window: peaks too close to their neighbours")
+    long_search(sc, threshold)
+    words = sc.wait_list()
+    listed = entries(words)
+    for hypothesis, root, position in LONG_PEAKS:
+        if (hypothesis, root, position) not in listed:
+            raise ValueError(f"long_window: peak {hypothesis} {root} {position} not listed in {listed}")
+    sc.read(m.STATUS)
+
+    sc.note("window sums of slice 6 with bit 23 set, every hypothesis and root of slice 6 listed")
+    replicas = [np.full(256, value) for value in SUM_REPLICAS]
+    load_replicas(sc, replicas)
+    sc.pad()
+    for amplitude in range(1150, 1400, 4):
+        probe = sc.fork()
+        accum = sum_search(probe, amplitude, m.ACCUM_MAX)
+        sums = accum.sum(axis=2)
+        if all((int(sums[h, r]) >> 23) & 1 for h in (12, 13) for r in range(3)):
+            break
+    else:
+        raise ValueError("long_window: no amplitude sets bit 23 of the slice 6 sums")
+    others = np.delete(accum, [12, 13], axis=0)
+    sum_search(sc, amplitude, int(others.max()))
+    words = sc.wait_list()
+    pairs = {(h, r) for h, r, _ in entries(words)}
+    if pairs != {(h, r) for h in (12, 13) for r in range(3)}:
+        raise ValueError(f"long_window: listed {sorted(pairs)}")
+    sc.read(m.STATUS)
+    return sc
+
+
 BUILDERS = {
     "workload": workload,
     "registers": registers,
@@ -929,6 +1017,7 @@ BUILDERS = {
     "ties": ties,
     "last_peak": last_peak,
     "freq_rule": freq_rule,
+    "long_window": long_window,
 }
 
 
