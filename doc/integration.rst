@@ -259,7 +259,8 @@ Figures
 
 These are the figures of the routed top on the slice's final views and GDS. The flow's figures are the
 layout tool's, on its estimates at global routing and on its extraction at the final stage. Sign-off's are
-those of its slack, clocks, electrical and parasitics checks on the final DEF.
+those of its slack, clocks, electrical and parasitics checks on the final DEF. Its placement, macros, grid,
+routing, sdc, constrained and exceptions checks pass on the same DEF, with no router marker, open or short.
 
 ==========================================  ==========
 Figure                                      Value
@@ -272,7 +273,7 @@ global routing overflow                     0
 router markers after detailed routing       0
 cells (taps included, fill left out)        38,718
 cell area (taps included)                   4,605 um2
-signal wire length                          WIRE_LENGTH
+signal wire length, vias                    232,183 um, 252,983
 sign-off setup, functional, SS / TT / FF    +42.1 / +212.3 / +260.1 ps
 sign-off setup, shift, SS                   +199.1 ps
 sign-off hold, both modes, FF / SS          +5.2 / +16.7 ps
