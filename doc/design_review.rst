@@ -33,15 +33,17 @@ First review
      - serious
      - Each segment has its own budget (register branch 150 ps, feedthrough 110 ps, 185 ps allowance),
        port registers sit at the pins, and the own link's ready loads one flop.
-     - slice sign-off timing with the budgets of the specification, section "Slice port budgets"; flat
-       timing of row 3's trunk and result lanes at SS and FF
+     - slice sign-off timing with the budgets of the specification, section "Slice port budgets" (run
+       slice-s2: setup +6.3 ps, hold +1.4 ps); flat timing of row 3's trunk and result lanes at SS and FF
+       (run top-r6: +143 ps or more at SS)
    * - R3
      - About 250 to 300 mW over 0.23 mm2 with one feed point per 50 um bump drops 1.8 to 2.2% in the top
        alone.
      - serious
      - Each bump feeds the straps under its 16 um pad; M8 and M9 are widened under the pads and given
        their resistance; the 2% limit is shared as 0.4% slice and 1.6% top.
-     - both levels' IR figures and their sum per rail (own script)
+     - both levels' IR figures and their sum per rail (slice-s2: 0.32% per rail; the top's drop and the
+       sum are not yet measured)
    * - R4
      - With 1,024 positions over four periods, position 0 is final about 147,000 cycles before its window's
        mean exists, and nothing stores candidates.
@@ -89,7 +91,7 @@ First review
      - moderate
      - The outline is derived from the first synthesis' area (specification, section "Size"), with room for
        the SRAM hold buffers in the pin gaps.
-     - floorplan check script on the first floorplan (utilization at start)
+     - floorplan check script on the first floorplan (utilization at start): 55.5% against 54%, open
    * - R11
      - Only 24 and 32 divide 3,072 in the accepted range; 40 lanes would take 84 cycles and need 640 bits a
        cycle.
@@ -101,12 +103,12 @@ First review
      - Rows 1 to 3 have a south lane 3 with no partner, so six ``res_out_ready[3]`` pins are undriven.
      - minor
      - The top ties them high.
-     - structure check of the top netlist (sign-off ``structure``)
+     - structure check of the top netlist (sign-off ``structure``, not yet run on the top)
    * - R13
      - The platform's stock don't-use list bars ``SDF*`` and ``ICG*``.
      - minor
      - The flow lifts both entries.
-     - floorplan and scan check script in CI (scan flops and clock gates in the placed netlist)
+     - floorplan and scan check script in CI (5,489 scan flops and 13 clock gates in the placed slice)
 
 Second review
 -------------

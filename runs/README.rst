@@ -88,6 +88,28 @@ something.
      - 0
      - 29,275
      - ``slice_global_route.rst``
+   * - slice-s1
+     - acd8e0d
+     - slice
+     - sign-off (full)
+     - -1.7 (sign-off)
+     - -4.1
+     - +6.4
+     - 0
+     - 0
+     - 29,275
+     - ``slice_signoff_1.rst``
+   * - slice-s2
+     - 5abee73
+     - slice
+     - sign-off (full)
+     - +6.3 (sign-off)
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - -
+     - ``slice_signoff_2.rst``
    * - top-2
      - 8bc1cd2
      - top
@@ -132,6 +154,17 @@ something.
      -
      - 38,644
      - ``top_clock_tree.rst``
+   * - top-r6
+     - 5abee73
+     - top
+     - final, sign-off timing items
+     - +42.1 (sign-off)
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 22,424
+     - ``top_route.rst``
 
 (1) All of it on the feedthrough outputs, from the layout tool's reading of output-delay reference pins;
 every feedthrough is within its 110 ps budget pin to pin (87.9 ps at most).
