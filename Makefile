@@ -512,3 +512,15 @@ check-slice-vt:
 
 check-top-vt:
 	$(call layout_check,TOP,srch_top,scripts/check_vt_share.tcl,CHECK_SLVT_PERCENT=$(SLVT_PERCENT))
+
+# SIGN-OFF
+# Both levels to GDS, the sign-off command on each (slice first, since the top's levels check reads
+# its verdict), then the project's own checks. Every part runs; the target fails if any failed.
+.PHONY: signoff
+signoff: slice-final top-final
+	@status=0; \
+	signoff run signoff/srch_slice.toml --out $(BUILD)/signoff/srch_slice || status=1; \
+	signoff run signoff/srch_top.toml --out $(BUILD)/signoff/srch_top || status=1; \
+	$(MAKE) --no-print-directory check-slice-floorplan check-top-floorplan check-slice-vt check-top-vt || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	exit $$status

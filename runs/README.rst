@@ -110,6 +110,17 @@ something.
      - 0
      - -
      - ``slice_signoff_2.rst``
+   * - slice-s3
+     - 64c3f39
+     - slice
+     - sign-off (full)
+     - pass
+     - 0
+     - pass
+     - 0
+     - 0
+     - -
+     - ``slice_signoff_2.rst``
    * - top-2
      - 8bc1cd2
      - top

@@ -45,3 +45,10 @@ The IR sources model ``u_slice_0``'s place in the top. A separate run with the s
 column (``u_slice_4`` to ``u_slice_7``) read 0.33% and 0.31%. The hold side of the register branch, +1.4 ps
 at FF, is thinner than before; flat timing with the top has not been run on these views. SRAM-bound
 figures rest on the macros' typical-only views and are estimates.
+
+A third full run (slice-s3, commit 64c3f39 with the bench of b680666 and the fixed bench check of d75a39a)
+passed every check but two: ``faults``, whose planted faults ``routing_above_m6`` and
+``feedthrough_pin_off_its_input`` were not reported by the damaged copies' checks (the same eleven faults
+were all caught in a faults-only run shortly before), and ``record``, which is open until a recording run.
+Gate simulation passed 22 of 22 items and mutants passed at both draws. The cause of the two fault misses is
+not found yet; both stand in ``signoff/pending``.
