@@ -163,17 +163,18 @@ $(SLICE_KEYS)/grt.done: $(SLICE_KEYS)/grt.key
 # A target of its own, outside the chain of the views, while timing is judged
 # at global route. The routed slice is timed on extracted parasitics, and the
 # register branches get their SLVT swaps again on those.
-BRANCH_SETUP_MARGIN := 4
+BRANCH_SETUP_MARGIN := 3
+BRANCH_HOLD_MARGIN := 2.5
 
 $(SLICE_KEYS)/route.key: FORCE $(SLICE_KEYS)/grt.done
 	$(call write_key,$@,$(SLICE_KEYS)/grt.done flow/scripts/slice_route_timing.tcl flow/scripts/slice_budgets.tcl \
-	  flow/scripts/slice_port_branch.tcl,$(BRANCH_SETUP_MARGIN))
+	  flow/scripts/slice_port_branch.tcl,$(BRANCH_SETUP_MARGIN) $(BRANCH_HOLD_MARGIN))
 
 $(SLICE_KEYS)/route.done: $(SLICE_KEYS)/route.key
 	$(call begin_stage,srch_slice,route)
 	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	. $(SLICE_VARS) && ROUTE_ODB=$(SLICE_RESULTS)/5_route.odb SLICE_SDC=constraints/srch_slice.sdc \
-	  BRANCH_SETUP_MARGIN=$(BRANCH_SETUP_MARGIN) ROUTE_REPORT=$(SLICE_REPORTS)/5_route_timing.rpt \
+	  BRANCH_SETUP_MARGIN=$(BRANCH_SETUP_MARGIN) BRANCH_HOLD_MARGIN=$(BRANCH_HOLD_MARGIN) ROUTE_REPORT=$(SLICE_REPORTS)/5_route_timing.rpt \
 	  $(LAYOUT_SCRIPT_CMD) flow/scripts/slice_route_timing.tcl \
 	  > $(SLICE_LOGS)/5_route_timing.log 2>&1
 	$(call export_layout,SLICE,5_route)
@@ -230,9 +231,11 @@ $(SLICE_KEYS)/abstract.key: FORCE $(SLICE_KEYS)/final.done
 $(SLICE_KEYS)/abstract.done: $(SLICE_KEYS)/abstract.key
 	$(call begin_stage,srch_slice,abstract)
 	@mkdir -p $(BUILD)/srch_slice/abstract
-	$(call block_view,SLICE,srch_slice,slow,VIEW_LEF=$(BUILD)/srch_slice/abstract/srch_slice.lef)
+	$(call block_view,SLICE,srch_slice,slow,VIEW_LEF=$(BUILD)/srch_slice/abstract/srch_slice.lef \
+	  VIEW_LATENCY=$(BUILD)/srch_slice/abstract/srch_slice_slow.latency)
 	$(foreach corner,$(filter-out slow,$(VIEW_CORNERS)),$(call block_view,SLICE,srch_slice,$(corner),)$(newline))
 	$(call end_stage,srch_slice,abstract,$(BUILD)/srch_slice/abstract/srch_slice.lef \
+	  $(BUILD)/srch_slice/abstract/srch_slice_slow.latency \
 	  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/srch_slice/abstract/srch_slice_$(corner).lib))
 
 # TOP
@@ -363,16 +366,19 @@ define flat_run
 . $(SLICE_VARS) && FLAT_LIB_FILES="$$$(shell echo $(2) | tr a-z A-Z)_LIB_FILES" SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) \
   FLAT_TOP_NETLIST=$(FLAT)/srch_top.v FLAT_SLICE_NETLIST=$(FLAT)/srch_slice.v FLAT_TOP_SPEF=$(FLAT)/srch_top.spef \
   FLAT_SLICE_SPEF=$(FLAT)/srch_slice.spef FLAT_SDC=constraints/srch_top.sdc FLAT_REPORT=$(FLAT)/$(1)_$(2).rpt \
-  $(LAYOUT_SCRIPT_CMD) scripts/flat_timing.tcl > $(FLAT)/$(1)_$(2).log 2>&1 || { tail -20 $(FLAT)/$(1)_$(2).log; exit 1; }
-@grep '^flat timing' $(FLAT)/$(1)_$(2).log
+  $(LAYOUT_SCRIPT_CMD) scripts/flat_timing.tcl > $(FLAT)/$(1)_$(2).log 2>&1 || echo $(1)_$(2) >> $(FLAT)/failed
+@grep '^flat timing' $(FLAT)/$(1)_$(2).log || tail -20 $(FLAT)/$(1)_$(2).log
 endef
 
+# Every mode and corner runs, and the target fails after them if one failed.
 .PHONY: flat-timing
 flat-timing:
 	@mkdir -p $(FLAT)
+	@rm -f $(FLAT)/failed
 	$(call flat_export,TOP,srch_top)
 	$(call flat_export,SLICE,srch_slice)
 	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_run,$(mode),$(corner))$(newline)))
+	@! test -e $(FLAT)/failed || { echo "flat timing failed: $$(cat $(FLAT)/failed)"; exit 1; }
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-abstract ci-flow
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
@@ -511,7 +517,36 @@ check-slice-vt:
 	$(call layout_check,SLICE,srch_slice,scripts/check_vt_share.tcl,CHECK_SLVT_PERCENT=$(SLVT_PERCENT))
 
 check-top-vt:
-	$(call layout_check,TOP,srch_top,scripts/check_vt_share.tcl,CHECK_SLVT_PERCENT=$(SLVT_PERCENT))
+	$(call layout_check,TOP,srch_top,scripts/check_vt_share.tcl,CHECK_SLVT_PERCENT=$(SLVT_PERCENT) \
+	  CHECK_BLOCK_DEF=$(BUILD)/srch_slice/place/srch_slice.def CHECK_BLOCK_LEFS="$$(. $(SLICE_VARS) && echo $$ADDITIONAL_LEFS)")
+
+# NETLIST SIMULATION
+include tools/scan_shift.mk tools/netlist_sim.mk
+
+# BUS NETS AND IR DROP OVER THE LEVELS
+# The drop of each rail adds up over the levels, so the sum of the two sign-off figures is judged.
+BUS_MIN_LENGTH_UM := 100
+BUS_DETOUR_RATIO := 1.25
+IR_SUM_PCT := 2
+IR_RAILS := VDD VSS
+BUS_NETS_DEF ?= $(BUILD)/srch_top/final/srch_top.def
+IR_SLICE_REPORT ?= $(BUILD)/signoff/srch_slice/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/srch_top/report.json
+
+.PHONY: bus-nets ir-sum
+bus-nets:
+	@mkdir -p $(BUILD)/busir
+	@. $(TOP_VARS) && CHECKS='$(CHECKS)' CHECK_DEF=$(BUS_NETS_DEF) CHECK_BUS_MIN_UM=$(BUS_MIN_LENGTH_UM) \
+	  CHECK_BUS_RATIO=$(BUS_DETOUR_RATIO) CHECK_PENDING=signoff/pending CHECK_KEY=srch_top_check_bus_nets \
+	  $(OPENROAD) -no_init -threads 1 -exit scripts/check_bus_nets.tcl > $(BUILD)/busir/bus_nets.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|OPEN|bus nets|worst)|^  ' $(BUILD)/busir/bus_nets.log \
+	  || tail -20 $(BUILD)/busir/bus_nets.log; exit $$status
+
+ir-sum:
+	@mkdir -p $(BUILD)/busir
+	@CHECKS='$(CHECKS)' CHECK_SLICE_REPORT=$(IR_SLICE_REPORT) CHECK_TOP_REPORT=$(IR_TOP_REPORT) \
+	  CHECK_IR_SUM_PCT=$(IR_SUM_PCT) CHECK_IR_RAILS='$(IR_RAILS)' CHECK_PENDING=signoff/pending \
+	  CHECK_KEY=check_ir_sum tclsh scripts/check_ir_sum.tcl 2>&1 | tee $(BUILD)/busir/ir_sum.log
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on each (slice first, since the top's levels check reads
@@ -523,4 +558,7 @@ signoff: slice-final top-final
 	signoff run signoff/srch_top.toml --out $(BUILD)/signoff/srch_top || status=1; \
 	$(MAKE) --no-print-directory check-slice-floorplan check-top-floorplan check-slice-vt check-top-vt || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	for check in scan-shift-slice scan-shift-top reset-x-slice reset-x-top broadcast-latency bus-nets ir-sum; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	exit $$status

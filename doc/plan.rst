@@ -344,12 +344,13 @@ of one candidate per cycle (about 6,000), the eight link queues (1,568 flops) an
 and 16 comparators). We correct the planned top size to 19,000 cells, which is inside the specification's
 limit for the level.
 
-The slice's core was sized from the first synthesis, before the scan swap. Its macros cover 10,286 um2
-and its standard cells were taken as about 3,800 um2, so 54% utilization at start gave 26,090 um2: a core of
-166.05 x 157.14 um (3,075 sites by 582 rows) and a die of 167.78 x 159.30 um. After the scan swap the
-cells take 4,190 um2, and the floorplan is at 55.5%. At 54% the core must be about 26,800 um2, for example
-170.5 x 157.14 um; until the outline is re-derived this is an open item of the project. The top's outline is given in the
-integration notes (FOLIGNO-SRCH integration notes, section "Outline").
+The slice's core is sized from the netlist after the scan swap, whose standard cells take 4,190 um2 beside
+10,286 um2 of macros. At 54% utilization at start the core needs 26,807 um2. With the 582 rows
+(157.14 um) that the SRAM column and the two accumulator rows need, the core is 3,162 sites wide
+(170.748 um), 26,831 um2, and the floorplan stands at 54.0%. The die is 172.476 x 159.30 um
+(27,475 um2), with 0.864 um of margin at the east and west sides and 1.08 um at the north and south.
+A first outline of 3,075 sites, sized from the cell area before the scan swap, stood at 55.5%. The top's
+outline is given in the integration notes (FOLIGNO-SRCH integration notes, section "Outline").
 
 Floorplan
 ---------

@@ -9,25 +9,63 @@ check::run {
   # CELLS BY THRESHOLD
   # The suffix of an ASAP7 cell name gives its threshold. Taps, fillers and
   # hardened blocks are not counted.
-  set counts {R 0 L 0 SL 0}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [check::is_physical $master]} {
-      continue
+  proc threshold_counts {block} {
+    set counts {R 0 L 0 SL 0}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [check::is_physical $master]} {
+        continue
+      }
+      if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+        error "cannot tell the threshold of [$master getName] ([check::plain [$inst getName]])"
+      }
+      dict incr counts $vt
     }
-    if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
-      error "cannot tell the threshold of [$master getName] ([check::plain [$inst getName]])"
+    if {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL] == 0} {
+      error "no standard cells in [$block getName]"
     }
-    dict incr counts $vt
-  }
-  set total [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
-  if {$total == 0} {
-    error "no standard cells in [check::input CHECK_DEF]"
+    return $counts
   }
 
-  # SHARE
-  set percent [expr {100.0 * [dict get $counts SL] / $total}]
-  check::result slvt [expr {$percent <= $limit}] \
-    [format "%.1f%% SLVT of %d cells (%d RVT, %d LVT), at most %s%%" \
-      $percent $total [dict get $counts R] [dict get $counts L] $limit]
+  proc share_result {name counts limit what} {
+    set total [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
+    set percent [expr {100.0 * [dict get $counts SL] / $total}]
+    check::result $name [expr {$percent <= $limit}] \
+      [format "%.1f%% SLVT of %d cells%s (%d RVT, %d LVT), at most %s%%" \
+        $percent $total $what [dict get $counts R] [dict get $counts L] $limit]
+  }
+
+  # SHARE AT THIS LEVEL
+  set counts [threshold_counts $block]
+  share_result slvt $counts $limit ""
+
+  # SHARE OVER THE HIERARCHY
+  # Each hardened block's own cells count once for every instance of it.
+  if {[info exists ::env(CHECK_BLOCK_DEF)]} {
+    set block_db [odb::dbDatabase_create]
+    odb::read_lef $block_db [check::input TECH_LEF]
+    foreach lef [concat [check::input SC_LEF] [check::input CHECK_BLOCK_LEFS]] {
+      odb::read_lef $block_db $lef
+    }
+    set block_chip [odb::read_def [$block_db getTech] [check::input_file CHECK_BLOCK_DEF]]
+    if {$block_chip eq "NULL"} {
+      error "cannot read [check::input CHECK_BLOCK_DEF]"
+    }
+    set inner [$block_chip getBlock]
+    set copies 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq [$inner getName]} {
+        incr copies
+      }
+    }
+    if {$copies == 0} {
+      error "no instance of [$inner getName] in [check::input CHECK_DEF]"
+    }
+    set inner_counts [threshold_counts $inner]
+    set overall $counts
+    foreach vt {R L SL} {
+      dict incr overall $vt [expr {$copies * [dict get $inner_counts $vt]}]
+    }
+    share_result slvt_overall $overall $limit " with $copies instances of [$inner getName]"
+  }
 }

@@ -73,5 +73,15 @@ foreach {column top bottom} {0 3 0 1 7 4} {
 }
 close $channel
 
+# VERDICT
+# Every path must meet, the cross-level ones and those inside either level.
 with_output_to_variable summary { report_worst_slack -$kind -digits 1 }
-puts "flat timing $mode $corner: [string trim $summary], report $out"
+if {![regexp {worst slack \S+ ([-0-9.]+)} $summary -> worst]} {
+  puts "flat timing $mode $corner: FAIL, no worst slack in '[string trim $summary]'"
+  exit 1
+}
+if {$worst < 0} {
+  puts "flat timing $mode $corner: FAIL, [string trim $summary], report $out"
+  exit 1
+}
+puts "flat timing $mode $corner: PASS, [string trim $summary], report $out"

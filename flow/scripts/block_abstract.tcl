@@ -10,6 +10,16 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 extract_parasitics -for_timing -ext_model_file $::env(VIEW_RCX_RULES)
 
+# REGISTER LATENCY
+# The top balances its tree against the mean clock arrival of the block's
+# registers, which a view's tree tables (earliest and latest register) do not
+# give. Most registers sit near the latest, behind the clock gates.
+if {[info exists ::env(VIEW_LATENCY)]} {
+  set channel [open $::env(VIEW_LATENCY) w]
+  puts $channel [format "clk %.2f" [mean_clock_arrival clk]]
+  close $channel
+}
+
 # The view counts from the block's clock pin, so the source latency is left out.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model $::env(VIEW_LIB)

@@ -189,6 +189,7 @@ estimate_parasitics -placement
 # Setup at the slow corner and hold at both, with margins for the routing to
 # come and for the flat timing with the top.
 set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use {ICGx*_ASAP7_75t_R ICGx*_ASAP7_75t_L}
 repair_past_fixed_ends
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)

@@ -14,3 +14,6 @@ puts "feedthroughs: [llength $feed_nets] nets held to $::env(FEEDTHROUGH_LAYER)"
 
 # REPAIR
 repair_past_fixed_ends
+
+# The clock gates stay SLVT, as the tree was balanced with them.
+set_dont_use {ICGx*_ASAP7_75t_R ICGx*_ASAP7_75t_L}

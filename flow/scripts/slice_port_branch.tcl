@@ -1,20 +1,23 @@
 # The register behind an input of the register branch has the narrowest
 # window of the slice: the budget bounds the branch from above, the zero
 # minimum input delay asks hold padding from below, and OCV on the clocks of
-# the reference register and this register shrinks it from both sides. A cell
-# on the branch that is slower at the slow corner than it needs to be for hold
-# at the fast one (a buffer, or the gate of a synchronous reset) is swapped to
-# its SLVT twin, which has the same footprint
-# and the smallest ratio of slow to fast delay. A swap that breaks hold is
-# taken back.
+# the reference register and this register shrinks it from both sides. Where
+# setup fails, the register and then each cell on the branch that is slower
+# at the slow corner than it needs to be for hold at the fast one (a buffer,
+# or the gate of a synchronous reset) is swapped to its SLVT twin, which has
+# the same footprint, a shorter setup time and the smallest ratio of slow to
+# fast delay. A swap that breaks hold is taken back. Where hold then falls
+# short of its margin, SLVT cells on the branch go back to LVT, then RVT, as
+# long as setup keeps its margin.
 proc branch_slack {pin side} {
   get_property $pin slack_$side
 }
 
-proc balance_port_branches {ports {setup_margin 0}} {
+proc balance_port_branches {ports {setup_margin 0} {hold_margin 0}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set swapped 0
+  set slowed 0
   foreach name $ports {
     set net [[$block findBTerm $name] getNet]
     set cells {}
@@ -43,7 +46,7 @@ proc balance_port_branches {ports {setup_margin 0}} {
       continue
     }
     set data_pin [get_pins [$register getName]/D]
-    foreach inst $cells {
+    foreach inst [concat [list $register] $cells] {
       if {[branch_slack $data_pin max] >= $setup_margin} {
         break
       }
@@ -62,7 +65,33 @@ proc balance_port_branches {ports {setup_margin 0}} {
         incr swapped
       }
     }
+    foreach inst $cells {
+      if {[branch_slack $data_pin min] >= $hold_margin} {
+        break
+      }
+      set master [$inst getMaster]
+      if {![regexp {^(.*_ASAP7_75t_)SL$} [$master getName] -> stem] || [$inst isDoNotTouch]} {
+        continue
+      }
+      foreach vt {L R} {
+        set twin [$db findMaster ${stem}$vt]
+        if {$twin eq "NULL"} {
+          continue
+        }
+        set hold [branch_slack $data_pin min]
+        $inst swapMaster $twin
+        if {[branch_slack $data_pin max] < $setup_margin || [branch_slack $data_pin min] <= $hold} {
+          $inst swapMaster $master
+          break
+        }
+        set master $twin
+        incr slowed
+        if {[branch_slack $data_pin min] >= $hold_margin} {
+          break
+        }
+      }
+    }
   }
-  puts "port branches: $swapped cells swapped to SLVT"
-  return $swapped
+  puts "port branches: $swapped cells swapped to SLVT, $slowed cells to a slower threshold for hold"
+  return [expr {$swapped + $slowed}]
 }

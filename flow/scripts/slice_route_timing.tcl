@@ -17,11 +17,12 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 # PORT BRANCHES
 # Swaps keep the footprint and the pins, so the routed wires stand and the
 # database is written again. Sign-off's own extraction reads these branches
-# about 2 ps slower than this one, so setup is met here with a margin.
+# about 2 ps slower than this one at SS and about 1.5 ps shorter at FF, so
+# setup and hold are met here with margins.
 source $::env(FLOW_SCRIPTS)/slice_port_branch.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set branch_ports [lmap port [get_ports $::env(REGISTER_BRANCH_PORTS)] { get_full_name $port }]
-if {[balance_port_branches $branch_ports $::env(BRANCH_SETUP_MARGIN)] > 0} {
+if {[balance_port_branches $branch_ports $::env(BRANCH_SETUP_MARGIN) $::env(BRANCH_HOLD_MARGIN)] > 0} {
   write_db $::env(ROUTE_ODB)
 }
 

@@ -3,31 +3,16 @@ source $::env(LAYOUT_HOOKS)
 set block [ord::get_db_block]
 
 # SLICE LATENCY
-# The slice's flops sit behind its clock pin by the latency that its view
-# states, between its min_clock_tree_path and max_clock_tree_path tables at the
-# slow corner. The trunk delivers the slice pins ahead of the band's registers
-# by the middle of the two, as the port budgets count from the mean arrival.
-proc table_mean {text type} {
-  if {![regexp "timing_type : $type;\[^\}\]*values\\((\[^;\]*)\\);" $text -> values]} {
-    return 0.0
-  }
-  set numbers [regexp -all -inline {[-0-9.eE]+} $values]
-  expr {[tcl::mathop::+ {*}$numbers] / [llength $numbers]}
+# The slice's registers sit behind its clock pin by their mean clock arrival
+# at the slow corner, which the slice's view session writes beside the views.
+# The trunk delivers the slice pins ahead of the band's registers by that
+# much, as the port budgets at both levels count from the mean arrival.
+set channel [open $::env(BLOCK_VIEWS)/srch_slice_slow.latency r]
+if {![regexp {^clk ([-0-9.]+)} [read $channel] -> ::slice_latency]} {
+  error "no clock latency in $::env(BLOCK_VIEWS)/srch_slice_slow.latency"
 }
-
-proc view_latency {lib_file} {
-  set channel [open $lib_file r]
-  set text [read $channel]
-  close $channel
-  set start [string first {pin("clk")} $text]
-  if {$start < 0} {
-    error "no clock pin in $lib_file"
-  }
-  set pin [string range $text $start [string first {pin(} $text [expr {$start + 8}]]]
-  expr {([table_mean $pin min_clock_tree_path] + [table_mean $pin max_clock_tree_path]) / 2}
-}
-set ::slice_latency [view_latency $::env(BLOCK_VIEWS)/srch_slice_slow.lib]
-puts [format "clock: slice view latency %.1f ps" $::slice_latency]
+close $channel
+puts [format "clock: slice register latency %.1f ps" $::slice_latency]
 
 # GRID
 set ::row_y {}

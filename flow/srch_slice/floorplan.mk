@@ -1,7 +1,7 @@
-# Core of 3,075 sites by 582 rows (166.05 x 157.14 um). Its left edge lies on
+# Core of 3,162 sites by 582 rows (170.748 x 157.14 um). Its left edge lies on
 # an M5 track and on the site grid.
-export DIE_AREA = 0 0 167.778 159.30
-export CORE_AREA = 0.864 1.08 166.914 158.22
+export DIE_AREA = 0 0 172.476 159.30
+export CORE_AREA = 0.864 1.08 171.612 158.22
 export SLICE_PIN_START = 44.0
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/slice_pins.tcl

@@ -1,6 +1,6 @@
 # Two columns of four slices, 10.8 um apart, over a band of 30.24 um for the
-# top's own logic along the pin edge. Core of 6,494 sites by 2,600 rows
-# (350.676 x 702.00 um).
+# top's own logic along the pin edge. Core of 6,668 sites by 2,600 rows
+# (360.072 x 702.00 um).
 #
 # The band is sized from the top's synthesized area, 3,146 um2 for 18,000
 # cells with the slices left out. The scan swap adds 470 um2, and the clock
@@ -9,9 +9,9 @@
 # the room that the bus wires crossing it and the hold buffers at the port
 # registers need, the band takes 4,700 / (0.5 x 349.8) = 26.9 um of rows plus
 # the 1.08 um halo of row 0. 112 rows (30.24 um) are kept. The outline then
-# stays at 352.404 x 704.16 um, 1:2.
-export DIE_AREA = 0 0 352.404 704.16
-export CORE_AREA = 0.864 1.08 351.54 703.08
+# is 361.8 x 704.16 um, 1:1.95.
+export DIE_AREA = 0 0 361.8 704.16
+export CORE_AREA = 0.864 1.08 360.936 703.08
 export TOP_BAND = 30.24
 export TOP_CHANNEL = 10.8
 export TOP_MARGIN = 2.16
