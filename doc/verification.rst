@@ -290,6 +290,49 @@ srch_top    ``u_slice_0.u_derot.u_cg_increment``         Clock gates held open, 
             (control)
 ==========  ===========================================  ================================================
 
+Netlist simulations
+-------------------
+
+Three kinds of run take the final netlists of both levels in the four-state simulator, with the kit's cell
+models and the project's SRAM models, without specify blocks. The kit models its RVT cells only, so the
+LVT and SLVT cells run on renamed copies of those models, made in the build folder.
+
+Scan shift
+~~~~~~~~~~
+
+``make scan-shift-slice`` and ``make scan-shift-top`` hold ``scan_en`` and ``test_mode`` at 1, release
+both resets and run the 200 MHz scan clock on both clock ports. ``scripts/scan_chains.py`` traces the
+length and the inversion of every chain from the level's final DEF. It follows each chain from its scan
+input through repeaters and test gates, the scan flops, the lockup latches and, in the top, the chain of
+each slice, and fails on a chain that splits, stops, loops or ends at the wrong port. The testbench
+``tb/scan_shift_tb.sv`` shifts random bits into every chain for twice the longest chain plus 32 cycles.
+Each scan output must return them exactly the traced number of cycles later, inverted where the chain has
+an odd number of inverting stages. A mismatch, an unknown value once a chain is full, or a chain count
+other than 4 (slice) or 36 (top) fails the run. The runs show the stitching and the phase of the lockup
+latches, not the shift timing, which sign-off checks at 5.0 ns. Capture cycles are not simulated.
+
+Reset from unknown
+~~~~~~~~~~~~~~~~~~
+
+``make reset-x-slice`` and ``make reset-x-top`` start in functional mode with every flop and SRAM word
+unknown. They apply each reset at its minimum length with the clocks running (``rst_n`` for 32 ``clk``
+cycles and ``ctl_rst_n`` for 8 ``ctl_clk`` cycles), together from power-up and then each alone. The runs
+fail on any unknown control output in the 400 idle cycles that follow: ``cand_valid`` and ``ctl_ack`` at
+the top, and ``res_out_valid``, ``res_in_ready`` and ``bc_out_valid`` of the slice alone and of every
+slice in the top. No idle control output depends on a register behind a clock gate, so for R8 the runs
+also read the configuration registers of ``slice_ctrl`` by flop name and every register of the top
+through the register port, and each must hold its reset value. Data outputs (``cand_data``,
+``res_out_data``, ``bc_out_data``, ``scan_out``) are not checked, as nothing defines them while their
+valid is low.
+
+Broadcast latency
+~~~~~~~~~~~~~~~~~
+
+``make broadcast-latency`` drives six samples and a ``THRESHOLD`` write at the pins of the top netlist
+and counts the ``clk`` edges until the broadcast input register of each slice, read by flop name, holds
+the word. The count must be equal at all eight slices and at most 6. Timing is not part of the run, so
+the count is in clock edges.
+
 Readings of the interface note
 ------------------------------
 
@@ -317,7 +360,7 @@ Not covered
 - A W1C write in the same cycle as the event that sets the bit, because the port gives no cycle control
   across the crossing.
 - A sample that arrives while a ``FREQ_*`` write is crossing, whose setting is left open.
-- Scan shift and ``test_mode``, which have their own scan simulation.
+- ``test_mode`` in functional operation, and capture cycles in scan.
 - ``WIN_OFFSET`` above 0x12F and more than one period at 1,024 positions, for run time.
 - Searches whose list takes longer than the bench allows before its next timed step (1,000 cycles, four
   per window position, two per candidate and the list at the ``cand_ready`` rate). Such a design fails

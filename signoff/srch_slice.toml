@@ -144,6 +144,20 @@ command = "make check-slice-equivalence"
 says = "eqcheck exit 1"
 needs = ["build/srch_slice/results/asap7/srch_slice/base/3_place.odb", "build/srch_slice/stages/*"]
 
+[[fault]]
+name = "scan_inputs_swapped_in_netlist"
+build = "tclsh scripts/faults/damage.tcl swap-scan-inputs build/srch_slice/final/srch_slice.v"
+command = "make scan-shift-slice"
+says = "SCAN SHIFT FAIL"
+needs = ["build/srch_slice/final/srch_slice.v", "build/srch_slice/final/srch_slice.def"]
+
+[[fault]]
+name = "config_gate_shut_in_reset"
+build = "tclsh scripts/faults/netlist_damage.tcl close-gate build/srch_slice/final/srch_slice.v u_ctrl.u_cg_config.u_icg"
+command = "make reset-x-slice"
+says = "FAIL reset_x srch_slice: u_ctrl.threshold is xxxxxx after reset"
+needs = ["build/srch_slice/final/srch_slice.v"]
+
 # POWER SOURCES
 # The slice is fed by the top, whose M7 straps (pitch 10.8 um) land on its M6
 # straps. Each point is such a crossing for u_slice_0 in the top's floorplan

@@ -21,13 +21,13 @@ switch $kind {
     replace_once {^(\s+- u_window\.g_bank\\\[0\\\]\.u_sram\.u_macro fakeram7_64x256 \+ FIXED \( [0-9]+ [0-9]+ \)) FN ;} {\1 N ;}
   }
   crowd-sram {
-    # An accumulator bank moved 10 um toward the pins of its neighbour.
+    # An accumulator bank moved 15 um toward the pins of its neighbour.
     set pattern {^(\s+- u_accum\.g_bank\\\[2\\\]\.u_sram\.u_macro fakeram_256x64 \+ FIXED \( )([0-9]+)( [0-9]+ \))}
     if {![regexp -line $pattern $text -> head x tail]} {
       puts stderr "damage $kind: no accumulator bank 2 in $file"
       exit 1
     }
-    replace_once $pattern "\\1[expr {$x - 10000}]\\3"
+    replace_once $pattern "\\1[expr {$x - 15000}]\\3"
   }
   cell-in-halo {
     # The first scan flop moved to touch the east side of the replica SRAM.
@@ -61,6 +61,20 @@ switch $kind {
     # The scan input of one flop taken off its chain.
     replace_once {^(\s+- [^\n]*) \( [^ ()]+ SI \)} {\1}
   }
+  swap-scan-inputs {
+    # The scan inputs of the first two scan flops of a netlist swapped.
+    set found [regexp -all -inline -indices {\.SI\(([^()]+)\)} $text]
+    if {[llength $found] < 4} {
+      puts stderr "damage $kind: fewer than two scan inputs in $file"
+      exit 1
+    }
+    lassign [lindex $found 1] first_start first_end
+    lassign [lindex $found 3] second_start second_end
+    set first [string range $text $first_start $first_end]
+    set second [string range $text $second_start $second_end]
+    set text [string replace $text $second_start $second_end $first]
+    set text [string replace $text $first_start $first_end $second]
+  }
   supply-pin-layer {
     # The first shape of the VDD pin moved from M6 to M5.
     replace_once {^(\s+- VDD \+ NET VDD \+ SPECIAL[^\n]*\n\s+\+ PORT\n\s+\+ LAYER )M6 } {\1M5 }
@@ -75,6 +89,24 @@ switch $kind {
       puts stderr "damage $kind: no RVT cell in $file"
       exit 1
     }
+  }
+  bus-detour {
+    # 50 um of M7 out and back added at the start of the broadcast hop into u_slice_1.
+    set at [string first "( u_slice_1 bc_in_valid )" $text]
+    if {$at < 0 || ![regexp -indices -start $at {\+ ROUTED \S+ \( ([0-9]+) ([0-9]+) } $text match x y]
+        || [lindex $match 0] > [string first ";" $text $at]} {
+      puts stderr "damage $kind: no routed net on u_slice_1 bc_in_valid in $file"
+      exit 1
+    }
+    set x [string range $text {*}$x]
+    set y [string range $text {*}$y]
+    set far [expr {$x + 50000}]
+    set text [string replace $text [lindex $match 0] [expr {[lindex $match 0] + 8}] \
+      "+ ROUTED M7 ( $x $y ) ( $far * ) NEW M7 ( $far $y ) ( $x * ) NEW "]
+  }
+  ir-over {
+    # The VDD drop of a sign-off report raised to 2.5% of the supply.
+    replace_once {("name": "drop/VDD",\s+"status": "[a-z]+",\s+"text": ")[0-9.]+} {\12.5}
   }
   replace {
     lassign [lrange $argv 2 end] old new
