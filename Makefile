@@ -173,8 +173,9 @@ $(SLICE_KEYS)/route.key: FORCE $(SLICE_KEYS)/grt.done
 $(SLICE_KEYS)/route.done: $(SLICE_KEYS)/route.key
 	$(call begin_stage,srch_slice,route)
 	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	. $(SLICE_VARS) && ROUTE_ODB=$(SLICE_RESULTS)/5_route.odb SLICE_SDC=constraints/srch_slice.sdc \
+	. $(SLICE_VARS) && ROUTE_ODB=$(SLICE_RESULTS)/5_route.odb SLICE_SDC=constraints/srch_slice.sdc SIGNOFF_MODE=func \
 	  BRANCH_SETUP_MARGIN=$(BRANCH_SETUP_MARGIN) BRANCH_HOLD_MARGIN=$(BRANCH_HOLD_MARGIN) ROUTE_REPORT=$(SLICE_REPORTS)/5_route_timing.rpt \
+	  ROUTE_DRC_REPORT=$(SLICE_REPORTS)/5_route_eco_drc.rpt \
 	  $(LAYOUT_SCRIPT_CMD) flow/scripts/slice_route_timing.tcl \
 	  > $(SLICE_LOGS)/5_route_timing.log 2>&1
 	$(call export_layout,SLICE,5_route)

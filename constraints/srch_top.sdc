@@ -107,6 +107,13 @@ if {$mode eq "shift"} {
   set_input_delay {*}$main -min 0 [get_ports cand_ready]
   set_output_delay {*}$main -max 450 [get_ports {cand_valid cand_data[*]}]
   set_output_delay {*}$main -min 0 [get_ports {cand_valid cand_data[*]}]
+  if {$flow} {
+    # The trunk balances the slices' registers against the band's at SS. At
+    # FF they arrive about 71 ps after the band's, and flat, their mean is
+    # the reference of these outputs, which then lose that much hold. The
+    # flow pads them as if the reference were 75 ps later.
+    set_output_delay {*}$main -min -75 [get_ports {cand_valid cand_data[*]}]
+  }
 
   # REGISTER PORT
   set register_inputs [get_ports {ctl_req ctl_we ctl_addr[*] ctl_wdata[*]}]

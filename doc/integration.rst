@@ -13,9 +13,9 @@ Outline
 ========================  ===========================================================
 Item                      Value
 ========================  ===========================================================
-die                       352.404 x 704.16 um (1:2.0)
-core                      0.864 to 351.540 um in x, 1.08 to 703.08 um in y
-slice                     167.778 x 159.30 um
+die                       361.8 x 704.16 um (1:1.95), 254,765 um2
+core                      0.864 to 360.936 um in x, 1.08 to 703.08 um in y
+slice                     172.476 x 159.30 um, 27,475 um2
 band                      30.24 um (112 rows) from the core's south edge to row 0
 channels between slices   10.80 um, between the columns and between the rows
 margin                    2.16 um west, east and north of the slices
@@ -29,7 +29,7 @@ We sized the band from the top's own area. Synthesis gives 3,146 um2 for its 18,
 adds 470 um2, and the clock tree, the repairs and the hold buffers bring it to some 4,700 um2 by global
 routing (4,605 um2 measured at the final stage, taps included). The band should be at most half full, which
 leaves room for the buses that cross it and for the hold buffers in front of the port registers. That takes
-4,700 / (0.5 x 349.8) = 26.9 um of rows, plus the 1.08 um halo of row 0, so we kept 112 rows (30.24 um). At
+4,700 / (0.5 x 358.6) = 26.2 um of rows, plus the 1.08 um halo of row 0, so we kept 112 rows (30.24 um). At
 global routing the band's rows are 40% full. The 89% reported at the floorplan is the design area with the
 eight slices over the core. The top's own cells take 14% of the area outside the slices.
 
@@ -50,13 +50,13 @@ Instance        Column  Row     x (um)     y (um)     Orientation
 ``u_slice_1``   0       1       3.024      201.42     R0
 ``u_slice_2``   0       2       3.024      371.52     R0
 ``u_slice_3``   0       3       3.024      541.62     R0
-``u_slice_4``   1       0       181.632    31.32      R0
-``u_slice_5``   1       1       181.632    201.42     R0
-``u_slice_6``   1       2       181.632    371.52     R0
-``u_slice_7``   1       3       181.632    541.62     R0
+``u_slice_4``   1       0       186.336    31.32      R0
+``u_slice_5``   1       1       186.336    201.42     R0
+``u_slice_6``   1       2       186.336    371.52     R0
+``u_slice_7``   1       3       186.336    541.62     R0
 ==============  ======  ======  =========  =========  ===========
 
-The macro placer moves column 1 from the computed 181.602 um to 181.632 um, so the central channel is 10.83
+The macro placer moves column 1 from the computed 186.300 um to 186.336 um, so the central channel is 10.836
 um wide. Because every slice is in R0, each ``bc_out`` bit meets the ``bc_in`` pin of the same bit in the
 slice above it, and each north ``res_in`` pin of lane k meets the south ``res_out`` pin of lane k of the
 slice above. Every hop between rows is a straight wire of 10.8 um across the channel.

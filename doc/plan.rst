@@ -352,6 +352,23 @@ The slice's core is sized from the netlist after the scan swap, whose standard c
 A first outline of 3,075 sites, sized from the cell area before the scan swap, stood at 55.5%. The top's
 outline is given in the integration notes (FOLIGNO-SRCH integration notes, section "Outline").
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 4c9a35b, the last change to ``rtl/`` and to the SRAM and clock-gate models
+in ``sim/``. The first full layout and sign-off pass of both levels ran on that RTL and called for no
+change to it. The measured outlines that the specification's utilization gives are:
+
+=============  ======================  ===========
+Level          Die (width x height)    Area
+=============  ======================  ===========
+``srch_slice``  172.476 x 159.30 um    27,475 um2
+``srch_top``    361.8 x 704.16 um      254,765 um2
+=============  ======================  ===========
+
+From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, given
+in its commit.
+
 Floorplan
 ---------
 

@@ -46,12 +46,17 @@ foreach name $column {
 # each pin edge has a gap of 15 um or more for the read-modify-write logic and
 # the hold buffers, and no row beside a macro is too short for its taps. The
 # channel between the pairs takes two pin edges and the result logic that
-# feeds the own link at the south pins, so it is the widest gap (25.6 um). At
+# feeds the own link at the south pins, so it is the widest gap (27.3 um). At
 # 16 um the placer packed it to 85% and global routing overflowed there.
+# The rows in the halo band of a bank end at the halo, and their cells are
+# fed along the rails from the last M5 strap that they cross. Pair 1 stands
+# so that bank 2's halo begins just past a strap pair. With 4.7 um of rail
+# from the strap, a clump of clock buffers at that row end read 0.79% of
+# supply drop.
 set row_inset 10.26
 set bank_width 16.72
 set bank_height 42.0
-set pair_x [list [expr {$core_left + 60.0}] [expr {$core_left + 119.0}]]
+set pair_x [list [expr {$core_left + 60.0}] [expr {$core_left + 120.75}]]
 set row_y [list [expr {$core_bottom + $row_inset}] [expr {$core_top - $row_inset - $bank_height}]]
 for {set bank 0} {$bank < 8} {incr bank} {
   set name [find_macro fakeram_256x64 "u_accum\[./\]g_bank\\\[$bank\\\]\[./\]u_sram\[./\]u_macro\$"]
