@@ -176,6 +176,94 @@ something.
      - 0
      - 22,424
      - ``top_route.rst``
+   * - slice-r7
+     - 3062fef
+     - slice
+     - final, sign-off slack
+     - -4.9 (sign-off)
+     - -12.5
+     - -1.4
+     - 0
+     - 0
+     - 27,299
+     - ``slice_outline.rst``
+   * - slice-r8
+     - 3062fef
+     - slice
+     - final, sign-off slack
+     - -5.2 (sign-off)
+     - -18.7
+     - -1.5
+     - 0
+     - 0
+     - -
+     - ``slice_outline.rst``
+   * - slice-r9
+     - 3062fef
+     - slice
+     - final, sign-off slack
+     - +2.7 (sign-off)
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - -
+     - ``slice_outline.rst``
+   * - slice-s4
+     - 3062fef
+     - slice
+     - sign-off (full)
+     - +2.7 (sign-off)
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - -
+     - ``slice_outline.rst``
+   * - slice-s5
+     - 33b21f2
+     - slice
+     - sign-off (full, recording)
+     - met (sign-off)
+     - 0
+     - -0.9
+     - 0
+     - 0
+     - 27,260
+     - ``slice_outline.rst``
+   * - top-r7
+     - 3062fef
+     - top
+     - final, flat timing
+     - +20.5 (flat)
+     - 0
+     - -17.0 (flat)
+     - 0
+     - 0
+     - 19,973
+     - ``top_signoff.rst``
+   * - top-r8
+     - 3062fef
+     - top
+     - final, flat timing
+     - +14.5 (flat)
+     - 0
+     - -0.1 (flat)
+     - 0
+     - 0
+     - 19,923
+     - ``top_signoff.rst``
+   * - top-r10
+     - 33b21f2
+     - top
+     - final, sign-off without levels
+     - -25.7 (flat)
+     - -
+     - +4.8 (flat)
+     - 0
+     - 0
+     - 19,984
+     - ``top_signoff.rst``
 
 (1) All of it on the feedthrough outputs, from the layout tool's reading of output-delay reference pins;
 every feedthrough is within its 110 ps budget pin to pin (87.9 ps at most).

@@ -76,3 +76,8 @@ hold buffer of a branch whose setup misses its margin where the hold slack cover
 the margin, and routes the net again (``flow/scripts/slice_route_timing.tcl``). On the layout of slice-r10
 (M3 at 5.376 um) the layout tool reads the branch at +1.3 ps setup and +2.4 ps hold, with no buffer to
 remove.
+
+Run slice-s5 (recording, layout of 33b21f2) passed 26 checks, the 13 planted faults of the own checks
+among them, and wrote ``runs/signoff.csv``. It failed two: hold at FF on ten register-branch endpoints
+(-0.9 ps, the layout tool read +2.4 ps) and the VDD drop (0.411% against 0.4%, at a cell beside accumulator
+bank 1; 0.79% before the M3 change). Setup at SS is +7.2 ps, power 67.5 mW.
