@@ -163,18 +163,19 @@ $(SLICE_KEYS)/grt.done: $(SLICE_KEYS)/grt.key
 # A target of its own, outside the chain of the views, while timing is judged
 # at global route. The routed slice is timed on extracted parasitics, and the
 # register branches get their SLVT swaps again on those.
-BRANCH_SETUP_MARGIN := 3
-BRANCH_HOLD_MARGIN := 2.5
+BRANCH_SETUP_MARGIN := -1.5
+BRANCH_HOLD_MARGIN := 5
+BRANCH_HOLD_BUFFER := BUFx2_ASAP7_75t_SL
 
 $(SLICE_KEYS)/route.key: FORCE $(SLICE_KEYS)/grt.done
 	$(call write_key,$@,$(SLICE_KEYS)/grt.done flow/scripts/slice_route_timing.tcl flow/scripts/slice_budgets.tcl \
-	  flow/scripts/slice_port_branch.tcl,$(BRANCH_SETUP_MARGIN) $(BRANCH_HOLD_MARGIN))
+	  flow/scripts/slice_port_branch.tcl,$(BRANCH_SETUP_MARGIN) $(BRANCH_HOLD_MARGIN) $(BRANCH_HOLD_BUFFER))
 
 $(SLICE_KEYS)/route.done: $(SLICE_KEYS)/route.key
 	$(call begin_stage,srch_slice,route)
 	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	. $(SLICE_VARS) && ROUTE_ODB=$(SLICE_RESULTS)/5_route.odb SLICE_SDC=constraints/srch_slice.sdc SIGNOFF_MODE=func \
-	  BRANCH_SETUP_MARGIN=$(BRANCH_SETUP_MARGIN) BRANCH_HOLD_MARGIN=$(BRANCH_HOLD_MARGIN) ROUTE_REPORT=$(SLICE_REPORTS)/5_route_timing.rpt \
+	  BRANCH_SETUP_MARGIN=$(BRANCH_SETUP_MARGIN) BRANCH_HOLD_MARGIN=$(BRANCH_HOLD_MARGIN) BRANCH_HOLD_BUFFER=$(BRANCH_HOLD_BUFFER) ROUTE_REPORT=$(SLICE_REPORTS)/5_route_timing.rpt \
 	  ROUTE_DRC_REPORT=$(SLICE_REPORTS)/5_route_eco_drc.rpt \
 	  $(LAYOUT_SCRIPT_CMD) flow/scripts/slice_route_timing.tcl \
 	  > $(SLICE_LOGS)/5_route_timing.log 2>&1

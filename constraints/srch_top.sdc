@@ -108,11 +108,13 @@ if {$mode eq "shift"} {
   set_output_delay {*}$main -max 450 [get_ports {cand_valid cand_data[*]}]
   set_output_delay {*}$main -min 0 [get_ports {cand_valid cand_data[*]}]
   if {$flow} {
-    # The trunk balances the slices' registers against the band's at SS. At
-    # FF they arrive about 71 ps after the band's, and flat, their mean is
-    # the reference of these outputs, which then lose that much hold. The
-    # flow pads them as if the reference were 75 ps later.
-    set_output_delay {*}$main -min -75 [get_ports {cand_valid cand_data[*]}]
+    # Here the reference is the mean of the top's own registers. Flat, it is
+    # the mean of all registers, nearly all of them inside the slices, which
+    # at FF are clocked 18 ps after the top's and at SS 15 ps before them
+    # (flat timing of 33b21f2, late arrivals). These outputs would then lose
+    # 18 ps of hold at FF, so the flow pads them as if the reference were
+    # 25 ps later. Sign-off reads this file without the padding.
+    set_output_delay {*}$main -min -25 [get_ports {cand_valid cand_data[*]}]
   }
 
   # REGISTER PORT

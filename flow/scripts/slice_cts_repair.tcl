@@ -63,7 +63,7 @@ proc tree_taps {nets} {
   foreach net $nets {
     foreach load [$net getITerms] {
       set inst [$load getInst]
-      if {[$load isInputSignal] && ![string match sram_clock_* [$inst getName]]} {
+      if {[$load isInputSignal] && ![regexp {^(sram|branch)_clock_} [$inst getName]]} {
         set load_pin [get_pins [$inst getName]/[[$load getMTerm] getName]]
         lappend taps [list $net {*}[center [$load getBBox]] [get_property $load_pin arrival_max_rise]]
       }
@@ -184,6 +184,83 @@ set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# REGISTER BRANCH CLOCK
+# The reference of the port budgets is the register nearest the mean clock
+# arrival, and most registers sit at the ends of the tree's deepest branches,
+# behind a clock gate and short leaf wires, whose delay grows from FF to SS
+# more than that of the long wires of the upper tree. Where the tree builder
+# left them, the first registers of the register branch were clocked about
+# 21 ps before the reference at SS and about 10 ps after it at FF (run
+# slice-s5), which narrowed the window between the budget and hold from both
+# sides. Each of these registers moves to the ungated leaf net nearby whose
+# registers are clocked nearest the mean at both corners: the slow corner's late
+# arrival and the fast corner's early one, as the budgets read them.
+proc average {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+set branch_registers {}
+foreach port [get_ports $::env(REGISTER_BRANCH_PORTS)] {
+  set register [lindex [branch_cells [get_full_name $port]] 0]
+  if {$register ne "" && $register ni $branch_registers} {
+    lappend branch_registers $register
+  }
+}
+set clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == CLK"]
+set ::mean_slow [average [lmap pin $clock_pins { get_property $pin arrival_max_rise }]]
+set ::mean_fast [average [lmap pin $clock_pins { get_property $pin arrival_min_rise }]]
+set leaves {}
+foreach pin $clock_pins {
+  set inst [sta::sta_to_db_inst [get_property $pin instance]]
+  set net [[$inst findITerm CLK] getNet]
+  if {$inst in $branch_registers || $net ni $tree_nets} {
+    continue
+  }
+  lappend leaves [list $net {*}[center [$inst getBBox]] [get_property $pin arrival_max_rise] \
+    [get_property $pin arrival_min_rise]]
+}
+proc branch_error {slow fast} {
+  expr {max(abs($slow - $::mean_slow), abs($fast - $::mean_fast))}
+}
+set reach [ord::microns_to_dbu $::env(BRANCH_CLOCK_REACH)]
+set added {}
+set before {}
+set moved 0
+foreach inst $branch_registers {
+  set pin [get_pins [$inst getName]/CLK]
+  set slow [get_property $pin arrival_max_rise]
+  set fast [get_property $pin arrival_min_rise]
+  lappend before [branch_error $slow $fast]
+  lassign [center [$inst getBBox]] x y
+  set best [[$inst findITerm CLK] getNet]
+  set best_error [expr {[branch_error $slow $fast] - $::env(BRANCH_CLOCK_GAIN)}]
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y leaf_slow leaf_fast
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance > $reach || ([dict exists $added $net] && [dict get $added $net] >= $::env(BRANCH_CLOCK_SHARE))} {
+      continue
+    }
+    set error [expr {[branch_error $leaf_slow $leaf_fast] + $::env(BRANCH_CLOCK_WIRE) * [ord::dbu_to_microns $distance]}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  set clock_iterm [$inst findITerm CLK]
+  if {$best ne [$clock_iterm getNet]} {
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    dict incr added $best
+    incr moved
+  }
+}
+estimate_parasitics -placement
+set after [lmap inst $branch_registers {
+  set pin [get_pins [$inst getName]/CLK]
+  branch_error [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
+}]
+puts [format "clock tree: %d of %d register branch registers moved to other leaves; mean %.1f ps (SS) and %.1f ps (FF); worst distance from it %.1f ps before, %.1f ps after" \
+  $moved [llength $branch_registers] $::mean_slow $::mean_fast [tcl::mathfunc::max {*}$before] [tcl::mathfunc::max {*}$after]]
 
 # REPAIR
 # Setup at the slow corner and hold at both, with margins for the routing to

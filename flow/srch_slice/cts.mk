@@ -27,3 +27,12 @@ export CTS_BUF_LIST = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_
 # SRAM CLOCKS
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export SRAM_CLOCK_LEAD = 25
+
+# REGISTER BRANCH CLOCKS
+# The register branch's first registers move to leaf nets within reach whose
+# clock comes nearest the registers' mean at both corners, counting the wire
+# at 0.2 ps/um, if that gains 2 ps; at most 4 move to any one leaf.
+export BRANCH_CLOCK_REACH = 20
+export BRANCH_CLOCK_WIRE = 0.2
+export BRANCH_CLOCK_GAIN = 2
+export BRANCH_CLOCK_SHARE = 4
