@@ -205,9 +205,9 @@ $(SLICE_KEYS)/final.done: $(SLICE_KEYS)/final.key
 # Sign-off feeds the slice where the top's M7 straps cross its M6 straps. The
 # first VDD and VSS straps over u_slice_0 lie at these distances from its
 # origin. The points go into the [power] table of the sign-off configuration.
-TOP_STRAP_PITCH := 10.8
+TOP_STRAP_PITCH := 5.4
 TOP_STRAP_VDD_X := 0.928
-TOP_STRAP_VSS_X := 10.64
+TOP_STRAP_VSS_X := 5.24
 
 .PHONY: slice-power-sources
 slice-power-sources: $(SLICE_KEYS)/final.done
@@ -550,6 +550,25 @@ ir-sum:
 	  CHECK_IR_SUM_PCT=$(IR_SUM_PCT) CHECK_IR_RAILS='$(IR_RAILS)' CHECK_PENDING=signoff/pending \
 	  CHECK_KEY=check_ir_sum tclsh scripts/check_ir_sum.tcl 2>&1 | tee $(BUILD)/busir/ir_sum.log
 
+# DRC MARKERS INSIDE BLACK BOXES
+# The top's run of the deck reads the slices' GDS, in which the SRAMs are empty cells, and the supply
+# vias on their M4 pins then break M4.W.3 (the slice's own run judges nothing inside them). The
+# markers of the top's last run are saved, and every one of that rule must lie inside an SRAM.
+DRC_RULES_IN_BOXES := M4.W.3
+DRC_VIOLATIONS ?= $(BUILD)/drc/srch_top_violations.txt
+
+.PHONY: drc-save drc-black-boxes
+drc-save:
+	@mkdir -p $(dir $(DRC_VIOLATIONS))
+	cp $(BUILD)/signoff/srch_top/drc/violations.txt $(DRC_VIOLATIONS)
+
+drc-black-boxes:
+	@CHECK_VIOLATIONS=$(DRC_VIOLATIONS) CHECK_TOP_DEF=$(BUILD)/srch_top/final/srch_top.def \
+	  CHECK_BLOCK_DEF=$(BUILD)/srch_slice/final/srch_slice.def CHECK_BLOCK=srch_slice \
+	  CHECK_BOX_MASTERS='fakeram_256x64 fakeram7_64x256' \
+	  CHECK_BOX_LEFS="$$(. $(SLICE_VARS) && echo $$ADDITIONAL_LEFS)" CHECK_RULES='$(DRC_RULES_IN_BOXES)' \
+	  python3 scripts/check_drc_black_boxes.py
+
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on each (slice first, since the top's levels check reads
 # its verdict), then the project's own checks. Every part runs; the target fails if any failed.
@@ -558,6 +577,7 @@ signoff: slice-final top-final
 	@status=0; \
 	signoff run signoff/srch_slice.toml --out $(BUILD)/signoff/srch_slice || status=1; \
 	signoff run signoff/srch_top.toml --out $(BUILD)/signoff/srch_top || status=1; \
+	$(MAKE) --no-print-directory drc-save drc-black-boxes || status=1; \
 	$(MAKE) --no-print-directory check-slice-floorplan check-top-floorplan check-slice-vt check-top-vt || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	for check in scan-shift-slice scan-shift-top reset-x-slice reset-x-top broadcast-latency bus-nets ir-sum; do \

@@ -108,6 +108,10 @@ switch $kind {
     # The VDD drop of a sign-off report raised to 2.5% of the supply.
     replace_once {("name": "drop/VDD",\s+"status": "[a-z]+",\s+"text": ")[0-9.]+} {\12.5}
   }
+  outside-marker {
+    # A marker of the deck's M4 width rule in the band, outside every slice.
+    append text "M4.W.3 20.0 10.0 20.0 10.096\n"
+  }
   replace {
     lassign [lrange $argv 2 end] old new
     set at [string first $old $text]
