@@ -535,7 +535,15 @@ BUS_NETS_DEF ?= $(BUILD)/srch_top/final/srch_top.def
 IR_SLICE_REPORT ?= $(BUILD)/signoff/srch_slice/report.json
 IR_TOP_REPORT ?= $(BUILD)/signoff/srch_top/report.json
 
-.PHONY: bus-nets ir-sum
+# The top's report is saved after its run, so that the planted fault of the IR sum, which runs inside
+# the top's next sign-off run, has a top figure to add to.
+IR_SAVED_TOP_REPORT := $(BUILD)/busir/srch_top_report.json
+
+.PHONY: bus-nets ir-sum ir-save
+ir-save:
+	@mkdir -p $(BUILD)/busir
+	cp $(BUILD)/signoff/srch_top/report.json $(IR_SAVED_TOP_REPORT)
+
 bus-nets:
 	@mkdir -p $(BUILD)/busir
 	@. $(TOP_VARS) && CHECKS='$(CHECKS)' CHECK_DEF=$(BUS_NETS_DEF) CHECK_BUS_MIN_UM=$(BUS_MIN_LENGTH_UM) \
@@ -577,7 +585,7 @@ signoff: slice-final top-final
 	@status=0; \
 	signoff run signoff/srch_slice.toml --out $(BUILD)/signoff/srch_slice || status=1; \
 	signoff run signoff/srch_top.toml --out $(BUILD)/signoff/srch_top || status=1; \
-	$(MAKE) --no-print-directory drc-save drc-black-boxes || status=1; \
+	$(MAKE) --no-print-directory drc-save drc-black-boxes ir-save || status=1; \
 	$(MAKE) --no-print-directory check-slice-floorplan check-top-floorplan check-slice-vt check-top-vt || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	for check in scan-shift-slice scan-shift-top reset-x-slice reset-x-top broadcast-latency bus-nets ir-sum; do \

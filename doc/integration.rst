@@ -257,6 +257,12 @@ top.
 Figures
 -------
 
+The latest full sign-off of the top, run top-s2 of commit 8d3b5f7 (``runs/top_signoff.rst``), reads
+setup +35.1 ps and hold +5.3 ps on the slice's views, static IR drop 1.395% (VDD) and 1.330% (VSS), power
+542.1 mW, and flat timing of both levels +13.8 ps (SS) and +5.3 ps (FF). The top's M7 straps now stand at
+5.4 um, and the slice is fed at every crossing of them with its M6 straps. The table below is of the
+earlier run top-r6 (commit 5abee73) and is kept for comparison.
+
 These are the figures of the routed top on the slice's final views and GDS. The flow's figures are the
 layout tool's, on its estimates at global routing and on its extraction at the final stage. Sign-off's are
 those of its slack, clocks, electrical and parasitics checks on the final DEF. Its placement, macros, grid,

@@ -264,10 +264,127 @@ something.
      - 0
      - 19,984
      - ``top_signoff.rst``
+   * - slice-r11
+     - c49ce9d (offset 3.30)
+     - slice
+     - final
+     - -19.0
+     - -1,965
+     - -4.4
+     - 0
+     - 0
+     - -
+     - ``slice_register_branch.rst``
+   * - slice-r12
+     - c49ce9d (margins -4 / 6)
+     - slice
+     - final, sign-off slack (slice-s6a)
+     - -1.0 (sign-off)
+     - -1.1
+     - +3.3 (sign-off)
+     - 0
+     - 0
+     - -
+     - ``slice_register_branch.rst``
+   * - slice-r13
+     - c49ce9d
+     - slice
+     - final, sign-off slack (slice-s6b)
+     - +2.3 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - 0
+     - 0
+     - 29,933 (3)
+     - ``slice_register_branch.rst``
+   * - slice-s6
+     - c49ce9d
+     - slice
+     - sign-off (full, recording)
+     - +2.3 (sign-off)
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 29,933 (3)
+     - ``slice_register_branch.rst``
+   * - slice-s7
+     - 76cad63 (layout of c49ce9d)
+     - slice
+     - sign-off (full, recording): SIGNOFF PASS
+     - +2.3 (sign-off)
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 29,933 (3)
+     - ``slice_register_branch.rst``
+   * - top-r11
+     - c49ce9d
+     - top
+     - final, flat timing, sign-off
+     - +12.9 (flat)
+     - 0
+     - +8.0 (flat)
+     - 0
+     - 0
+     - 24,489 (4)
+     - ``top_signoff.rst``
+   * - top-s1
+     - c49ce9d
+     - top
+     - sign-off (full) on top-r11
+     - +22.7 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 13,925 (5)
+     - 24,489 (4)
+     - ``top_signoff.rst``
+   * - top-r12
+     - 8d3b5f7
+     - top
+     - final, flat timing
+     - +13.8 (flat)
+     - 0
+     - +5.3 (flat)
+     - 0
+     - 0
+     - -
+     - ``top_signoff.rst``
+   * - slice-s8
+     - 8d3b5f7 (layout of c49ce9d)
+     - slice
+     - sign-off (full, recording): SIGNOFF PASS
+     - +2.3 (sign-off)
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 29,922 (6)
+     - ``slice_register_branch.rst``
+   * - top-s2
+     - 8d3b5f7
+     - top
+     - sign-off (full, recording) on top-r12
+     - +35.1 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 13,853 (5)
+     - -
+     - ``top_signoff.rst``
 
 (1) All of it on the feedthrough outputs, from the layout tool's reading of output-delay reference pins;
 every feedthrough is within its 110 ps budget pin to pin (87.9 ps at most).
 (2) At global routing, over the adjusted capacity only; every such edge still had free tracks.
+
+(3) Fill, tap and row-end cells aside. (5) Sign-off markers of the deck's rule M4.W.3, all inside the SRAMs
+in the slices (see the record). (6) Placed cells as sign-off counts them. (4) Fill and row-end cells aside, the top's taps included.
+
+Runs slice-r11 to slice-r13 were made from the working tree before commit c49ce9d, with the settings named
+beside it (route margins setup / hold in ps); slice-r11 also ran before the route-stage buffer ECO and with
+route margins 0 / 6. Slice-r13's files are those of c49ce9d. The TNS of slice-r12 is sign-off's total over its two missing endpoints.
 
 Cells count what the layout holds at that stage: the slice's 25,068 are its synthesized cells; the top's
 include its 14,500 tap cells.

@@ -13,3 +13,18 @@ srch_slice,setup_slack_ns,0.002338
 srch_slice,synth_cells,25057
 srch_slice,timed_endpoints,25252
 srch_slice,wire_length_um,323278
+srch_top,bench_cycles,114387
+srch_top,bench_msps,7.682
+srch_top,cell_area_um2,4102.88
+srch_top,core_area_um2,252771
+srch_top,die_area_um2,254765
+srch_top,excepted_endpoints,1818
+srch_top,exceptions,12
+srch_top,hold_slack_ns,0.005283
+srch_top,max_delays_ns,0.904
+srch_top,period_ns,0.904
+srch_top,power_mw,542.073
+srch_top,setup_slack_ns,0.035061
+srch_top,synth_cells,17909
+srch_top,timed_endpoints,27354
+srch_top,wire_length_um,233876

@@ -39,3 +39,74 @@ the slices' scan inputs are listed as rewired by scan under [[inserted]]; neithe
 The undecided registers are in the divider of ``u_norm`` (the rtl check's proof against the RTL); they are
 open. The checks that the run left out (levels, ir, power) and those still running when this record was
 written (drc, slack, mutants, faults) are not judged here.
+
+Candidate padding sized from the flat skew
+------------------------------------------
+
+Flat timing of the layout of 33b21f2 (the build of top-r10) gave the mean clock arrival of each level's
+registers: the slices' registers arrive 18 ps after the top's at FF and 15 ps before them at SS (late
+arrivals, 43,912 slice and 6,358 top registers). Flat, the reference of the candidate outputs is the mean of
+all registers, so those outputs lose 18 ps of hold at FF. The flow now pads them as if the reference were
+25 ps later (``constraints/srch_top.sdc``); sign-off reads the file without the padding.
+
+Run top-r11 (commit c49ce9d, on the slice of slice-r13) reads flat +12.9 ps of setup at SS and +8.0 ps of
+hold at FF in the functional mode, and +133.0 ps and +8.0 ps in the shift mode (``make flat-timing``).
+
+Sign-off runs top_t2, top_eq and top_cross (top-r11)
+----------------------------------------------------
+
+A run of every check but the simulations, drc, lvs, levels, ir and power (``build/signoff/top_t2``) passed
+slack (+22.7 ps setup, +6.8 ps hold), clocks, electrical, sdc, placement, macros, grid, routing and the
+structure check with the new [[allow]] entries. It failed:
+
+- crossings: the configuration listed no crossing. The register port's handshake (request and acknowledge
+  through two-stage synchronizers), the two resets, the held fields of the handshake and the scan data into
+  the slices are now listed; crossings then passes (``build/signoff/top_cross``), the scan data entry taken
+  on its reason alone, as the command prints.
+- equiv and rtl: ``u_slice_*/scan_in*`` is no port of the top, so [[inserted]] ports cannot name it. The
+  slices' scan inputs are instead held at the RTL's value of 0 in the functional comparison (the slice's
+  own proofs show them unused with ``scan_en`` at 0). Both checks then pass (``build/signoff/top_eq``).
+  The rtl check's note: 24 of 21,624 compare points (registers of the ``u_norm`` divider lookup) rest on
+  20,000 random cycles and are not proved.
+
+Full sign-off run top-s1 (top-r11)
+----------------------------------
+
+The first full run of the top, after the slice's passing run slice-s7, passed 27 checks, among them bench,
+coverage, mutants, gatesim, equiv, rtl, crossings, slack, clocks, lvs and power (541.9 mW over the
+hierarchy). It failed:
+
+- ir: 1.734% of VDD against 1.6%, 12.1 mV at ``u_slice_6``. The slices' four worst points read 12.0 to
+  12.1 mV and the band no more than 8.3 mV, so the drop lies in the path down to the slices' M6 pins. With
+  the top's M7 straps at 5.4 um instead of 10.8 um (top-r12) a run of the ir check alone read 0.430% (VDD)
+  and 0.388% (VSS) (``build/signoff/alt_ir``); that run had no slice power, since the slices' power comes
+  with the levels check, so its figure does not stand. The full run top-s2 reads 1.395%.
+- drc: 13,925 markers of M4.W.3 (an M4 shape 96 nm tall, four times the minimum width). Every one lies
+  inside an SRAM footprint inside a slice: they are the supply vias of the slice's SRAM grid, whose M4
+  landing is the overlap with the SRAM's M4 pin. The slice's own run takes the SRAMs as their LEF pins and
+  judges nothing inside them; the top's run reads the slice's GDS, in which the SRAMs are empty cells. This
+  is listed as a 'tool:' row in ``signoff/pending``, and ``make drc-black-boxes`` stands in for it: it
+  reads the markers of the top's last run and fails unless every marker of M4.W.3 lies inside an SRAM of a
+  slice (13,925 of 13,925 in top-s1; its planted fault adds one marker in the band and is caught).
+- faults: the IR sum's clean run failed, since the top's drop was over its limit.
+- record: no row for the top in ``runs/signoff.csv``; the next run records.
+
+Full sign-off run top-s2 (top-r12, commit 8d3b5f7, recording)
+-------------------------------------------------------------
+
+Top-r12 is top-r11 with the M7 straps at 5.4 um; the slice is unchanged, and its run slice-s8 feeds it at
+every crossing of those straps. Top-s2 passed 28 checks: among them slack (setup +35.1 ps, hold +5.3 ps on
+the slice's views), ir (VDD 1.395%, VSS 1.330%, both at slice nodes), levels (the slice's run says PASS),
+power (542.1 mW), bench, coverage (100% of lines, 99.7% of branches; not reached: one branch of
+``rtl/reset_sync.sv``), mutants (26 of 30, 19 of 20 in control), gatesim, equiv, rtl, crossings and lvs.
+The verdict is SIGNOFF FAIL:
+
+- drc (open, 'tool:' row): 13,853 markers of M4.W.3, every one inside an SRAM of a slice
+  (``make drc-save drc-black-boxes``: 13,853 of 13,853).
+- faults: ``ir_sum_over_limit`` errored, since its clean command handed the slice's report to the IR sum
+  as the top's, which the sum rejects as a report of the same design. The fault now reads the top's report
+  saved after its run (``make ir-save``); it has not yet run inside a top run.
+
+With the slice's figures of slice-s8, the IR sum is 1.609% (VDD) and 1.577% (VSS) against 2%
+(``make ir-sum``). Flat timing on top-r12: +13.8 ps (SS) and +5.3 ps (FF) in the functional mode,
++132.5 ps and +5.3 ps in the shift mode.

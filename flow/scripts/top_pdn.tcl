@@ -9,8 +9,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Below M7 the grid serves the band and the channels, since the slices take
 # M1 to M6. M7 straps cross every slice's M6 supply pins, and M8 and M9 carry
 # the supply from the bumps down to M7. At an M7 pitch of 10.8 um the drop to
-# the slices read 1.73% of VDD, against 1.6%; at 5.4 um, 0.43% (runs top-r11
-# and top-r12).
+# the slices read 1.73% of VDD, against 1.6%; at 5.4 um, 1.40% (full runs
+# top-s1 and top-s2, each slice drawing its own run's power).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
