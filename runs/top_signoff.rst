@@ -110,3 +110,10 @@ The verdict is SIGNOFF FAIL:
 With the slice's figures of slice-s8, the IR sum is 1.609% (VDD) and 1.577% (VSS) against 2%
 (``make ir-sum``). Flat timing on top-r12: +13.8 ps (SS) and +5.3 ps (FF) in the functional mode,
 +132.5 ps and +5.3 ps in the shift mode.
+
+Full sign-off run top-s3 (top-r12, commit 19859f9, recording)
+-------------------------------------------------------------
+
+The same layout as top-s2, with the IR-sum fault reading the top's saved report. 29 checks passed, the
+planted faults among them; the verdict is SIGNOFF OPEN, with only drc open (the 'tool:' row on M4.W.3
+inside the slices' SRAMs). Figures are those of top-s2.
