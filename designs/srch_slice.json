@@ -56,6 +56,7 @@
       "+test=registers",
       "+test=resets",
       "+test=reset_sweep",
+      "+test=test_mode",
       "+test=backpressure",
       "+test=zero_input",
       "+test=limits",

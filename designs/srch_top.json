@@ -67,6 +67,7 @@
       "+test=registers",
       "+test=resets",
       "+test=reset_sweep",
+      "+test=test_mode",
       "+test=backpressure",
       "+test=zero_input",
       "+test=limits",

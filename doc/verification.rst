@@ -68,6 +68,9 @@ Line                        Meaning
                             or at E3 after one at E2 that must be dropped (2)
 ``Y cycles``                control reset, low for ``cycles`` edges; the next request is taken at F3
 ``J main control``          both resets asserted together
+``A cycles edges``          control reset low for ``cycles`` edges, with a read of ``ID`` raised at the
+                            release, which must be acknowledged ``edges`` ``ctl_clk`` edges later
+``M value``                 ``test_mode`` to ``value`` at the next falling edge of ``clk``
 ``Q domain op first last``  reset sweep over delays ``first - 256`` to ``last - 256`` (below)
 ``T cycles``, ``K cycles``  wait, watchdog limit
 ``F``                       print ``FIGURE msps`` at the end
@@ -138,6 +141,10 @@ Run               Content                                                       
                   transfers during a search; both resets at minimum length together,
                   each alone, requests at F3; main reset with a list held back
 ``reset_sweep``   the four reset sweeps above                                               R7                   30,520   0.9
+``test_mode``     a read of ``ID`` raised at the control reset's release: acknowledged at                        20,133
+                  the eighth ``ctl_clk`` edge in the functional mode and at the sixth with
+                  ``test_mode`` at 1 (the pin bypasses the synchroniser's two stages); then
+                  both resets in the functional mode and a search
 ``backpressure``  ``cand_ready`` low across two starts: the second refused and flagged in   R9                   56,994   1.7
                   the list phase, strobes without effect, the first list intact at 35%
                   ready; the next start taken
@@ -283,11 +290,8 @@ srch_top    ``u_norm.g_step[5].zero`` stuck at 0 (all)   The flag marks a window
                                                          candidate is above ``THRESHOLD``, so at least 1,
                                                          and is a term of its own window sum. No input
                                                          sets the flag.
-srch_top    ``u_slice_0.u_derot.u_cg_increment``         Clock gates held open, as in the slice.
-            ``enable_or_reset`` with ``rst_n`` stuck at
-            0 (all), ``u_slice_3.u_derot``
-            ``.u_cg_increment.enable`` stuck at 1
-            (control)
+srch_top    ``u_slice_3.u_derot.u_cg_increment.enable``  Clock gate held open, as in the slice.
+            stuck at 1 (control)
 ==========  ===========================================  ================================================
 
 Netlist simulations
@@ -360,7 +364,11 @@ Not covered
 - A W1C write in the same cycle as the event that sets the bit, because the port gives no cycle control
   across the crossing.
 - A sample that arrives while a ``FREQ_*`` write is crossing, whose setting is left open.
-- ``test_mode`` in functional operation, and capture cycles in scan.
+- ``test_mode`` in functional operation beyond the control reset's release (run ``test_mode``): with the
+  clock gates open, configuration registers load every cycle, so the bench checks no search there. The
+  main reset's bypass in test mode is reached by the same run's code (one ``reset_sync`` module serves
+  both resets) but not checked at a port: its two cycles show at no port that the bench can time.
+- Capture cycles in scan.
 - ``WIN_OFFSET`` above 0x12F and more than one period at 1,024 positions, for run time.
 - Searches whose list takes longer than the bench allows before its next timed step (1,000 cycles, four
   per window position, two per candidate and the list at the ``cand_ready`` rate). Such a design fails

@@ -282,6 +282,15 @@ class Scenario:
         self.pending_cycles += (last - first + 1) * (700 if domain == 0 else 500)
 
     # OUTPUT
+    def test_mode(self, value):
+        """Sets test_mode at the next falling edge; scan_en stays low."""
+        self.lines.append(f"M {value:x}")
+
+    def ctl_release_latency(self, low_cycles, expected):
+        """Control reset, then a read of ID raised at the release, acknowledged expected ctl_clk edges later."""
+        self.lines.append(f"A {low_cycles:x} {expected:x}")
+        self.pending_cycles += low_cycles * 5 + expected * 5 + 16
+
     def wait(self, cycles):
         self.lines.append(f"T {cycles:x}")
         self.pending_cycles += cycles
@@ -613,6 +622,31 @@ def resets():
     sc.ready(100)
     sc.read(m.THRESHOLD)
     with_threshold(sc, noise_search(16, 1, 38, strobe_after=40), 20)
+    sc.wait_list()
+    sc.read(m.STATUS)
+    return sc
+
+
+# Edges of ctl_clk from the control reset's release to the acknowledge of a read raised with it: F3 takes
+# the request after the synchroniser's two stages and the reset register, and the register port answers
+# five edges later. In test mode the pin bypasses the two stages.
+CTL_RELEASE_ACK_EDGES = 8
+
+
+def test_mode():
+    sc = Scenario("test_mode")
+    sc.note("mission mode: a read raised at the control reset's release is taken at F3")
+    sc.ctl_release_latency(8, CTL_RELEASE_ACK_EDGES)
+    sc.note("test mode, scan_en low: the pin bypasses the synchroniser's two stages")
+    sc.test_mode(1)
+    sc.ctl_release_latency(8, CTL_RELEASE_ACK_EDGES - 2)
+    sc.note("mission mode again: both resets through the synchronisers, then a search")
+    sc.test_mode(0)
+    sc.both_resets(32, 8)
+    for address in (m.ID, m.STATUS) + READ_WRITE:
+        sc.read(address)
+    load_replicas(sc, pss_replicas())
+    with_threshold(sc, noise_search(16, 1, 41, strobe_after=40), 20)
     sc.wait_list()
     sc.read(m.STATUS)
     return sc
@@ -1011,6 +1045,7 @@ BUILDERS = {
     "registers": registers,
     "resets": resets,
     "reset_sweep": reset_sweep,
+    "test_mode": test_mode,
     "backpressure": backpressure,
     "zero_input": zero_input,
     "limits": limits,
