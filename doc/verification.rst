@@ -141,7 +141,7 @@ Run               Content                                                       
                   transfers during a search; both resets at minimum length together,
                   each alone, requests at F3; main reset with a list held back
 ``reset_sweep``   the four reset sweeps above                                               R7                   30,520   0.9
-``test_mode``     a read of ``ID`` raised at the control reset's release: acknowledged at                        20,133
+``test_mode``     a read of ``ID`` raised at the control reset's release: acknowledged at                        20,133   0.5
                   the eighth ``ctl_clk`` edge in the functional mode and at the sixth with
                   ``test_mode`` at 1 (the pin bypasses the synchroniser's two stages); then
                   both resets in the functional mode and a search
@@ -166,9 +166,12 @@ Run               Content                                                       
                   and 13, whose six window sums have bit 23 set and all reach the list
 ================  ========================================================================  ===========  ======  =======  ======
 
-The eleven runs take 1.19 million cycles. Built and run by the sign-off command they took 33.9 s
-together, of which ``long_window`` took 8.0 s. All eleven pass in the four-state simulator (see
-tools/), which is the check of R8: no control output is unknown after reset.
+The twelve runs take 1.21 million cycles. The eleven runs before ``test_mode``, built and run by the
+sign-off command, took 33.9 s together, of which ``long_window`` took 8.0 s. The wall time of
+``test_mode`` is that of the bench binary of run top-f1 run alone at a load average of 15, where
+``reset_sweep`` took 0.4 s. The eleven runs before ``test_mode`` pass in the four-state simulator (see
+tools/), which is the check of R8: no control output is unknown after reset. ``test_mode`` passes there
+too, run alone on the RTL with ``+test=test_mode``.
 
 Second-review cases
 ~~~~~~~~~~~~~~~~~~~

@@ -1,4 +1,6 @@
 name,figure,value
+srch_slice,bench_ctl_release_ack_edges_test_mode_0,8
+srch_slice,bench_ctl_release_ack_edges_test_mode_1,6
 srch_slice,bench_cycles,114387
 srch_slice,bench_msps,7.682
 srch_slice,cell_area_um2,4713.07
@@ -13,6 +15,8 @@ srch_slice,setup_slack_ns,0.002338
 srch_slice,synth_cells,25057
 srch_slice,timed_endpoints,25252
 srch_slice,wire_length_um,323278
+srch_top,bench_ctl_release_ack_edges_test_mode_0,8
+srch_top,bench_ctl_release_ack_edges_test_mode_1,6
 srch_top,bench_cycles,114387
 srch_top,bench_msps,7.682
 srch_top,cell_area_um2,4102.88
