@@ -535,14 +535,7 @@ BUS_NETS_DEF ?= $(BUILD)/srch_top/final/srch_top.def
 IR_SLICE_REPORT ?= $(BUILD)/signoff/srch_slice/report.json
 IR_TOP_REPORT ?= $(BUILD)/signoff/srch_top/report.json
 
-# The top's report is saved after its run, so that the planted fault of the IR sum, which runs inside
-# the top's next sign-off run, has a top figure to add to.
-IR_SAVED_TOP_REPORT := $(BUILD)/busir/srch_top_report.json
-
-.PHONY: bus-nets ir-sum ir-save
-ir-save:
-	@mkdir -p $(BUILD)/busir
-	cp $(BUILD)/signoff/srch_top/report.json $(IR_SAVED_TOP_REPORT)
+.PHONY: bus-nets ir-sum
 
 bus-nets:
 	@mkdir -p $(BUILD)/busir
@@ -563,19 +556,28 @@ ir-sum:
 # vias on their M4 pins then break M4.W.3 (the slice's own run judges nothing inside them). The
 # markers of the top's last run are saved, and every one of that rule must lie inside an SRAM.
 DRC_RULES_IN_BOXES := M4.W.3
-DRC_VIOLATIONS ?= $(BUILD)/drc/srch_top_violations.txt
+DRC_VIOLATIONS ?= $(BUILD)/signoff/srch_top/drc/violations.txt
 
-.PHONY: drc-save drc-black-boxes
-drc-save:
-	@mkdir -p $(dir $(DRC_VIOLATIONS))
-	cp $(BUILD)/signoff/srch_top/drc/violations.txt $(DRC_VIOLATIONS)
-
+.PHONY: drc-black-boxes
 drc-black-boxes:
 	@CHECK_VIOLATIONS=$(DRC_VIOLATIONS) CHECK_TOP_DEF=$(BUILD)/srch_top/final/srch_top.def \
 	  CHECK_BLOCK_DEF=$(BUILD)/srch_slice/final/srch_slice.def CHECK_BLOCK=srch_slice \
 	  CHECK_BOX_MASTERS='fakeram_256x64 fakeram7_64x256' \
 	  CHECK_BOX_LEFS="$$(. $(SLICE_VARS) && echo $$ADDITIONAL_LEFS)" CHECK_RULES='$(DRC_RULES_IN_BOXES)' \
 	  python3 scripts/check_drc_black_boxes.py
+
+# FAULT FIXTURES
+# The planted faults of the IR sum and of the black-box check run inside the top's sign-off run, before
+# its report and marker list exist, so they read excerpts of an earlier top run committed under
+# tests/faults: the top's ir check and the first markers of the rules in DRC_RULES_IN_BOXES. This target
+# writes them again from the top's last run, which FIXTURE_RUN names (a run in runs/).
+FAULT_FIXTURE_MARKERS := 400
+FIXTURE_RUN ?=
+
+.PHONY: fault-fixtures
+fault-fixtures:
+	python3 scripts/fault_fixtures.py '$(FIXTURE_RUN)' $(BUILD)/signoff/srch_top/report.json $(DRC_VIOLATIONS) \
+	  '$(DRC_RULES_IN_BOXES)' $(FAULT_FIXTURE_MARKERS) tests/faults
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on each (slice first, since the top's levels check reads
@@ -585,7 +587,7 @@ signoff: slice-final top-final
 	@status=0; \
 	signoff run signoff/srch_slice.toml --out $(BUILD)/signoff/srch_slice || status=1; \
 	signoff run signoff/srch_top.toml --out $(BUILD)/signoff/srch_top || status=1; \
-	$(MAKE) --no-print-directory drc-save drc-black-boxes ir-save || status=1; \
+	$(MAKE) --no-print-directory drc-black-boxes || status=1; \
 	$(MAKE) --no-print-directory check-slice-floorplan check-top-floorplan check-slice-vt check-top-vt || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	for check in scan-shift-slice scan-shift-top reset-x-slice reset-x-top broadcast-latency bus-nets ir-sum; do \
