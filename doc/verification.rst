@@ -214,19 +214,23 @@ Mutants
 The sign-off command's mutant check draws 30 mutants over all modules and 20 in control logic, once at
 the level of ``srch_slice`` (the bench sees it as ``dut.u_slice_0``) and once at ``srch_top``. A mutant
 is caught when some run fails or hangs, and the bars are 26 of 30 and 14 of 20. The draw follows the
-text of each expression, so it stays put while the RTL is unchanged. The figures for eleven runs come
-from ``signoff run signoff/srch_slice.toml --only mutants`` and ``signoff run signoff/srch_top.toml
---only mutants`` (reports in ``build/signoff/v2_mut_slice`` and ``build/signoff/v2_mut_top``). The
-figures for ten runs are those of the same check before ``long_window`` was added.
+text of each expression, so it stays put while the RTL is unchanged. The figures for twelve runs come
+from the full sign-off run slice-s9 and the function run top-f1 (see runs/); those for eleven runs from
+``signoff run signoff/srch_slice.toml --only mutants`` and ``signoff run signoff/srch_top.toml --only
+mutants`` before ``test_mode`` was added (reports in ``build/signoff/v2_mut_slice`` and
+``build/signoff/v2_mut_top``), and those for ten runs from the same check before ``long_window`` was
+added. With ``test_mode`` the top's draw changed: it now holds the bypass's pin in ``rtl/reset_sync.sv``
+stuck at 1, which ``test_mode`` catches, and no longer holds the survivor
+``u_slice_0.u_derot.u_cg_increment`` ``enable_or_reset`` with ``rst_n`` stuck at 0.
 
-============  =======  =========  ===========  ==========
-Level         Draw     Ten runs   Eleven runs  Bar
-============  =======  =========  ===========  ==========
-srch_slice    all      24 of 30   26 of 30     26 of 30
-srch_slice    control  18 of 20   18 of 20     14 of 20
-srch_top      all      24 of 30   26 of 30     26 of 30
-srch_top      control  19 of 20   19 of 20     14 of 20
-============  =======  =========  ===========  ==========
+============  =======  =========  ===========  ===========  ==========
+Level         Draw     Ten runs   Eleven runs  Twelve runs  Bar
+============  =======  =========  ===========  ===========  ==========
+srch_slice    all      24 of 30   26 of 30     26 of 30     26 of 30
+srch_slice    control  18 of 20   18 of 20     18 of 20     14 of 20
+srch_top      all      24 of 30   26 of 30     27 of 30     26 of 30
+srch_top      control  19 of 20   19 of 20     19 of 20     14 of 20
+============  =======  =========  ===========  ===========  ==========
 
 ``long_window`` catches four mutants that the ten runs let through:
 

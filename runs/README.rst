@@ -374,6 +374,72 @@ something.
      - 13,853 (5)
      - -
      - ``top_signoff.rst``
+   * - top-s3
+     - 19859f9 (layout of 8d3b5f7)
+     - top
+     - sign-off (full, recording) on top-r12: SIGNOFF OPEN
+     - +35.1 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 13,853 (5)
+     - -
+     - ``top_signoff.rst``
+   * - top-f1
+     - 4f5c124
+     - top
+     - sign-off (bench, coverage, mutants) with the run ``test_mode``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_signoff.rst``
+   * - top-d1
+     - f8e47c0 (layout rebuilt, as top-r12)
+     - top
+     - sign-off (drc alone), sign-off command 1.6d
+     - -
+     - -
+     - -
+     - -
+     - 13,853 (5)
+     - -
+     - ``top_signoff.rst``
+   * - slice-s9
+     - 4ea628a (layout rebuilt from the committed files)
+     - slice
+     - sign-off (full, recording): SIGNOFF PASS
+     - +2.3 (sign-off)
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 29,922 (6)
+     - ``top_signoff.rst``
+   * - top-s4
+     - 4ea628a (layout rebuilt from the committed files)
+     - top
+     - sign-off (full): SIGNOFF FAIL on two faults
+     - +35.1 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 13,853 (5)
+     - -
+     - ``top_signoff.rst``
+   * - top-s5
+     - 3bc87da (layout of top-s4)
+     - top
+     - sign-off (full, recording): SIGNOFF OPEN
+     - +35.1 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 13,853 (5)
+     - -
+     - ``top_signoff.rst``
 
 (1) All of it on the feedthrough outputs, from the layout tool's reading of output-delay reference pins;
 every feedthrough is within its 110 ps budget pin to pin (87.9 ps at most).

@@ -117,3 +117,83 @@ Full sign-off run top-s3 (top-r12, commit 19859f9, recording)
 The same layout as top-s2, with the IR-sum fault reading the top's saved report. 29 checks passed, the
 planted faults among them; the verdict is SIGNOFF OPEN, with only drc open (the 'tool:' row on M4.W.3
 inside the slices' SRAMs). Figures are those of top-s2.
+
+Drc run top-d1 (layout of top-r12 rebuilt, commit f8e47c0, sign-off command 1.6d)
+---------------------------------------------------------------------------------
+
+The layout was rebuilt from the committed files (``make top-final``) and the deck run alone with the
+sign-off command's version 1.6d, to try the 'tool:' row on M4.W.3 again. It read the same 13,853 markers
+of M4.W.3 as top-s2 and top-s3 (526 of 2,627 windows, 2,437 s at -j 8), and ``make drc-black-boxes`` on its
+markers read 13,853 of 13,853 inside the SRAM footprints of the slices. The rule forbids an M4 shape
+whose vertical width is an even multiple of 24 nm. The SRAMs' own LEF supply pins are 96 nm tall, and the
+M4 landing of each via from the slice's M5 straps takes the pin's height. The slice's run takes the SRAMs
+as black boxes and judges nothing inside them; the top's run reads the slice's GDS, where the SRAM cells
+are empty, and judges the landings alone. The row stays open, with ``make drc-black-boxes`` standing in.
+
+Function run top-f1 (commit 4f5c124)
+------------------------------------
+
+The bench's new run ``test_mode`` raises a read of ``ID`` at the control reset's release: it is
+acknowledged at the eighth ``ctl_clk`` edge in the functional mode and at the sixth with ``test_mode`` at
+1, since the pin then bypasses the synchroniser's two stages. ``signoff run signoff/srch_top.toml --only
+lock,design,bench,mutants,coverage``: 12 runs pass; coverage 100% of lines (871) and of branches (368),
+where top-s3 left the bypass branch of ``rtl/reset_sync.sv`` unreached; mutants 27 of 30 (was 26) and 19
+of 20. The draw now includes the bypass's pin stuck at 1, which ``test_mode`` catches. A copy of
+``rtl/reset_sync.sv`` without the bypass, simulated with ``+test=test_mode`` alone, fails with 8 edges
+where 6 are expected.
+
+Full sign-off runs slice-s9 (commit 4ea628a) and top-s4 (commit 4ea628a)
+-------------------------------------------------------------------------
+
+Both levels were rebuilt from the committed files (``make top-final``, 4 min 38 s); the layout figures
+equal those of 8d3b5f7's. With the bench's twelve runs the slice's run slice-s9 says SIGNOFF PASS with 29
+checks: setup +2.3 ps (SS), hold +1.9 ps (FF), VDD drop 0.214% and VSS 0.247%, power 67.4 mW, coverage
+100% of lines (481) and branches (196), mutants 26 of 30 and 18 of 20. Its first attempt failed only
+record, since the two new bench figures were not yet in ``runs/signoff.csv``; ``--only bench --record``
+at each level wrote them.
+
+Top-s4 passed 29 checks (slack +35.1 ps and +5.3 ps, ir VDD 1.395% and VSS 1.330%, power 542.1 mW,
+levels, lvs, coverage 100% of lines and branches, mutants 27 of 30 and 19 of 20) and kept drc open on
+the 'tool:' row. Its verdict was SIGNOFF FAIL on faults: ``ir_sum_over_limit`` and
+``drc_marker_outside_black_box`` errored, since their clean commands read the top's report and marker
+list saved after an earlier top run (``make ir-save``, ``make drc-save``), and a clean build has none.
+Both faults now read excerpts of top-s4 committed in ``tests/faults`` (``make fault-fixtures
+FIXTURE_RUN=top-s4``): the top's ir check and the first 400 markers of M4.W.3. A faults-only run then
+passed 8 of 8 (``build/signoff/top_faults``). On top-s4's own files, ``make drc-black-boxes`` read 13,853
+of 13,853 markers inside the slices' SRAMs and ``make ir-sum`` 1.609% (VDD) and 1.577% (VSS) against
+2%. The project's other checks, run again on the rebuilt layout, all pass with the figures of 8d3b5f7:
+floorplan and channels, SLVT share (8.6%, 7.8%, 8.5% overall), bus nets, flat timing (+13.8 and +5.3 ps
+functional, +132.5 and +5.3 ps shift), scan shift (4 of 4 and 36 of 36 chains), reset from unknown at
+both levels and broadcast latency (3 cycles at all eight slices).
+
+Full sign-off run top-s5 (commit 3bc87da, recording)
+----------------------------------------------------
+
+The layout of top-s4, with the two faults reading the committed excerpts. 30 checks passed and the
+verdict is SIGNOFF OPEN, with only drc open on the 'tool:' row. Excerpt of its summary lines, each with
+items of its report (``build/signoff/srch_top/report.json``; long paths cut)::
+
+  PASS  slack        42 of 42 items passed, 146 s
+        setup/func/SS: 0.035061 ns (at least 0), u_norm.g_step[6].g_radix4.g_carry.remainder[0]$_DFF_P_/QN
+          to u_norm.g_step[7].g_radix4.g_carry.remainder[25]$_DFF_P_/D
+        hold/func/FF: 0.005283 ns (at least 0), u_regs.win_len_m1[1]$_DFF_P_/QN
+          to u_norm.g_hypothesis[14].g_root[0].sum[20]$_DFF_P_/SI
+  PASS  coverage     3 of 3 items passed, 163 s
+        lines: 100 % (at least 90), 871 of 871 covered
+        branches: 100 % (at least 90), 368 of 368 covered
+  PASS  ir           2 of 2 items passed, 754 s
+        drop/VDD: 1.3951 % (at most 1.6), 9.77 mV at u_slice_6 (265.934, 450.101)
+        drop/VSS: 1.33 % (at most 1.6), 9.31 mV at u_slice_3 (82.806, 620.721)
+  PASS  mutants      2 of 2 items passed, 857 s
+        all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+        control: 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+  OPEN  drc          3 of 4 items passed, 2393 s
+        fail rule/M4.W.3: 13853 of 'M4 vertical width may not be an even integer multiple of its minimum
+          width' at (203.74, 36.79) in srch_top, ... and 13850 more; stock blocks have none [open: tool: ...]
+  PASS  levels       1 of 1 items passed, 0 s
+        srch_slice: build/signoff/srch_slice/report.json says PASS
+  PASS  faults       8 of 8 items passed, 119 s
+  SIGNOFF OPEN srch_top (not signed off): 30 passed; open: drc; not applicable: frozen, antenna, rebuilt
+
+On its files ``make drc-black-boxes`` reads 13,853 of 13,853 markers inside the slices' SRAMs, and
+``make ir-sum`` 1.609% (VDD) and 1.577% (VSS) against 2%.
