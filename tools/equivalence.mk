@@ -17,7 +17,7 @@ mkdir -p $(7)/in
   --findings $(7)/in/findings.txt -o $(7)/in/reference.v $(call rtl_files,$(3)) > $(7)/reference.log 2>&1 \
   || { tail -20 $(7)/reference.log; echo "FAIL equivalence $(2): no reference"; exit 1; }
 . $($(1)_VARS) && EQUIV_ODB=$($(1)_RESULTS)/$(4) EQUIV_NETLIST=$(7)/in/netlist.v \
-  $(LAYPNR) -no_init -exit tools/eqcheck_netlist.tcl > $(7)/netlist.log 2>&1 \
+  $(LAYPNR) -no_init -exit tools/equivalence_netlist.tcl > $(7)/netlist.log 2>&1 \
   || { tail -20 $(7)/netlist.log; echo "FAIL equivalence $(2): no netlist"; exit 1; }
 cp -r $(5) $(7)/in/stages
 . $($(1)_VARS) && sed -e "s|@LIBERTY@|$$(printf "'%s', " $$SLOW_LIB_FILES | sed 's/, $$//')|" \
@@ -25,5 +25,6 @@ cp -r $(5) $(7)/in/stages
 cd $$(realpath $(7)) && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
   grep -h -o 'Verdict: .*' run.log | cut -c1-400 || tail -20 run.log; \
   if [ $$status -eq 0 ]; then echo "PASS equivalence $(2): $(4) equals the RTL"; \
-  else echo "FAIL equivalence $(2): eqcheck exit $$status, see $(7)/run.log"; exit 1; fi; }
+  elif [ $$status -eq 1 ]; then echo "FAIL equivalence $(2): $(4) differs from the RTL, see $(7)/run.log"; exit 1; \
+  else echo "FAIL equivalence $(2): no verdict (exit $$status), see $(7)/run.log"; exit 1; fi; }
 endef
