@@ -407,17 +407,17 @@ top-final: $(TOP_KEYS)/final.done
 # The function checks read only the sources, so the streams share no build
 # step. Each part can also be made on its own. The check-* targets check what
 # the flow left in build/ and rebuild nothing.
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 CI_JOBS ?= 6
 CI_LOGS := $(BUILD)/ci
 CI_SUMMARY := $(CI_LOGS)/summary.txt
 CI_FUNCTION_PARTS := ci-slice-function ci-top-function
-CI_LAYOUT_PARTS := ci-flow top-place slice-eqcheck ci-slice-early ci-top-early ci-slice-floorplan \
+CI_LAYOUT_PARTS := ci-flow top-place slice-equivalence ci-slice-early ci-top-early ci-slice-floorplan \
   ci-top-floorplan ci-slice-vt ci-top-vt
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 
-.PHONY: ci $(CI_FUNCTION_PARTS) $(CI_LAYOUT_PARTS) slice-eqcheck check-slice-equivalence
+.PHONY: ci $(CI_FUNCTION_PARTS) $(CI_LAYOUT_PARTS) slice-equivalence check-slice-equivalence
 .PHONY: check-slice-floorplan check-top-floorplan check-slice-vt check-top-vt
 
 # $(1) parts, made one after the other
@@ -463,11 +463,11 @@ ci-top-function:
 SLICE_STAGES := $(CURDIR)/$(BUILD)/srch_slice/stages
 $(SLICE_KEYS)/synth.done: export SYNTH_STAGES_DIR = $(SLICE_STAGES)
 
-slice-eqcheck: slice-place
+slice-equivalence: slice-place
 	@$(MAKE) --no-print-directory check-slice-equivalence
 
 check-slice-equivalence:
-	$(call equivalence_check,SLICE,srch_slice,$(SLICE_FILE_LIST),3_place.odb,$(SLICE_STAGES),tools/eqcheck_slice.yaml,$(BUILD)/srch_slice/eqcheck)
+	$(call equivalence_check,SLICE,srch_slice,$(SLICE_FILE_LIST),3_place.odb,$(SLICE_STAGES),tools/equivalence_slice.yaml,$(BUILD)/srch_slice/equivalence)
 
 # CONSTRAINTS AND TAPS
 ci-slice-early: slice-place
