@@ -552,9 +552,11 @@ ir-sum:
 	  CHECK_KEY=check_ir_sum tclsh scripts/check_ir_sum.tcl 2>&1 | tee $(BUILD)/busir/ir_sum.log
 
 # DRC MARKERS INSIDE BLACK BOXES
-# The top's run of the deck reads the slices' GDS, in which the SRAMs are empty cells, and the supply
-# vias on their M4 pins then break M4.W.3 (the slice's own run judges nothing inside them). The
-# markers of the top's last run are saved, and every one of that rule must lie inside an SRAM.
+# The top's run of the deck reads the slices' GDS, in which the SRAMs are empty cells, so the M4
+# landings of the supply vias on the SRAMs' M4 pins stand alone and break M4.W.3. The slice's own run
+# draws each SRAM as its LEF pin shapes, and there the landings merge into the pins. Every marker of
+# these rules in the top's last run must lie inside a pin shape of an SRAM on the rule's layer, edges
+# included. A marker that is inside an SRAM's footprint but off its pins fails.
 DRC_RULES_IN_BOXES := M4.W.3
 DRC_VIOLATIONS ?= $(BUILD)/signoff/srch_top/drc/violations.txt
 

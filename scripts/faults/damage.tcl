@@ -112,6 +112,16 @@ switch $kind {
     # A marker of the deck's M4 width rule in the band, outside every slice.
     append text "M4.W.3 20.0 10.0 20.0 10.096\n"
   }
+  off-pin-marker {
+    # The first marker of the deck's M4 width rule moved up half a supply-pin pitch (0.192 um),
+    # into the gap between two pins of its SRAM.
+    set pattern {^(M4\.W\.3 )(\S+) (\S+) (\S+) (\S+)$}
+    if {![regexp -line $pattern $text -> head x0 y0 x1 y1]} {
+      puts stderr "damage $kind: no marker of M4.W.3 in $file"
+      exit 1
+    }
+    replace_once $pattern [format "\\1%s %.3f %s %.3f" $x0 [expr {$y0 + 0.192}] $x1 [expr {$y1 + 0.192}]]
+  }
   replace {
     lassign [lrange $argv 2 end] old new
     set at [string first $old $text]
