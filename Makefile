@@ -504,9 +504,12 @@ check-slice-floorplan:
 	  CHECK_UTILIZATION=$(SLICE_UTILIZATION) CHECK_PIN_GAP=$(SRAM_PIN_GAP_UM) CHECK_CHAINS=4 CHECK_RTL_LIST=$(SLICE_FILE_LIST) \
 	  CHECK_INTERFACE=doc/interface.rst CHECK_INTERFACE_SECTION='Slice interface')
 
+TOP_PIN_FILE := doc/srch_top_pins.csv
+TOP_PIN_TABLE := CHECK_PIN_TABLE=doc/integration.rst CHECK_PIN_TABLE_SECTION='Pin order' CHECK_PIN_FILE=$(TOP_PIN_FILE)
+
 check-top-floorplan:
 	$(call layout_check,TOP,srch_top,scripts/check_floorplan.tcl,CHECK_CHANNEL=$(SLICE_CHANNEL_UM) CHECK_CHAINS=36 \
-	  CHECK_RTL_LIST=$(TOP_FILE_LIST))
+	  CHECK_RTL_LIST=$(TOP_FILE_LIST) $(TOP_PIN_TABLE))
 
 # THRESHOLD SHARE
 ci-slice-vt: slice-place
@@ -596,3 +599,22 @@ signoff: slice-final top-final
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# PIN TABLE
+# The pin file handed to the front end and the control DSP is written from the top's final database.
+# The check holds the file and the final database's own pins to the table of the integration note.
+PIN_TABLE_DEF ?= $(BUILD)/srch_top/final/srch_top.def
+PIN_TABLE_LOGS ?= $(BUILD)/pin_table
+
+.PHONY: pin-table pin-table-check
+pin-table:
+	@mkdir -p $(PIN_TABLE_LOGS)
+	@. $(TOP_VARS) && PIN_DEF=$(PIN_TABLE_DEF) PIN_FILE=$(TOP_PIN_FILE) $(OPENROAD) -no_init -threads 1 -exit \
+	  scripts/pin_table.tcl > $(PIN_TABLE_LOGS)/pin_table.log 2>&1 || { tail -20 $(PIN_TABLE_LOGS)/pin_table.log; exit 1; }
+	@grep '^pin table:' $(PIN_TABLE_LOGS)/pin_table.log
+
+pin-table-check:
+	@mkdir -p $(PIN_TABLE_LOGS)
+	@. $(TOP_VARS) && CHECKS='pin_order pin_file' CHECK_DEF=$(PIN_TABLE_DEF) CHECK_LIMITS=signoff/srch_top.limits.toml \
+	  $(TOP_PIN_TABLE) $(OPENROAD) -no_init -threads 1 -exit scripts/check_floorplan.tcl > $(PIN_TABLE_LOGS)/check.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)|^  ' $(PIN_TABLE_LOGS)/check.log || tail -20 $(PIN_TABLE_LOGS)/check.log; exit $$status

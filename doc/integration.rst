@@ -80,27 +80,32 @@ Port                   Direction  First x (um)  Last x (um)
 ``ctl_wdata[31:0]``    in         18.300        42.108
 ``ctl_ack``            out        42.876
 ``ctl_rdata[31:0]``    out        43.644        67.452
-``scan_en``            in         127.836
-``test_mode``          in         128.604
-``scan_in[35:0]``      in         129.372       156.252
-``scan_out[35:0]``     out        157.020       183.900
-``clk``                in         184.668
-``rst_n``              in         185.436
-``dfe_valid``          in         186.204
-``dfe_ssb``            in         186.972
-``dfe_ant0_i[11:0]``   in         187.740       196.188
-``dfe_ant0_q[11:0]``   in         196.956       205.404
-``dfe_ant1_i[11:0]``   in         206.172       214.620
-``dfe_ant1_q[11:0]``   in         215.388       223.836
-``cand_valid``         out        281.724
-``cand_data[63:0]``    out        282.492       330.876
-``cand_ready``         in         331.644
+``scan_en``            in         132.540
+``test_mode``          in         133.308
+``scan_in[35:0]``      in         134.076       160.956
+``scan_out[35:0]``     out        161.724       188.604
+``clk``                in         189.372
+``rst_n``              in         190.140
+``dfe_valid``          in         190.908
+``dfe_ssb``            in         191.676
+``dfe_ant0_i[11:0]``   in         192.444       200.892
+``dfe_ant0_q[11:0]``   in         201.660       210.108
+``dfe_ant1_i[11:0]``   in         210.876       219.324
+``dfe_ant1_q[11:0]``   in         220.092       228.540
+``cand_valid``         out        291.132
+``cand_data[63:0]``    out        291.900       340.284
+``cand_ready``         in         341.052
 =====================  =========  ============  ===========
 
 The x values are the centres of the pins. Each group starts on an M5 track, and these lie every 48 nm from
 12 nm, as the slices' pins do. A pin off the tracks breaks the router's on-grid rule for M5. The scan
 ports start from the middle because the scan inputs of row 3 have to reach their slices within the
 functional input budget, and the middle is nearest to both columns.
+
+We hand the pins over as ``doc/srch_top_pins.csv``, which ``make pin-table`` writes from the final
+database with one row a pin. The floorplan check in CI (item ``pin_order`` of ``make check-top-floorplan``)
+holds every placed pin to the table above, and ``make pin-table-check`` holds the final database and the
+file to it.
 
 Slice views
 -----------
@@ -160,7 +165,7 @@ The registers that face the slices or the pins are placed by script from the dat
 Clock
 -----
 
-``clk`` enters at 184.668 um. A root buffer at the pin drives a trunk up the central channel to its middle,
+``clk`` enters at 189.372 um. A root buffer at the pin drives a trunk up the central channel to its middle,
 between rows 1 and 2, where it splits into a branch down to the middle of rows 0 and 1 and one up to the
 middle of rows 2 and 3. Each branch feeds a row buffer in the central channel at the height of each of its
 two rows' leaves, and the row buffer drives a leaf buffer under each of the row's two slices. The leaf

@@ -225,6 +225,80 @@ proc interface_sides {file heading} {
   return $sides
 }
 
+# The pin order under a heading of the integration note: the sentence that
+# gives the count, layer, edge, pitch and size of the pins, and a table with a
+# row for each port or bus. Each bit gets its direction and its x in um.
+proc pin_table {file heading} {
+  set channel [open $file r]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set start [lsearch -exact $lines $heading]
+  if {$start < 0} {
+    error "$file has no section '$heading'"
+  }
+
+  # Section body
+  set body {}
+  foreach line [lrange $lines [expr {$start + 2}] end] {
+    if {[regexp {^-{3,}\s*$} $line]} {
+      set body [lrange $body 0 end-1]
+      break
+    }
+    lappend body $line
+  }
+
+  # Rule sentence
+  set text [regsub -all {\s+} [join $body " "] " "]
+  set rule {All ([0-9]+) pins are on (M[0-9]+) at the (south|north|east|west) edge, ([0-9.]+) um apart within a group, each ([0-9.]+) x ([0-9.]+) um}
+  if {![regexp $rule $text -> count layer edge pitch width height]} {
+    error "$file, section '$heading': no sentence giving the count, layer, edge, pitch and size of the pins"
+  }
+  set table [dict create layer $layer edge $edge pitch $pitch width $width height $height groups 0]
+
+  # Rows
+  set ports {}
+  set rules 0
+  foreach line $body {
+    if {[regexp {^=+(\s+=+)+\s*$} $line]} {
+      incr rules
+      if {$rules == 3} {
+        break
+      }
+      continue
+    }
+    if {$rules != 2 || [string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^``([a-z][a-z0-9_]*)(?:\[([0-9]+):([0-9]+)\])?``\s+(in|out)\s+([0-9]+\.[0-9]+)(?:\s+([0-9]+\.[0-9]+))?\s*$} \
+        $line -> port msb lsb direction first last]} {
+      error "$file, section '$heading': cannot read the row '$line'"
+    }
+    dict incr table groups
+    if {$msb eq ""} {
+      if {$last ne ""} {
+        error "$file, section '$heading': $port is one bit but has a last x"
+      }
+      dict set ports $port [list $direction $first]
+      continue
+    }
+    set span [expr {$first + ($msb - $lsb) * $pitch}]
+    if {$last eq "" || abs($last - $span) > 0.0005} {
+      error "$file, section '$heading': $port\[$msb:$lsb\] ends at [format %.3f $span] um, not at '$last'"
+    }
+    for {set bit $lsb} {$bit <= $msb} {incr bit} {
+      dict set ports $port\[$bit\] [list $direction [expr {$first + ($bit - $lsb) * $pitch}]]
+    }
+  }
+  if {$rules < 3} {
+    error "$file, section '$heading': no complete pin table"
+  }
+  if {[dict size $ports] != $count} {
+    error "$file, section '$heading': the table holds [dict size $ports] pins, the text $count"
+  }
+  dict set table ports $ports
+  return $table
+}
+
 # Instance names of the synchronizer wrappers in the RTL.
 proc synchronizer_instances {file_list} {
   set names {}
@@ -450,6 +524,120 @@ check::run {
     }
     check::result pins [expr {[dict size $signals] > 0 && [llength $faults] == 0}] \
       "[dict size $signals] signal ports and $pairs feedthrough pairs, faults: [llength $faults][check::listing $faults]"
+  }
+
+  # PIN ORDER
+  # Each bit must stand at exactly the x that the table gives it, which holds
+  # the order, the pitch and the first x of every group at once.
+  if {[info exists ::env(CHECK_PIN_TABLE)] && ([check::wanted pin_order] || [check::wanted pin_file])} {
+    set pin_source [check::input_file CHECK_PIN_TABLE]
+    set table [pin_table $pin_source [check::input CHECK_PIN_TABLE_SECTION]]
+    set ports [dict get $table ports]
+    set table_layer [dict get $table layer]
+    set table_edge [dict get $table edge]
+    set pin_summary "[dict size $ports] pins in [dict get $table groups] groups of $pin_source, on $table_layer at the\
+      $table_edge edge, [dict get $table pitch] um apart"
+  }
+  if {[info exists table] && [check::wanted pin_order]} {
+    set pin_width [ord::microns_to_dbu [dict get $table width]]
+    set pin_height [ord::microns_to_dbu [dict get $table height]]
+    set faults {}
+    set placed {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set name [check::plain [$bterm getName]]
+      dict set placed $name 1
+      if {![dict exists $ports $name]} {
+        lappend faults "$name is not in the table"
+        continue
+      }
+      lassign [dict get $ports $name] direction x
+      set io [string map {INPUT in OUTPUT out INOUT inout} [$bterm getIoType]]
+      if {$io ne $direction} {
+        lappend faults "$name is $io, not $direction"
+      }
+      set shapes {}
+      foreach bpin [$bterm getBPins] {
+        lappend shapes {*}[$bpin getBoxes]
+      }
+      if {[llength $shapes] != 1} {
+        lappend faults "$name has [llength $shapes] shapes, not one"
+        continue
+      }
+      set box [lindex $shapes 0]
+      set layer [[$box getTechLayer] getName]
+      if {$layer ne $table_layer} {
+        lappend faults "$name is on $layer, not $table_layer"
+      }
+      set side [pin_side $bterm $die]
+      if {$side ne $table_edge} {
+        lappend faults "$name is on the $side edge, not $table_edge"
+      }
+      if {[$box getDX] != $pin_width || [$box getDY] != $pin_height} {
+        lappend faults "$name is [check::um [$box getDX]] x [check::um [$box getDY]] um"
+      }
+      if {[pin_x $bterm] != [ord::microns_to_dbu $x]} {
+        lappend faults "$name stands at x [check::um [pin_x $bterm]] um, the table gives [format %.3f $x] um"
+      }
+    }
+    foreach name [dict keys $ports] {
+      if {![dict exists $placed $name]} {
+        lappend faults "$name of the table has no pin"
+      }
+    }
+    check::result pin_order [expr {[dict size $placed] > 0 && [llength $faults] == 0}] \
+      "[dict size $placed] signal pins against $pin_summary, faults: [llength $faults][check::listing $faults]"
+  }
+
+  # PIN FILE
+  # The pin file that is written from the final database, row by row against
+  # the same table.
+  if {[info exists table] && [info exists ::env(CHECK_PIN_FILE)] && [check::wanted pin_file]} {
+    set pin_file [check::input_file CHECK_PIN_FILE]
+    set channel [open $pin_file r]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set pin_columns name,direction,layer,edge,x_um,y_um,width_um,height_um
+    if {[lsearch -exact $lines $pin_columns] < 0} {
+      error "$pin_file has no line '$pin_columns'"
+    }
+    set faults {}
+    set pin_rows {}
+    foreach line $lines {
+      if {[string trim $line] eq "" || [string match #* $line] || $line eq $pin_columns} {
+        continue
+      }
+      set fields [split $line ,]
+      lassign $fields name direction layer side x y pin_dx pin_dy
+      if {[llength $fields] != 8 || ![string is double -strict $x] || ![string is double -strict $y]
+          || ![string is double -strict $pin_dx] || ![string is double -strict $pin_dy]} {
+        error "$pin_file: cannot read the line '$line'"
+      }
+      if {[dict exists $pin_rows $name]} {
+        lappend faults "$name has two rows"
+      }
+      dict set pin_rows $name 1
+      if {![dict exists $ports $name]} {
+        lappend faults "$name is not in the table"
+        continue
+      }
+      lassign [dict get $ports $name] table_direction table_x
+      set wanted [list $table_direction $table_layer $table_edge [format %.3f $table_x] \
+        [format %.3f [dict get $table width]] [format %.3f [dict get $table height]]]
+      set given [list $direction $layer $side [format %.3f $x] [format %.3f $pin_dx] [format %.3f $pin_dy]]
+      if {$given ne $wanted} {
+        lappend faults "$name reads [join $given {, }], the table gives [join $wanted {, }]"
+      }
+    }
+    foreach name [dict keys $ports] {
+      if {![dict exists $pin_rows $name]} {
+        lappend faults "$name of the table has no row"
+      }
+    }
+    check::result pin_file [expr {[dict size $pin_rows] > 0 && [llength $faults] == 0}] \
+      "[dict size $pin_rows] rows of $pin_file against $pin_summary, faults: [llength $faults][check::listing $faults]"
   }
 
   # SCAN CHAINS

@@ -83,6 +83,29 @@ switch $kind {
     # One slice of the top mirrored about its horizontal axis.
     replace_once {^(\s+- u_slice_5 srch_slice \+ FIXED \( [0-9]+ [0-9]+ \)) N ;} {\1 FS ;}
   }
+  swap-pins {
+    # Two pins given after the file trade places.
+    set spots {}
+    foreach name [lrange $argv 2 3] {
+      set at [string first "- $name + NET " $text]
+      if {$at < 0 || ![regexp -indices -start $at {\+ (?:PLACED|FIXED) \( (-?[0-9]+ -?[0-9]+) \)} $text -> spot]
+          || [lindex $spot 0] > [string first ";" $text $at]} {
+        puts stderr "damage $kind: no placed pin '$name' in $file"
+        exit 1
+      }
+      lappend spots $spot
+    }
+    if {[llength $spots] != 2} {
+      puts stderr "damage $kind: two pin names are needed"
+      exit 1
+    }
+    # The later one first, so that the earlier one's indices still hold.
+    lassign [lsort -integer -index 0 $spots] earlier later
+    set earlier_place [string range $text {*}$earlier]
+    set later_place [string range $text {*}$later]
+    set text [string replace $text {*}$later $earlier_place]
+    set text [string replace $text {*}$earlier $later_place]
+  }
   all-slvt {
     # Every regular threshold cell swapped for its SLVT twin.
     if {![regsub -all {(\s- \S+ [A-Za-z0-9]+_ASAP7_75t_)R } $text {\1SL } text]} {
