@@ -618,3 +618,50 @@ pin-table-check:
 	@. $(TOP_VARS) && CHECKS='pin_order pin_file' CHECK_DEF=$(PIN_TABLE_DEF) CHECK_LIMITS=signoff/srch_top.limits.toml \
 	  $(TOP_PIN_TABLE) $(OPENROAD) -no_init -threads 1 -exit scripts/check_floorplan.tcl > $(PIN_TABLE_LOGS)/check.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)|^  ' $(PIN_TABLE_LOGS)/check.log || tail -20 $(PIN_TABLE_LOGS)/check.log; exit $$status
+
+# BUS REPORT
+# The routed buses of both levels against the plan: layers and lengths from the final DEFs, each
+# segment's delay and slacks from flat timing of mode func. The fragments go into the plan and the
+# integration notes. BUS_RUN names the run in them.
+BUS_RUN ?= flat-b1
+BUS_OUT := $(BUILD)/bus_report
+BUS_TOP_DEF ?= $(BUILD)/srch_top/final/srch_top.def
+BUS_SLICE_DEF ?= $(BUILD)/srch_slice/final/srch_slice.def
+BUS_FLAT ?= $(BUILD)/srch_top/flat
+BUS_PLAN_FRAGMENT := doc/generated/bus_plan_routed.rst
+BUS_BUDGET_FRAGMENT := doc/generated/slice_budgets_routed.rst
+
+# $(1) level, $(2) design, $(3) DEF
+define bus_layout
+. $($(1)_VARS) && BUS_STEP=layout BUS_LEVEL=$(2) BUS_DEF=$(3) BUS_DATA=$(BUS_OUT)/layout_$(2).tcl \
+  $(OPENROAD) -no_init -threads 1 -exit scripts/bus_report.tcl > $(BUS_OUT)/layout_$(2).log 2>&1 \
+  || { tail -20 $(BUS_OUT)/layout_$(2).log; exit 1; }
+@grep -A20 '^bus report' $(BUS_OUT)/layout_$(2).log
+endef
+
+# $(1) corner
+define bus_timing
+. $(SLICE_VARS) && FLAT_LIB_FILES="$$$(shell echo $(1) | tr a-z A-Z)_LIB_FILES" FLAT_CORNER=$(1) BUS_STEP=timing \
+  BUS_DATA=$(BUS_OUT)/timing_$(1).tcl FLAT_TOP_NETLIST=$(BUS_FLAT)/srch_top.v FLAT_SLICE_NETLIST=$(BUS_FLAT)/srch_slice.v \
+  FLAT_TOP_SPEF=$(BUS_FLAT)/srch_top.spef FLAT_SLICE_SPEF=$(BUS_FLAT)/srch_slice.spef FLAT_SDC=constraints/srch_top.sdc \
+  $(LAYOUT_SCRIPT_CMD) scripts/bus_report.tcl > $(BUS_OUT)/timing_$(1).log 2>&1 \
+  || { tail -20 $(BUS_OUT)/timing_$(1).log; exit 1; }
+@grep -A20 '^bus report' $(BUS_OUT)/timing_$(1).log
+endef
+
+# Hierarchical timing in OpenROAD leaves the wire across each slice pin without delay, so the
+# segments are timed in the layout tool, as flat timing is. The report keeps to two threads.
+.PHONY: bus-report
+bus-report: NUM_CORES = 2
+bus-report:
+	@mkdir -p $(BUS_OUT)
+	$(call bus_layout,TOP,top,$(BUS_TOP_DEF))
+	$(call bus_layout,SLICE,slice,$(BUS_SLICE_DEF))
+	$(call bus_timing,slow)
+	$(call bus_timing,fast)
+	BUS_STEP=write BUS_DATA=$(BUS_OUT)/bus_report.rst BUS_RUN=$(BUS_RUN) BUS_COMMIT=$$(git rev-parse --short HEAD) \
+	  BUS_TOP_LAYOUT=$(BUS_OUT)/layout_top.tcl BUS_SLICE_LAYOUT=$(BUS_OUT)/layout_slice.tcl \
+	  BUS_SLOW_TIMING=$(BUS_OUT)/timing_slow.tcl BUS_FAST_TIMING=$(BUS_OUT)/timing_fast.tcl \
+	  BUS_PLAN_FRAGMENT=$(BUS_PLAN_FRAGMENT) BUS_BUDGET_FRAGMENT=$(BUS_BUDGET_FRAGMENT) \
+	  $(OPENROAD) -no_init -threads 1 -exit scripts/bus_report.tcl > $(BUS_OUT)/write.log 2>&1 || { tail -20 $(BUS_OUT)/write.log; exit 1; }
+	@grep '^bus report' $(BUS_OUT)/write.log

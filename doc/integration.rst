@@ -148,6 +148,15 @@ Slice pins                              Top connection
 Broadcast bit 61 is 0 in every word, so row 0 takes it from a tie. The views pass no constant through a
 feedthrough, so the top's constraints state the value at each ``bc_out_data[61]`` that feeds the next row.
 
+Port budgets
+------------
+
+The slice's constraints give each port group a share of the period (FOLIGNO-SRCH specification, section
+"Slice port budgets"). Run flat-b1 measured every group in flat timing of both levels, with the setup
+slack at SS and the hold slack at FF of the worst path through it. ``make bus-report`` writes the table.
+
+.. include:: generated/slice_budgets_routed.rst
+
 Band
 ----
 
