@@ -619,6 +619,133 @@ pin-table-check:
 	  $(TOP_PIN_TABLE) $(OPENROAD) -no_init -threads 1 -exit scripts/check_floorplan.tcl > $(PIN_TABLE_LOGS)/check.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)|^  ' $(PIN_TABLE_LOGS)/check.log || tail -20 $(PIN_TABLE_LOGS)/check.log; exit $$status
 
+# HAND-OFF
+# Views of both levels for chip integration, from the final databases. The
+# slice's abstract and Liberty views are copies of what its abstract stage
+# wrote, which are the views that the top was built and signed off on. The
+# kit's extraction rules hold one RC corner, so each level gets one SPEF, named
+# after that corner and read at slow, typical and fast alike.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_KEYS := $(HANDOFF)/keys
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_RC_CORNER := nominal
+HANDOFF_SUPPLY_LAYERS := M8 M9
+HANDOFF_TOP_BLOCKED_LAYER := M7
+HANDOFF_TOP_PINS := 273
+
+SLICE_HANDOFF_LIBS_slow = $$SLOW_LIB_FILES
+SLICE_HANDOFF_LIBS_typical = $$TYPICAL_LIB_FILES
+SLICE_HANDOFF_LIBS_fast = $$FAST_LIB_FILES
+TOP_HANDOFF_LIBS_slow = $$SLOW_LIB_FILES
+TOP_HANDOFF_LIBS_typical = $$TC_NLDM_LIB_FILES $(BUILD)/srch_slice/abstract/srch_slice_typical.lib
+TOP_HANDOFF_LIBS_fast = $$FAST_LIB_FILES
+
+# Each mode's SDC is the constraints file as read in a session of its own,
+# written out whole, so that it needs neither the mode variable nor the
+# sign-off helper that the constraints file sources.
+# $(1) level, $(2) design, $(3) mode, $(4) more settings
+define handoff_session
+. $($(1)_VARS) && HANDOFF_SLOW_LIBS="$($(1)_HANDOFF_LIBS_slow)" HANDOFF_TYPICAL_LIBS="$($(1)_HANDOFF_LIBS_typical)" \
+  HANDOFF_FAST_LIBS="$($(1)_HANDOFF_LIBS_fast)" HANDOFF_ODB=$($(1)_RESULTS)/6_final.odb \
+  HANDOFF_SPEF=$(HANDOFF)/$(2)/$(2)_$(HANDOFF_RC_CORNER).spef HANDOFF_CONSTRAINTS=constraints/$(2).sdc \
+  HANDOFF_MODE=$(3) HANDOFF_SDC=$(HANDOFF)/$(2)/$(2)_$(3).sdc $(4) \
+  $(LAYOUT_SCRIPT_CMD) flow/scripts/handoff_views.tcl > $(HANDOFF_LOGS)/$(2)_$(3).log 2>&1 \
+  || { tail -20 $(HANDOFF_LOGS)/$(2)_$(3).log; exit 1; }
+endef
+
+# The top's Liberty is written as the slice's is, by the abstract stage's script.
+# $(1) level, $(2) design, $(3) corner
+define handoff_liberty
+. $($(1)_VARS) && VIEW_LIB_FILES="$($(1)_HANDOFF_LIBS_$(3))" VIEW_ODB=$($(1)_RESULTS)/6_final.odb \
+  VIEW_RCX_RULES="$$RCX_RULES" SDC_FILE=constraints/$(2).sdc SDC_NO_DRIVERS=1 VIEW_LIB=$(HANDOFF)/$(2)/$(2)_$(3).lib \
+  $(LAYOUT_SCRIPT_CMD) flow/scripts/block_abstract.tcl > $(HANDOFF_LOGS)/$(2)_liberty_$(3).log 2>&1 \
+  || { tail -20 $(HANDOFF_LOGS)/$(2)_liberty_$(3).log; exit 1; }
+endef
+
+$(HANDOFF_KEYS)/srch_slice.key: FORCE $(SLICE_KEYS)/final.done $(SLICE_KEYS)/abstract.done
+	$(call write_key,$@,$(SLICE_KEYS)/final.done $(SLICE_KEYS)/abstract.done constraints/srch_slice.sdc \
+	  flow/scripts/handoff_views.tcl,$(HANDOFF_RC_CORNER))
+
+$(HANDOFF_KEYS)/srch_slice.done: $(HANDOFF_KEYS)/srch_slice.key
+	$(call begin_stage,handoff,srch_slice)
+	@rm -rf $(HANDOFF)/srch_slice
+	@mkdir -p $(HANDOFF)/srch_slice $(HANDOFF_LOGS)
+	cp $(BUILD)/srch_slice/final/srch_slice.gds $(BUILD)/srch_slice/final/srch_slice.v $(HANDOFF)/srch_slice/
+	cp $(BUILD)/srch_slice/abstract/srch_slice.lef $(addprefix $(BUILD)/srch_slice/abstract/srch_slice_,$(addsuffix .lib,$(VIEW_CORNERS))) \
+	  $(HANDOFF)/srch_slice/
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/srch_slice/srch_slice_$(HANDOFF_RC_CORNER).spef
+	$(call handoff_session,SLICE,srch_slice,shift,)
+	$(call handoff_session,SLICE,srch_slice,func,HANDOFF_BUDGETS=$(HANDOFF)/srch_slice/srch_slice_budgets.txt \
+	  HANDOFF_BUDGET_SDCS="func $(HANDOFF)/srch_slice/srch_slice_func.sdc shift $(HANDOFF)/srch_slice/srch_slice_shift.sdc")
+	$(call end_stage,handoff,srch_slice,$(HANDOFF)/srch_slice/*)
+
+$(HANDOFF_KEYS)/srch_top.key: FORCE $(TOP_KEYS)/final.done $(SLICE_KEYS)/abstract.done
+	$(call write_key,$@,$(TOP_KEYS)/final.done $(SLICE_KEYS)/abstract.done constraints/srch_top.sdc \
+	  flow/scripts/handoff_views.tcl flow/scripts/block_abstract.tcl scripts/check_handoff_lef.tcl,$(HANDOFF_RC_CORNER) \
+	  $(HANDOFF_SUPPLY_LAYERS) $(HANDOFF_TOP_BLOCKED_LAYER) $(HANDOFF_TOP_PINS))
+
+$(HANDOFF_KEYS)/srch_top.done: $(HANDOFF_KEYS)/srch_top.key
+	$(call begin_stage,handoff,srch_top)
+	@rm -rf $(HANDOFF)/srch_top
+	@mkdir -p $(HANDOFF)/srch_top $(HANDOFF_LOGS)
+	cp $(BUILD)/srch_top/final/srch_top.gds $(BUILD)/srch_top/final/srch_top.v $(HANDOFF)/srch_top/
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/srch_top/srch_top_$(HANDOFF_RC_CORNER).spef
+	$(foreach corner,$(VIEW_CORNERS),$(call handoff_liberty,TOP,srch_top,$(corner))$(newline))
+	$(call handoff_session,TOP,srch_top,shift,)
+	$(call handoff_session,TOP,srch_top,func,HANDOFF_LEF=$(HANDOFF)/srch_top/srch_top.lef \
+	  HANDOFF_SUPPLY_LAYERS="$(HANDOFF_SUPPLY_LAYERS)" HANDOFF_TOP_BLOCKED_LAYER=$(HANDOFF_TOP_BLOCKED_LAYER))
+	CHECK_LEF=$(HANDOFF)/srch_top/srch_top.lef CHECK_SUPPLIES='VDD VSS' CHECK_SUPPLY_LAYERS='$(HANDOFF_SUPPLY_LAYERS)' \
+	  CHECK_TOP_BLOCKED_LAYER=$(HANDOFF_TOP_BLOCKED_LAYER) CHECK_PIN_LAYER=M5 CHECK_SIGNAL_PINS=$(HANDOFF_TOP_PINS) \
+	  tclsh scripts/check_handoff_lef.tcl
+	$(call end_stage,handoff,srch_top,$(HANDOFF)/srch_top/*)
+
+.PHONY: handoff handoff-readback
+handoff: $(SLICE_KEYS)/final.done $(TOP_KEYS)/final.done $(SLICE_KEYS)/abstract.done \
+  $(HANDOFF_KEYS)/srch_slice.done $(HANDOFF_KEYS)/srch_top.done
+
+# READ-BACK
+# Each level's views are read as an integrator reads them, in one session for
+# each corner: worst setup at slow and worst hold at fast in the functional
+# mode, beside the figures of the level's last sign-off run. The top is read
+# with the slice's hand-off LEF and Liberty. Each session runs again on
+# sign-off's own parasitics, which tells the SPEF's share of a difference from
+# the SDC's. The record of the run is written again from the results. The
+# sessions run in OpenROAD, the timer of sign-off, because the layout tool
+# takes a port path's reference pin late at the launch and early at the
+# capture with no reconvergence credit, and read the slice's result links
+# 32 ps below OpenROAD (run handoff-r1).
+READBACK := $(HANDOFF)/readback
+HANDOFF_RUN ?= handoff-r1
+
+# $(1) level, $(2) design, $(3) corner, $(4) path delay, $(5) sign-off figure, $(6) Liberty, $(7) block LEFs,
+# $(8) SPEF, $(9) result name
+define readback_session
+. $($(1)_VARS) && READBACK_DESIGN=$(2) READBACK_CORNER=$(3) READBACK_PATH_DELAY=$(4) READBACK_FIGURE=$(5) \
+  READBACK_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" READBACK_LIBS="$(6)" READBACK_BLOCK_LEFS="$(7)" \
+  READBACK_NETLIST=$(HANDOFF)/$(2)/$(2).v READBACK_SPEF=$(8) READBACK_SDC=$(HANDOFF)/$(2)/$(2)_func.sdc \
+  READBACK_REPORT=$(BUILD)/signoff/$(2)/report.json READBACK_RESULT=$(READBACK)/$(9).txt \
+  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/scripts/handoff_readback.tcl \
+  > $(READBACK)/$(9).log 2>&1 || { tail -20 $(READBACK)/$(9).log; exit 1; }
+@grep '^readback' $(READBACK)/$(9).log
+endef
+
+# $(1) to $(7) as above, $(8) sign-off corner
+define readback_level
+$(call readback_session,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(HANDOFF)/$(2)/$(2)_$(HANDOFF_RC_CORNER).spef,$(2)_$(3))
+$(call readback_session,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(BUILD)/signoff/$(2)/parasitics/$(8).spef,$(2)_$(3)_signoff_rc)
+endef
+
+handoff-readback: handoff
+	@rm -rf $(READBACK)
+	@mkdir -p $(READBACK)
+	$(call readback_level,SLICE,srch_slice,slow,max,setup_slack_func_SS_ns,$$SLOW_LIB_FILES,,SS)
+	$(call readback_level,SLICE,srch_slice,fast,min,hold_slack_func_FF_ns,$$FAST_LIB_FILES,,FF)
+	$(call readback_level,TOP,srch_top,slow,max,setup_slack_func_SS_ns,$$WC_NLDM_LIB_FILES \
+	  $(HANDOFF)/srch_slice/srch_slice_slow.lib,$(HANDOFF)/srch_slice/srch_slice.lef,SS)
+	$(call readback_level,TOP,srch_top,fast,min,hold_slack_func_FF_ns,$$BC_NLDM_LIB_FILES \
+	  $(HANDOFF)/srch_slice/srch_slice_fast.lib,$(HANDOFF)/srch_slice/srch_slice.lef,FF)
+	python3 scripts/handoff_record.py $(HANDOFF_RUN) $(HANDOFF) runs/handoff_readback.rst
+
 # BUS REPORT
 # The routed buses of both levels against the plan: layers and lengths from the final DEFs, each
 # segment's delay and slacks from flat timing of mode func. The fragments go into the plan and the

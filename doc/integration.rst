@@ -123,6 +123,109 @@ The slice's Liberty view gives its clock latency as ``min_clock_tree_path`` and 
 slice clock pins that much ahead of the band's registers, so that the slices' flops and the band's flops
 see the same mean clock.
 
+Hand-off views
+--------------
+
+Chip integration receives both levels as the files below, which ``make handoff`` writes from the final
+databases into ``build/handoff/srch_slice`` and ``build/handoff/srch_top``. The slice's LEF and Liberty are
+copies of the slice views above, on which the top was built and signed off. The top's Liberty is written
+the same way, in one session a corner from an SDC without driving cells.
+
+The top's LEF has its 273 signal pins on M5 at the south edge, blockages over the whole die on M1 to M7,
+and the VDD and VSS pins on the straps of the M8 and M9 meshes. The abstract writer makes pins of the M9
+straps alone and blocks M8 and M9 as well, so the flow adds the M8 straps to the pins and drops those two
+blockages. ``scripts/check_handoff_lef.tcl`` holds the written LEF to this.
+
+The kit's extraction rules hold a single RC corner, so each level has one SPEF, marked ``nominal``, which
+is read at slow, typical and fast alike. Each mode's SDC is the constraints file as read in that mode and
+written out whole, so that it needs neither the mode variable nor the sign-off helper. Its port delays
+count from one register of the level (``-reference_pin``), the one nearest the mean clock arrival at all
+three corners at once. The Liberty views rest on the SRAMs' typical-only models and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - View
+     - File under ``build/handoff/``
+     - Contents
+     - Run, commit
+   * - ``srch_slice``
+     - GDS
+     - ``srch_slice/srch_slice.gds``
+     - final stream, the SRAMs as empty cells
+     - handoff-r1, fe454a7
+   * - ``srch_slice``
+     - LEF abstract
+     - ``srch_slice/srch_slice.lef``
+     - signal pins on M5, supply pins on M6, M1 to M6 blocked
+     - handoff-r1, fe454a7
+   * - ``srch_slice``
+     - Liberty
+     - ``srch_slice/srch_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - one corner a file, SRAM paths on their typical view (estimate)
+     - handoff-r1, fe454a7
+   * - ``srch_slice``
+     - netlist
+     - ``srch_slice/srch_slice.v``
+     - final netlist with the four scan chains
+     - handoff-r1, fe454a7
+   * - ``srch_slice``
+     - SPEF
+     - ``srch_slice/srch_slice_nominal.spef``
+     - the kit's single RC corner, read at every corner
+     - handoff-r1, fe454a7
+   * - ``srch_slice``
+     - SDC
+     - ``srch_slice/srch_slice_func.sdc``, ``_shift.sdc``
+     - constraints of each mode, read without the constraints file
+     - handoff-r1, fe454a7
+   * - ``srch_slice``
+     - port budgets
+     - ``srch_slice/srch_slice_budgets.txt``
+     - port delays of each port group and mode, and the reference register
+     - handoff-r1, fe454a7
+   * - ``srch_top``
+     - GDS
+     - ``srch_top/srch_top.gds``
+     - assembled stream with the eight slice instances
+     - handoff-r1, fe454a7
+   * - ``srch_top``
+     - LEF abstract
+     - ``srch_top/srch_top.lef``
+     - signal pins on M5 at the south edge, supply pins on the M8 and M9 straps, M1 to M7 blocked
+     - handoff-r1, fe454a7
+   * - ``srch_top``
+     - Liberty
+     - ``srch_top/srch_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - one corner a file, on the slice's Liberty (estimate)
+     - handoff-r1, fe454a7
+   * - ``srch_top``
+     - netlist
+     - ``srch_top/srch_top.v``
+     - final netlist with the slices as ``srch_slice`` instances
+     - handoff-r1, fe454a7
+   * - ``srch_top``
+     - SPEF
+     - ``srch_top/srch_top_nominal.spef``
+     - top-level nets, the kit's single RC corner
+     - handoff-r1, fe454a7
+   * - ``srch_top``
+     - SDC
+     - ``srch_top/srch_top_func.sdc``, ``_shift.sdc``
+     - constraints of each mode, read without the constraints file
+     - handoff-r1, fe454a7
+
+Run handoff-r1 read the views back in OpenROAD as an integrator would (``make handoff-readback``,
+``runs/handoff_readback.rst``). They give the sign-off figures within 1.7 ps at the slice and within 6.1 ps
+at the top. The top's difference is the SPEF's alone, because on sign-off's own parasitics the same session
+reads +35.1 ps of setup at slow, as sign-off does. Sign-off extracts with via resistances of its own, and
+the hand-off SPEF is the flow's extraction with the kit's.
+
+The top's Liberty is written without the bounds of the clock crossings, which name their end clock. The
+only port with arcs to both clocks is ``scan_en``, so its arc to ``ctl_clk`` can be tighter than the top's
+constraints.
+
 Connections
 -----------
 
