@@ -102,7 +102,7 @@ $(SLICE_KEYS)/synth.done: $(SLICE_KEYS)/synth.key
 $(SLICE_KEYS)/floorplan.key: FORCE $(SLICE_KEYS)/synth.done
 	$(call write_key,$@,$(SLICE_KEYS)/synth.done flow/srch_slice/config.mk flow/srch_slice/floorplan.mk \
 	  flow/scripts/scan_nets.tcl flow/scripts/scan_swap.tcl flow/scripts/slice_pins.tcl flow/scripts/slice_floorplan.tcl \
-	  flow/scripts/slice_pdn.tcl flow/scripts/slice_wire_rc.tcl,)
+	  flow/scripts/slice_pdn.tcl flow/scripts/slice_sram_landings.tcl flow/scripts/slice_wire_rc.tcl,)
 
 $(SLICE_KEYS)/floorplan.done: $(SLICE_KEYS)/floorplan.key
 	$(call begin_stage,srch_slice,floorplan)

@@ -9,6 +9,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/slice_sram_landings.tcl
 
 # The SRAM current reaches the M6 pins through the M5 to M6 vias, whose cuts
 # gave most of the SRAMs' supply drop at 0.12 um (two cuts a crossing). The
