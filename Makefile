@@ -162,8 +162,11 @@ $(SLICE_KEYS)/grt.done: $(SLICE_KEYS)/grt.key
 # DETAILED ROUTE
 # A target of its own, outside the chain of the views, while timing is judged
 # at global route. The routed slice is timed on extracted parasitics, and the
-# register branches get their SLVT swaps again on those.
-BRANCH_SETUP_MARGIN := -1.5
+# register branches get their SLVT swaps again on those. Sign-off read the
+# branch's setup 5 ps below the router's timing on the layout with the SRAM
+# landings and 3.7 ps above it on the one before, so setup gets a margin of
+# 9 ps and hold keeps 5, which the branch's window of 9 ps or more allows.
+BRANCH_SETUP_MARGIN := 9
 BRANCH_HOLD_MARGIN := 5
 BRANCH_HOLD_BUFFER := BUFx2_ASAP7_75t_SL
 
