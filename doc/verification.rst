@@ -70,6 +70,9 @@ Line                        Meaning
 ``J main control``          both resets asserted together
 ``A cycles edges``          control reset low for ``cycles`` edges, with a read of ``ID`` raised at the
                             release, which must be acknowledged ``edges`` ``ctl_clk`` edges later
+``E cycles edge``           main reset low for ``cycles`` edges, repeated with a probe sample at E0, E1
+                            and so on; the first probe taken must be the one at E\ ``edge`` (below);
+                            a last main reset holds samples until ``G``
 ``M value``                 ``test_mode`` to ``value`` at the next falling edge of ``clk``
 ``Q domain op first last``  reset sweep over delays ``first - 256`` to ``last - 256`` (below)
 ``T cycles``, ``K cycles``  wait, watchdog limit
@@ -77,6 +80,11 @@ Line                        Meaning
 ==========================  =============================================================================
 
 Numbers are hexadecimal. Lines starting with ``#`` are notes.
+
+No port shows the main domain's release directly, so ``E`` finds it at the front end. Each probe sample is
+followed by a second one 4 cycles later, and a ``STATUS`` read after the pair shows ``SAMPLE_OVERRUN``
+exactly when the probe was taken, because a sample dropped in reset starts no spacing count. The probe
+edge moves up by one per main reset until the flag is set, for at most nine resets (E0 to E8).
 
 Testbench
 ---------
@@ -141,10 +149,12 @@ Run               Content                                                       
                   transfers during a search; both resets at minimum length together,
                   each alone, requests at F3; main reset with a list held back
 ``reset_sweep``   the four reset sweeps above                                               R7                   30,520   0.9
-``test_mode``     a read of ``ID`` raised at the control reset's release: acknowledged at                        20,133   0.5
+``test_mode``     a read of ``ID`` raised at the control reset's release: acknowledged at                        20,592   0.5
                   the eighth ``ctl_clk`` edge in the functional mode and at the sixth with
-                  ``test_mode`` at 1 (the pin bypasses the synchroniser's two stages); then
-                  both resets in the functional mode and a search
+                  ``test_mode`` at 1; the first sample taken after the main reset's
+                  release: the one at E3 in the functional mode and at E1 with
+                  ``test_mode`` at 1 (each pin bypasses its synchroniser's two stages);
+                  then both resets in the functional mode and a search
 ``backpressure``  ``cand_ready`` low across two starts: the second refused and flagged in   R9                   56,994   1.7
                   the list phase, strobes without effect, the first list intact at 35%
                   ready; the next start taken
@@ -167,11 +177,11 @@ Run               Content                                                       
 ================  ========================================================================  ===========  ======  =======  ======
 
 The twelve runs take 1.21 million cycles. The eleven runs before ``test_mode``, built and run by the
-sign-off command, took 33.9 s together, of which ``long_window`` took 8.0 s. The wall time of
-``test_mode`` is that of the bench binary of run top-f1 run alone at a load average of 15, where
-``reset_sweep`` took 0.4 s. The eleven runs before ``test_mode`` pass in the four-state simulator (see
-tools/), which is the check of R8: no control output is unknown after reset. ``test_mode`` passes there
-too, run alone on the RTL with ``+test=test_mode``.
+sign-off command, took 33.9 s together, of which ``long_window`` took 8.0 s. The cycles and wall time of
+``test_mode`` are those of the sign-off command's bench check in run top-h3, where the twelve runs took
+22.1 s of simulation together. Run slice-h3 gives the same cycles at the slice's level. The eleven runs before ``test_mode`` pass in the four-state simulator
+(see tools/), which is the check of R8: no control output is unknown after reset. ``test_mode`` passes
+there too, run alone on the RTL with ``+test=test_mode`` in run top-h3.
 
 Second-review cases
 ~~~~~~~~~~~~~~~~~~~
@@ -231,6 +241,10 @@ srch_slice    control  18 of 20   18 of 20     18 of 20     14 of 20
 srch_top      all      24 of 30   26 of 30     27 of 30     26 of 30
 srch_top      control  19 of 20   19 of 20     19 of 20     14 of 20
 ============  =======  =========  ===========  ===========  ==========
+
+With the main reset's probes in ``test_mode`` (run top-h3) the top's draw and figures are unchanged:
+27 of 30 and 19 of 20 caught, with the four survivors listed below, and 100% of lines and branches
+covered. The draw holds no mutant of the main reset's synchroniser.
 
 ``long_window`` catches four mutants that the ten runs let through:
 
@@ -371,10 +385,8 @@ Not covered
 - A W1C write in the same cycle as the event that sets the bit, because the port gives no cycle control
   across the crossing.
 - A sample that arrives while a ``FREQ_*`` write is crossing, whose setting is left open.
-- ``test_mode`` in functional operation beyond the control reset's release (run ``test_mode``): with the
-  clock gates open, configuration registers load every cycle, so the bench checks no search there. The
-  main reset's bypass in test mode is reached by the same run's code (one ``reset_sync`` module serves
-  both resets) but not checked at a port: its two cycles show at no port that the bench can time.
+- ``test_mode`` in functional operation beyond the release of each reset (run ``test_mode``). With the
+  clock gates open, configuration registers load every cycle, so the bench checks no search there.
 - Capture cycles in scan.
 - ``WIN_OFFSET`` above 0x12F and more than one period at 1,024 positions, for run time.
 - Searches whose list takes longer than the bench allows before its next timed step (1,000 cycles, four

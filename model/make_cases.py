@@ -291,6 +291,14 @@ class Scenario:
         self.lines.append(f"A {low_cycles:x} {expected:x}")
         self.pending_cycles += low_cycles * 5 + expected * 5 + 16
 
+    def main_release_latency(self, low_cycles, expected):
+        """Main resets with one sample at E0, E1, ... in turn; the first taken must be the one at E expected."""
+        self.at()
+        self.lines.append(f"E {low_cycles:x} {expected:x}")
+        self.model.reset_main()
+        self.flowing = False
+        self.pending_cycles += (expected + 2) * (low_cycles + 8 + ACCESS_CYCLES)
+
     def wait(self, cycles):
         self.lines.append(f"T {cycles:x}")
         self.pending_cycles += cycles
@@ -632,14 +640,21 @@ def resets():
 # five edges later. In test mode the pin bypasses the two stages.
 CTL_RELEASE_ACK_EDGES = 8
 
+# The main domain leaves reset at E2, after the same two stages and its reset register, so the first
+# sample it takes is the one presented at E3.
+MAIN_RELEASE_FIRST_EDGE = 3
+
 
 def test_mode():
     sc = Scenario("test_mode")
     sc.note("mission mode: a read raised at the control reset's release is taken at F3")
     sc.ctl_release_latency(8, CTL_RELEASE_ACK_EDGES)
+    sc.note("mission mode: after the main reset's release the first sample taken is the one at E3")
+    sc.main_release_latency(32, MAIN_RELEASE_FIRST_EDGE)
     sc.note("test mode, scan_en low: the pin bypasses the synchroniser's two stages")
     sc.test_mode(1)
     sc.ctl_release_latency(8, CTL_RELEASE_ACK_EDGES - 2)
+    sc.main_release_latency(32, MAIN_RELEASE_FIRST_EDGE - 2)
     sc.note("mission mode again: both resets through the synchronisers, then a search")
     sc.test_mode(0)
     sc.both_resets(32, 8)

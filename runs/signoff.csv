@@ -2,6 +2,8 @@ name,figure,value
 srch_slice,bench_ctl_release_ack_edges_test_mode_0,8
 srch_slice,bench_ctl_release_ack_edges_test_mode_1,6
 srch_slice,bench_cycles,114387
+srch_slice,bench_main_release_first_edge_test_mode_0,3
+srch_slice,bench_main_release_first_edge_test_mode_1,1
 srch_slice,bench_msps,7.682
 srch_slice,cell_area_um2,4713.07
 srch_slice,core_area_um2,26831.3
@@ -18,6 +20,8 @@ srch_slice,wire_length_um,323278
 srch_top,bench_ctl_release_ack_edges_test_mode_0,8
 srch_top,bench_ctl_release_ack_edges_test_mode_1,6
 srch_top,bench_cycles,114387
+srch_top,bench_main_release_first_edge_test_mode_0,3
+srch_top,bench_main_release_first_edge_test_mode_1,1
 srch_top,bench_msps,7.682
 srch_top,cell_area_um2,4102.88
 srch_top,core_area_um2,252771
