@@ -367,7 +367,11 @@ Level          Die (width x height)    Area
 =============  ======================  ===========
 
 From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, given
-in its commit.
+in its commit. One change has been made since (commit b207901). The top's RTL check left 24 registers of the
+normalizer's lookup stage to random cycles, because synthesis builds its two partial products from radix-4
+digits that the proof cannot pair with the RTL. The stage now reduces the product's 11 rows to a sum word
+and a carry word with full adders written as gates, and registers those two words. The table and every
+output are the same, and the top's outline is unchanged.
 
 Floorplan
 ---------
