@@ -558,6 +558,8 @@ ir-sum:
 	  CHECK_KEY=check_ir_sum tclsh scripts/check_ir_sum.tcl 2>&1 | tee $(BUILD)/busir/ir_sum.log
 
 # DRC MARKERS INSIDE BLACK BOXES
+# This check stood in for the top's drc until the slice drew its SRAM landings 72 nm tall (run top-l1
+# has no M4.W.3 marker), and make signoff no longer runs it.
 # The top's run of the deck reads the slices' GDS, in which the SRAMs are empty cells, so the M4
 # landings of the supply vias on the SRAMs' M4 pins stand alone and break M4.W.3. The slice's own run
 # draws each SRAM as its LEF pin shapes, and there the landings merge into the pins. Every marker of
@@ -595,7 +597,6 @@ signoff: slice-final top-final
 	@status=0; \
 	signoff run signoff/srch_slice.toml --out $(BUILD)/signoff/srch_slice || status=1; \
 	signoff run signoff/srch_top.toml --out $(BUILD)/signoff/srch_top || status=1; \
-	$(MAKE) --no-print-directory drc-black-boxes || status=1; \
 	$(MAKE) --no-print-directory check-slice-floorplan check-top-floorplan check-slice-vt check-top-vt || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	for check in scan-shift-slice scan-shift-top reset-x-slice reset-x-top broadcast-latency bus-nets ir-sum; do \
