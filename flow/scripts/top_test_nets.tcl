@@ -179,6 +179,18 @@ for {set chain 0} {$chain < 32} {incr chain} {
   incr repeaters [repeat $load $points BUFx16f_ASAP7_75t_SL scan_in_${chain}_repeater]
 }
 
+# The band's chains start on a flop near the pins, which the repairs may leave
+# on the port net itself. Their ports get a buffer at the pin.
+set scan_ports [get_ports scan_in*]
+for {set chain 32} {$chain < [llength $scan_ports]} {incr chain} {
+  set port [get_ports scan_in\[$chain\]]
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location [list [pin_x $port] $::port_y] \
+    -buffer_name scan_in_${chain}_port -net_name scan_in_${chain}_port]
+  set_dont_touch $buffer
+  incr repeaters
+}
+
 # SCAN OUTPUTS
 # The same way back, from the test mode gate after the lockup latch to the
 # port buffer. These paths are timed in shift alone. The leg from the first
