@@ -592,11 +592,13 @@ fault-fixtures:
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on each (slice first, since the top's levels check reads
 # its verdict), then the project's own checks. Every part runs; the target fails if any failed.
+SIGNOFF_JOBS ?= 8
+
 .PHONY: signoff
 signoff: slice-final top-final
 	@status=0; \
-	signoff run signoff/srch_slice.toml --out $(BUILD)/signoff/srch_slice || status=1; \
-	signoff run signoff/srch_top.toml --out $(BUILD)/signoff/srch_top || status=1; \
+	signoff run signoff/srch_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/srch_slice || status=1; \
+	signoff run signoff/srch_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/srch_top || status=1; \
 	$(MAKE) --no-print-directory check-slice-floorplan check-top-floorplan check-slice-vt check-top-vt || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	for check in scan-shift-slice scan-shift-top reset-x-slice reset-x-top broadcast-latency bus-nets ir-sum; do \
