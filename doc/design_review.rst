@@ -156,3 +156,36 @@ Second review
      - After a write to ``FREQ_BASE`` or ``FREQ_STEP`` the NCOs restart and strobes are ignored until 255
        samples have been taken at the new setting.
      - ``freq_rule`` (strobes just before and at the limit)
+
+Findings of the first full pass
+-------------------------------
+
+Two faults were found by the sign-off runs of the first full pass rather than by a review. They are kept
+here with the same columns, since each changed the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The top's drc reads the slice GDS, in which the SRAMs are empty cells. Each supply via from a slice
+       M5 strap onto an SRAM's M4 supply pin had an M4 landing as tall as the pin (96 nm), a vertical
+       width that rule M4.W.3 forbids, so the top showed 13,853 markers (run top-s5). The slice's own run
+       draws the SRAMs as their LEF pins, where the landings merge into the pins.
+     - serious
+     - The grid draws each landing 72 nm tall, centred on its pin, with one row of cuts, in a hook after
+       the power grid that finds the vias by query. The slice's IR drop stays within its 0.4% share.
+     - top drc in runs top-l1 and top-c1 (no M4.W.3 marker); slice drc and ir in run slice-c1
+   * - F2
+     - The top's RTL check left 24 of 21,624 compare points to random simulation. They were the middle
+       bits of the normalizer's two 21 x 5 partial products, which synthesis builds from radix-4 digits
+       that the proof cannot pair with the RTL within its conflict limit.
+     - moderate
+     - The lookup stage reduces the product's rows to a sum word and a carry word with full adders
+       written as gates, and registers those. The table and every output are unchanged.
+     - rtl check of run top-c1 (every register proved); bench runs at both levels
