@@ -154,72 +154,72 @@ three corners at once. The Liberty views rest on the SRAMs' typical-only models 
      - GDS
      - ``srch_slice/srch_slice.gds``
      - final stream, the SRAMs as empty cells
-     - handoff-r1, fe454a7
+     - handoff-r2, 6efaae6
    * - ``srch_slice``
      - LEF abstract
      - ``srch_slice/srch_slice.lef``
      - signal pins on M5, supply pins on M6, M1 to M6 blocked
-     - handoff-r1, fe454a7
+     - handoff-r2, 6efaae6
    * - ``srch_slice``
      - Liberty
      - ``srch_slice/srch_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - one corner a file, SRAM paths on their typical view (estimate)
-     - handoff-r1, fe454a7
+     - handoff-r2, 6efaae6
    * - ``srch_slice``
      - netlist
      - ``srch_slice/srch_slice.v``
      - final netlist with the four scan chains
-     - handoff-r1, fe454a7
+     - handoff-r2, 6efaae6
    * - ``srch_slice``
      - SPEF
      - ``srch_slice/srch_slice_nominal.spef``
      - the kit's single RC corner, read at every corner
-     - handoff-r1, fe454a7
+     - handoff-r2, 6efaae6
    * - ``srch_slice``
      - SDC
      - ``srch_slice/srch_slice_func.sdc``, ``_shift.sdc``
      - constraints of each mode, read without the constraints file
-     - handoff-r1, fe454a7
+     - handoff-r2, 6efaae6
    * - ``srch_slice``
      - port budgets
      - ``srch_slice/srch_slice_budgets.txt``
      - port delays of each port group and mode, and the reference register
-     - handoff-r1, fe454a7
+     - handoff-r2, 6efaae6
    * - ``srch_top``
      - GDS
      - ``srch_top/srch_top.gds``
      - assembled stream with the eight slice instances
-     - handoff-r1, fe454a7
+     - handoff-r2, 6efaae6
    * - ``srch_top``
      - LEF abstract
      - ``srch_top/srch_top.lef``
      - signal pins on M5 at the south edge, supply pins on the M8 and M9 straps, M1 to M7 blocked
-     - handoff-r1, fe454a7
+     - handoff-r2, 6efaae6
    * - ``srch_top``
      - Liberty
      - ``srch_top/srch_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - one corner a file, on the slice's Liberty (estimate)
-     - handoff-r1, fe454a7
+     - handoff-r2, 6efaae6
    * - ``srch_top``
      - netlist
      - ``srch_top/srch_top.v``
      - final netlist with the slices as ``srch_slice`` instances
-     - handoff-r1, fe454a7
+     - handoff-r2, 6efaae6
    * - ``srch_top``
      - SPEF
      - ``srch_top/srch_top_nominal.spef``
      - top-level nets, the kit's single RC corner
-     - handoff-r1, fe454a7
+     - handoff-r2, 6efaae6
    * - ``srch_top``
      - SDC
      - ``srch_top/srch_top_func.sdc``, ``_shift.sdc``
      - constraints of each mode, read without the constraints file
-     - handoff-r1, fe454a7
+     - handoff-r2, 6efaae6
 
-Run handoff-r1 read the views back in OpenROAD as an integrator would (``make handoff-readback``,
-``runs/handoff_readback.rst``). They give the sign-off figures within 1.7 ps at the slice and within 6.1 ps
+Run handoff-r2 read the views back in OpenROAD as an integrator would (``make handoff-readback``,
+``runs/handoff_readback.rst``). They give the sign-off figures within 2.5 ps at the slice and within 6.7 ps
 at the top. The top's difference is the SPEF's alone, because on sign-off's own parasitics the same session
-reads +35.1 ps of setup at slow, as sign-off does. Sign-off extracts with via resistances of its own, and
+reads +42.4 ps of setup at slow, as sign-off does. Sign-off extracts with via resistances of its own, and
 the hand-off SPEF is the flow's extraction with the kit's.
 
 The top's Liberty is written without the bounds of the clock crossings, which name their end clock. The
@@ -255,7 +255,7 @@ Port budgets
 ------------
 
 The slice's constraints give each port group a share of the period (FOLIGNO-SRCH specification, section
-"Slice port budgets"). Run flat-b1 measured every group in flat timing of both levels, with the setup
+"Slice port budgets"). Run flat-c1 measured every group in flat timing of both levels, with the setup
 slack at SS and the hold slack at FF of the worst path through it. ``make bus-report`` writes the table.
 
 .. include:: generated/slice_budgets_routed.rst
@@ -374,9 +374,9 @@ top.
 Figures
 -------
 
-The latest full sign-off of the top, run top-s2 of commit 8d3b5f7 (``runs/top_signoff.rst``), reads
-setup +35.1 ps and hold +5.3 ps on the slice's views, static IR drop 1.395% (VDD) and 1.330% (VSS), power
-542.1 mW, and flat timing of both levels +13.8 ps (SS) and +5.3 ps (FF). The top's M7 straps now stand at
+The full sign-off of the top at release 1.0, run top-c1 of commit 6efaae6 (``runs/closure.rst``), reads
+setup +42.4 ps and hold +7.7 ps on the slice's views, static IR drop 1.396% (VDD) and 1.330% (VSS), power
+542.1 mW, and flat timing of both levels +15.0 ps (SS) and +6.3 ps (FF). The top's M7 straps stand at
 5.4 um, and the slice is fed at every crossing of them with its M6 straps. The table below is of the
 earlier run top-r6 (commit 5abee73) and is kept for comparison.
 

@@ -430,7 +430,7 @@ six cycles at every slice.
 Routed result
 ~~~~~~~~~~~~~
 
-Run flat-b1 compares the routed buses with this plan. Layers and lengths are taken from the final layouts
+Run flat-c1 compares the routed buses with this plan. Layers and lengths are taken from the final layouts
 of both levels, and each segment's delay and slacks from flat timing in mode func. ``make bus-report``
 writes the tables again after the layout is rebuilt.
 
@@ -441,7 +441,7 @@ Slice port budgets
 
 The trunk of row 3 crosses three slices in one cycle, so each slice must keep every segment to its own
 share, not merely meet the period alone. Counted from the mean clock arrival at the registers, at SS with
-OCV, the budgets are as follows. Run flat-b1 measured every segment in flat timing, and the integration notes
+OCV, the budgets are as follows. Run flat-c1 measured every segment in flat timing, and the integration notes
 (FOLIGNO-SRCH integration notes, section "Port budgets") give the measured delays and slacks beside them:
 
 =========================================================  =======

@@ -244,7 +244,9 @@ srch_top      control  19 of 20   19 of 20     19 of 20     14 of 20
 
 With the main reset's probes in ``test_mode`` (run top-h3) the top's draw and figures are unchanged:
 27 of 30 and 19 of 20 caught, with the four survivors listed below, and 100% of lines and branches
-covered. The draw holds no mutant of the main reset's synchroniser.
+covered. The draw holds no mutant of the main reset's synchroniser. With the normalizer's new lookup
+stage (run top-c1) the top's figures stay at 27 of 30 and 19 of 20 with the same four survivors, and 100%
+of its 895 lines and 368 branches are covered.
 
 ``long_window`` catches four mutants that the ten runs let through:
 

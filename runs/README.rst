@@ -440,6 +440,171 @@ something.
      - 13,853 (5)
      - -
      - ``top_signoff.rst``
+   * - slice-l1
+     - working tree of 091b72f with the landing hook (committed as 5fa3b9b)
+     - slice
+     - sign-off (full): SIGNOFF FAIL, setup only
+     - -3.5 (sign-off)
+     - -6.6
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - -
+     - ``closure.rst``
+   * - top-l1
+     - the same
+     - top
+     - sign-off drc alone: PASS
+     - -
+     - -
+     - -
+     - 0
+     - 0 (5)
+     - -
+     - ``closure.rst``
+   * - slice-m1
+     - working tree, setup margin 6
+     - slice
+     - sign-off timing alone: PASS
+     - +1.2 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - -
+     - -
+     - ``closure.rst``
+   * - slice-m2
+     - c0e1a9f
+     - slice
+     - sign-off timing alone: PASS
+     - +4.3 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - -
+     - -
+     - ``closure.rst``
+   * - top-n1
+     - working tree of 091b72f with the new lookup stage
+     - top
+     - sign-off rtl, equiv, bench and timing: PASS
+     - +50.7 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - -
+     - -
+     - ``closure.rst``
+   * - top-s6a
+     - a6a719b
+     - top
+     - sign-off (full, recording), stopped: electrical failed
+     - +42.4 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - -
+     - -
+     - ``closure.rst``
+   * - slice-s10
+     - b39f4b9
+     - slice
+     - sign-off (full, recording): SIGNOFF PASS
+     - +4.3 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - 25,057
+     - ``closure.rst``
+   * - top-s6
+     - b39f4b9
+     - top
+     - sign-off (full, recording): 29 pass, levels failed (slice report being written)
+     - +42.4 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 17,946
+     - ``closure.rst``
+   * - top-s6p
+     - b39f4b9
+     - top
+     - sign-off levels, power, ir: PASS (recording)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``closure.rst``
+   * - flat-b1
+     - 1c3c7d4
+     - both
+     - flat timing and bus report
+     - +13.8 (flat)
+     - 0
+     - +5.3 (flat)
+     - -
+     - -
+     - -
+     - ``doc/generated``
+   * - handoff-r1
+     - fe454a7
+     - both
+     - hand-off views read back
+     - +1.7 slice, +29.0 top
+     - -
+     - +3.6 slice, +5.3 top
+     - -
+     - -
+     - -
+     - ``handoff_readback.rst``
+   * - slice-c1
+     - 6efaae6 (clean checkout, make signoff)
+     - slice
+     - sign-off (full): SIGNOFF PASS
+     - +4.3 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - 25,057
+     - ``closure.rst``
+   * - top-c1
+     - 6efaae6 (clean checkout, make signoff)
+     - top
+     - sign-off (full): SIGNOFF PASS
+     - +42.4 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 17,946
+     - ``closure.rst``
+   * - slice-rel
+     - 6efaae6
+     - slice
+     - sign-off --release: SIGNOFF PASS
+     - +4.3 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - 25,057
+     - ``closure.rst``
+   * - top-rel
+     - 6efaae6
+     - top
+     - sign-off --release: SIGNOFF PASS
+     - +42.4 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 17,946
+     - ``closure.rst``
 
 (1) All of it on the feedthrough outputs, from the layout tool's reading of output-delay reference pins;
 every feedthrough is within its 110 ps budget pin to pin (87.9 ps at most).

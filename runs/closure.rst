@@ -100,3 +100,75 @@ them before were gone on this layout. Flat timing showed the same path short by 
 ``top_test_nets.tcl`` now puts a buffer at each of those four pins. The top then passed electrical and its
 timing (setup +42.4 ps, hold +7.7 ps), and flat timing gave +15.0 and +6.3 ps in func and +116.4 and
 +6.3 ps in shift.
+
+Recording runs (slice-s10, top-s6, top-s6p)
+-------------------------------------------
+
+The full runs of commit b39f4b9 wrote the new figures to ``runs/signoff.csv``. The slice said SIGNOFF PASS.
+The top passed 29 checks and failed only levels, because it ran beside the slice's run and found the slice's
+report not yet written. For the same reason its power counted the top's own cells alone (2.574 mW). Run
+top-s6p ran levels, power and ir again once the slice's report stood, and recorded 542.1 mW.
+
+The run that decides (signoff-c1)
+---------------------------------
+
+One ``make signoff`` ran from a clean checkout of commit 6efaae6 with an empty build folder. It rebuilt
+both levels to GDS in 4 minutes 52 seconds, and the layouts equal those of the recording runs. The whole
+target took 87 minutes on 15 cores, beside the slice's release run. Every part printed PASS, and make
+reported no error.
+
+=====================================  ==================================================
+Part                                   Result
+=====================================  ==================================================
+``srch_slice`` (slice-c1)              SIGNOFF PASS, 30 checks
+``srch_top`` (top-c1)                  SIGNOFF PASS, 31 checks
+floorplan and channels                 pass at both levels, channels 10.836 and 10.8 um
+pin order                              273 pins at their x of the pin table
+SLVT share                             slice 9.5%, top 6.8%, 9.3% over the hierarchy
+flat timing, func                      +15.0 ps at SS, +6.3 ps at FF
+flat timing, shift                     +116.4 ps at SS, +6.3 ps at FF
+scan shift                             4 of 4 and 36 of 36 chains
+reset from unknown                     pass at both levels
+broadcast latency                      3 cycles at all eight slices
+bus nets                               no top-level bus net over 100 um
+IR sum                                 1.615% VDD and 1.582% VSS, at most 2%
+=====================================  ==================================================
+
+The sign-off figures are those of the recording runs: slice setup +4.3 ps and hold +9.3 ps, IR drop
+0.219% and 0.252%, 26 of 30 and 18 of 20 mutants, 100% of 481 lines and 196 branches; top setup +42.4 ps
+and hold +7.7 ps, IR drop 1.396% and 1.330%, 542.1 mW, 27 of 30 and 19 of 20 mutants, 100% of 895 lines
+and 368 branches. The top's RTL check proved every one of its 6,451 registers. Its drc reported no marker
+outside the 18 rules that stock blocks break (626,961 markers there, on 526 of 2,627 windows).
+
+Release 1.0 (slice-rel, top-rel)
+--------------------------------
+
+Commit 6efaae6 is release 1.0. In the same checkout, after signoff-c1, ``signoff run signoff/NAME.toml
+--release`` ran at both levels with the release bars, under which an open item fails. Both passed with the
+same figures as slice-c1 and top-c1. The end of the top's report::
+
+    PASS  rtl          6 of 6 items passed, 165 s
+    PASS  slack        42 of 42 items passed, 330 s
+    PASS  lvs          7 of 7 items passed, 652 s
+    PASS  ir           2 of 2 items passed, 812 s
+    PASS  mutants      2 of 2 items passed, 1798 s
+    PASS  drc          3 of 3 items passed, 2999 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS srch_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+and of the slice's::
+
+    SIGNOFF PASS srch_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The hand-off views were then built from the same databases (``make handoff``), read back in run handoff-r2
+(slice within 2.5 ps of sign-off, top within 6.7 ps, all of the top's difference in the SPEF), and the bus
+report (run flat-c1) and the pin table were written again from them.
+
+Not checked
+-----------
+
+- The top's drc ran the deck on the 526 windows that the sign-off command draws, not on all 2,627.
+- The exit status of ``make signoff`` in signoff-c1 was not captured. Every part printed PASS, and make
+  printed no error.
+- The cause of the band's 337.8 ps launch segment (run flat-c1, against a share of 140 ps) was not traced.

@@ -1,13 +1,13 @@
 .. Written by scripts/handoff_record.py (make handoff-readback) from build/handoff/readback.
 
-Hand-off read-back, run handoff-r1
+Hand-off read-back, run handoff-r2
 ==================================
 
-Run handoff-r1 was made from commit fe454a7. The working tree had uncommitted changes. It read the hand-off
-views of both levels from ``build/handoff`` as an integrator reads them, in a fresh OpenROAD session for
-each level and corner. Each session read the technology and cell LEF, the Liberty of its corner, the level's
-final netlist, its SPEF and its functional SDC. The top was read with the slice's hand-off LEF and Liberty
-in place of the slice, as the chip will read it. Every loaded net was annotated in every session.
+Run handoff-r2 was made from commit 6efaae6. The working tree was clean. It read the hand-off views of both
+levels from ``build/handoff`` as an integrator reads them, in a fresh OpenROAD session for each level and
+corner. Each session read the technology and cell LEF, the Liberty of its corner, the level's final netlist,
+its SPEF and its functional SDC. The top was read with the slice's hand-off LEF and Liberty in place of the
+slice, as the chip will read it. Every loaded net was annotated in every session.
 
 The figures beside the read-back are those of each level's last full sign-off run
 (``build/signoff/<level>/report.json``, figures ``setup_slack_func_SS_ns`` and ``hold_slack_func_FF_ns``),
@@ -29,37 +29,37 @@ sign-off's, and the endpoint is that of the read-back on the hand-off SPEF.
    * - ``srch_slice``
      - slow
      - setup
-     - +1.7
-     - +2.1
-     - +2.3
-     - -0.7
-     - ``u_ctrl.word[37]$_DFF_P_/D``
+     - +1.8
+     - +2.9
+     - +4.3
+     - -2.5
+     - ``u_ctrl.word[48]$_DFF_P_/D``
    * - ``srch_slice``
      - fast
      - hold
-     - +3.6
-     - +2.3
-     - +1.9
-     - +1.6
-     - ``u_ctrl.word[3]$_DFF_P_/D``
+     - +9.8
+     - +9.3
+     - +9.3
+     - +0.5
+     - ``u_replica.store_address[0]$_DFFE_PP_/SI``
    * - ``srch_top``
      - slow
      - setup
-     - +29.0
-     - +35.1
-     - +35.1
-     - -6.1
-     - ``u_norm.g_step[7].g_radix4.g_carry.remainder[25]$_DFF_P_/D``
+     - +35.7
+     - +42.4
+     - +42.4
+     - -6.7
+     - ``u_norm.g_step[2].g_radix4.g_carry.remainder[26]$_DFF_P_/D``
    * - ``srch_top``
      - fast
      - hold
-     - +5.3
-     - +5.3
-     - +5.3
-     - +0.0
-     - ``u_norm.g_hypothesis[14].g_root[0].sum[20]$_DFF_P_/SI``
+     - +6.3
+     - +7.7
+     - +7.7
+     - -1.3
+     - ``u_norm.g_step[4].valid$_DFF_P_/SI``
 
-The largest difference is 6.1 ps. The views cannot match sign-off to the picosecond, for
+The largest difference is 6.7 ps. The views cannot match sign-off to the picosecond, for
 reasons that they carry by design:
 
 - The SPEF is the flow's extraction of the final database with the kit's rules. Sign-off extracts the
@@ -89,7 +89,7 @@ Views
    * - ``srch_slice``
      - GDS
      - ``srch_slice.gds``
-     - 46,427,844
+     - 46,438,156
    * - ``srch_slice``
      - LEF abstract
      - ``srch_slice.lef``
@@ -97,39 +97,39 @@ Views
    * - ``srch_slice``
      - Liberty, slow
      - ``srch_slice_slow.lib``
-     - 1,542,156
+     - 1,536,885
    * - ``srch_slice``
      - Liberty, typical
      - ``srch_slice_typical.lib``
-     - 1,533,926
+     - 1,531,337
    * - ``srch_slice``
      - Liberty, fast
      - ``srch_slice_fast.lib``
-     - 1,498,555
+     - 1,516,751
    * - ``srch_slice``
      - netlist
      - ``srch_slice.v``
-     - 3,654,345
+     - 3,645,784
    * - ``srch_slice``
      - SPEF, nominal RC
      - ``srch_slice_nominal.spef``
-     - 47,808,536
+     - 48,777,960
    * - ``srch_slice``
      - SDC, func
      - ``srch_slice_func.sdc``
-     - 259,527
+     - 260,737
    * - ``srch_slice``
      - SDC, shift
      - ``srch_slice_shift.sdc``
-     - 260,708
+     - 261,920
    * - ``srch_slice``
      - port budgets
      - ``srch_slice_budgets.txt``
-     - 2,590
+     - 2,592
    * - ``srch_top``
      - GDS
      - ``srch_top.gds``
-     - 96,603,100
+     - 96,075,324
    * - ``srch_top``
      - LEF abstract
      - ``srch_top.lef``
@@ -137,31 +137,31 @@ Views
    * - ``srch_top``
      - Liberty, slow
      - ``srch_top_slow.lib``
-     - 635,833
+     - 631,982
    * - ``srch_top``
      - Liberty, typical
      - ``srch_top_typical.lib``
-     - 639,688
+     - 620,009
    * - ``srch_top``
      - Liberty, fast
      - ``srch_top_fast.lib``
-     - 620,594
+     - 602,214
    * - ``srch_top``
      - netlist
      - ``srch_top.v``
-     - 3,066,865
+     - 3,066,979
    * - ``srch_top``
      - SPEF, nominal RC
      - ``srch_top_nominal.spef``
-     - 33,041,676
+     - 32,443,264
    * - ``srch_top``
      - SDC, func
      - ``srch_top_func.sdc``
-     - 120,635
+     - 124,973
    * - ``srch_top``
      - SDC, shift
      - ``srch_top_shift.sdc``
-     - 119,440
+     - 123,778
 
 Not checked
 -----------
