@@ -605,6 +605,28 @@ something.
      - 0
      - 17,946
      - ``closure.rst``
+   * - flat-c1
+     - 6efaae6
+     - both
+     - flat timing and bus report
+     - +15.0 (flat)
+     - 0
+     - +6.3 (flat)
+     - -
+     - -
+     - -
+     - ``doc/generated``
+   * - handoff-r2
+     - 6efaae6
+     - both
+     - hand-off views read back
+     - +1.8 slice, +35.7 top
+     - -
+     - +9.8 slice, +6.3 top
+     - -
+     - -
+     - -
+     - ``handoff_readback.rst``
 
 (1) All of it on the feedthrough outputs, from the layout tool's reading of output-delay reference pins;
 every feedthrough is within its 110 ps budget pin to pin (87.9 ps at most).
