@@ -51,13 +51,14 @@ set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set aim [expr {$mean - $::env(SRAM_CLOCK_LEAD)}]
 puts "clock tree: [llength $arrivals] registers, mean arrival [format %.1f $mean] ps, SRAM aim [format %.1f $aim] ps"
 
-# SRAM CLOCK PINS
-# Each SRAM gets a buffer of its own, which stands beside a load pin (a tap)
-# of the ungated tree and drives the wire on to the SRAM, so that the tree net
-# takes one more pin and no long wire. The tap is the one whose arrival, with
-# the buffer and the wire, comes nearest the aim. Wire and buffer are first
-# estimated and then measured, and each SRAM is moved to another tap by its
-# own error for three more rounds. It keeps the tap of its best round.
+# SRAM CLOCKS
+# Each SRAM's clock gate gets a buffer of its own, which stands beside a load
+# pin (a tap) of the ungated tree and drives the wire on to the gate, so that
+# the tree net takes one more pin and no long wire. The tap is the one whose
+# arrival, with the buffer, the wire and the gate, comes nearest the aim at the
+# SRAM's clock pin. Those delays are first estimated and then measured at the
+# SRAM, and each SRAM is moved to another tap by its own error for three more
+# rounds. It keeps the tap of its best round.
 proc tree_taps {nets} {
   set taps {}
   foreach net $nets {
@@ -88,17 +89,17 @@ proc best_tap {taps x y aim} {
 }
 
 global buffer_delay wire_delay
-set buffer_delay 25.0
+set buffer_delay [expr {25.0 + $::env(SRAM_GATE_DELAY)}]
 set wire_delay 0.2
 set db [ord::get_db]
 set buffers {}
 set count 0
 foreach entry $sram_clock_pins {
-  lassign $entry name pin
+  lassign $entry name pin gate
   set buffer [odb::dbInst_create $block [$db findMaster $::env(SRAM_CLOCK_BUFFER)] sram_clock_[incr count]]
   set sram_net [odb::dbNet_create $block sram_clock_net_$count]
   $sram_net setSigType CLOCK
-  [[$block findInst $name] findITerm $pin] connect $sram_net
+  [[$block findInst $gate] findITerm CLK] connect $sram_net
   [signal_output $buffer] connect $sram_net
   dict set buffers $name $buffer
   dict set aims $name $aim
@@ -121,8 +122,8 @@ set best {}
 for {set round 0} {$round < $rounds} {incr round} {
   set taps [tree_taps $tree_nets]
   dict for {name buffer} $buffers {
-    set pin [lindex [lsearch -exact -inline -index 0 $sram_clock_pins $name] 1]
-    lassign [center [[[$block findInst $name] findITerm $pin] getBBox]] x y
+    set gate [lindex [lsearch -exact -inline -index 0 $sram_clock_pins $name] 2]
+    lassign [center [[[$block findInst $gate] findITerm CLK] getBBox]] x y
     hang $buffer {*}[lrange [best_tap $taps $x $y [dict get $aims $name]] 0 2]
   }
   detailed_placement
@@ -168,9 +169,10 @@ dict for {name buffer} $buffers {
 detailed_placement
 estimate_parasitics -placement
 foreach entry $sram_clock_pins {
-  lassign $entry name pin
+  lassign $entry name pin gate
   set at [get_property [get_pins $name/$pin] arrival_max_rise]
-  puts "clock tree: $name clocked at [format %.1f $at] ps, [format %+.1f [expr {$at - $mean}]] ps from the registers"
+  set gate_at [get_property [get_pins $gate/CLK] arrival_max_rise]
+  puts "clock tree: $name clocked at [format %.1f $at] ps, [format %+.1f [expr {$at - $mean}]] ps from the registers, through $gate ([format %.1f [expr {$at - $gate_at}]] ps)"
 }
 dict for {name buffer} $buffers {
   $buffer setDoNotTouch 1

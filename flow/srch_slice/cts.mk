@@ -25,8 +25,13 @@ export REGISTER_BRANCH_PORTS = rst_n slice_id[*] bc_in_valid bc_in_data[*] res_o
 export CTS_BUF_LIST = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 
 # SRAM CLOCKS
+# Every SRAM is clocked through a clock gate of its own, whose delay is
+# estimated for the first round of placing its buffer.
+export SRAM_CLOCKS = 11
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export SRAM_CLOCK_LEAD = 25
+export SRAM_GATE_CELL = ICGx4_ASAP7_75t_SL
+export SRAM_GATE_DELAY = 20
 
 # REGISTER BRANCH CLOCKS
 # The register branch's first registers move to leaf nets within reach whose
