@@ -53,13 +53,28 @@ set outside [at_mean_arrival clk]
 if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 1000 $inputs
   set_input_delay {*}$outside -min 0 $inputs
+  # The branch inputs come from the same registers in shift as in functional
+  # mode, so their minimums are the same.
+  set_input_delay {*}$outside -min 10 [get_ports {bc_in_valid bc_in_data[*] res_out_ready[*]}]
+  set_input_delay {*}$outside -min 50 [get_ports {rst_n slice_id[*]}]
   set_output_delay {*}$outside -max 1000 $outputs
   set_output_delay {*}$outside -min 0 $outputs
 } else {
   # REGISTER BRANCH
-  set register_inputs [get_ports {rst_n slice_id[*] bc_in_valid bc_in_data[*] res_out_ready[*]}]
-  set_input_delay {*}$outside -max 727 $register_inputs
-  set_input_delay {*}$outside -min 0 $register_inputs
+  # Minimums follow the earliest arrival that flat timing reads at each group
+  # of pins at FF, counted from the reference's early clock. The broadcast and
+  # the link ready reach row 0 at least 25 ps after it, so 10 ps leaves the
+  # 8 ps by which flat timing reads hold inside a slice worse than the slice
+  # alone, and some more. The reset reaches every slice at least 113 ps after
+  # it, and the top ties slice_id. The minimum of 0 that every branch had
+  # before asked up to 71 ps of hold buffers at SS out of the branch's window.
+  set broadcast_inputs [get_ports {bc_in_valid bc_in_data[*] res_out_ready[*]}]
+  set_input_delay {*}$outside -max 727 $broadcast_inputs
+  set_input_delay {*}$outside -min 10 $broadcast_inputs
+
+  set static_inputs [get_ports {rst_n slice_id[*]}]
+  set_input_delay {*}$outside -max 727 $static_inputs
+  set_input_delay {*}$outside -min 50 $static_inputs
 
   # BROADCAST FEEDTHROUGH
   set broadcast_outputs [get_ports {bc_out_valid bc_out_data[*]}]

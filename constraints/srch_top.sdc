@@ -113,8 +113,10 @@ if {$mode eq "shift"} {
     # at FF are clocked 18 ps after the top's and at SS 15 ps before them
     # (flat timing of 33b21f2, late arrivals). These outputs would then lose
     # 18 ps of hold at FF, so the flow pads them as if the reference were
-    # 25 ps later. Sign-off reads this file without the padding.
-    set_output_delay {*}$main -min -25 [get_ports {cand_valid cand_data[*]}]
+    # 40 ps later. With SRAM clock gates the slices' registers are clocked
+    # later still, and a padding of 25 ps left -3.7 ps in flat timing at FF.
+    # Sign-off reads this file without the padding.
+    set_output_delay {*}$main -min -40 [get_ports {cand_valid cand_data[*]}]
   }
 
   # REGISTER PORT

@@ -68,4 +68,60 @@ foreach entry [lsort -integer -index 0 $ports] {
 set moved [dict size $placed]
 puts "port registers: $moved registers over their pins"
 
+# BROADCAST LAUNCH REGISTERS
+# Each broadcast bit leaves the band from a register and an inverter, straight
+# into the pin of its row-0 slice. The placer left them up to 75 um from the
+# pin, and an SDFHx1 with an INVx1 and the repair step's repeaters then took up
+# to 338 ps of the segment's 140 ps share, which no check bounds alone. They
+# take stronger cells and stand below their pins, in the band's top rows.
+proc launch_cells {iterm} {
+  set cells {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    lappend cells $inst
+    if {[is_register $inst] || ![is_buffer $inst]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $cells
+}
+
+set db [ord::get_db]
+set launched 0
+foreach slice $::env(BROADCAST_ROW0_SLICES) {
+  set slice_inst [$block findInst $slice]
+  set slice_bottom [lindex [$slice_inst getLocation] 1]
+  set pins {}
+  foreach iterm [$slice_inst getITerms] {
+    if {[regexp {^bc_in_} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      set box [$iterm getBBox]
+      lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] $iterm]
+    }
+  }
+  foreach entry [lsort -integer -index 0 $pins] {
+    lassign $entry x iterm
+    set cells [launch_cells $iterm]
+    if {[llength $cells] == 1 && [regexp {^TIE} [[[lindex $cells 0] getMaster] getName]]} {
+      continue
+    }
+    if {[llength $cells] == 0 || ![is_register [lindex $cells end]]} {
+      error "launch registers: [$slice_inst getName]/[[$iterm getMTerm] getName] has no launch register"
+    }
+    foreach inst $cells {
+      set master [[$inst getMaster] getName]
+      if {[regexp {^SDFHx[0-9]_ASAP7_75t_} $master]} {
+        $inst swapMaster [$db findMaster $::env(BROADCAST_LAUNCH_REGISTER)]
+      } elseif {[regexp {^INVx[0-9]+_ASAP7_75t_} $master]} {
+        $inst swapMaster [$db findMaster $::env(BROADCAST_LAUNCH_INVERTER)]
+      }
+      set row [expr {[is_register $inst] ? 1 + $launched % 2 : 0}]
+      $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$slice_bottom - (2 + $row) * $row_height}]
+    }
+    incr launched
+  }
+}
+puts "launch registers: $launched broadcast bits below their row-0 pins"
+
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
