@@ -416,8 +416,8 @@ CI_JOBS ?= 6
 CI_LOGS := $(BUILD)/ci
 CI_SUMMARY := $(CI_LOGS)/summary.txt
 CI_FUNCTION_PARTS := ci-slice-function ci-top-function
-CI_LAYOUT_PARTS := ci-flow top-place slice-equivalence ci-slice-early ci-top-early ci-slice-floorplan \
-  ci-top-floorplan ci-slice-vt ci-top-vt
+CI_LAYOUT_PARTS := ci-flow ci-sram-gates top-place slice-equivalence ci-slice-early ci-top-early \
+  ci-slice-floorplan ci-top-floorplan ci-slice-vt ci-top-vt
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 
 .PHONY: ci $(CI_FUNCTION_PARTS) $(CI_LAYOUT_PARTS) slice-equivalence check-slice-equivalence
@@ -531,6 +531,43 @@ check-top-vt:
 # NETLIST SIMULATION
 include tools/scan_shift.mk tools/netlist_sim.mk
 
+# SRAM CLOCK GATES
+# Each SRAM clock must pass exactly one clock gate of its own, fed from the
+# clock port through buffers and inverters only, and the gate's ENA or SE must
+# be high in every cycle in which the SRAM's ce_in is high. Yosys proves the
+# last over the combinational cones back to register outputs and ports, with
+# the cells' Liberty functions. A proof that ends without an answer fails. CI
+# has only the synthesized netlist and checks that one.
+YOSYS ?= yosys
+SRAM_GATE_NETLIST ?= $(BUILD)/srch_slice/final/srch_slice.v
+SRAM_GATE_MACROS := fakeram_256x64 fakeram7_64x256
+SRAM_GATE_COUNT := 11
+SRAM_GATE_TIMEOUT_S := 120
+SRAM_GATE_LOGS := $(BUILD)/sram_gates
+
+.PHONY: check-sram-gates ci-sram-gates
+
+# A run that stops inside Yosys prints no verdict of its own, so the last
+# lines of its log stand in for one.
+check-sram-gates:
+	@mkdir -p $(SRAM_GATE_LOGS)
+	@rm -f $(SRAM_GATE_LOGS)/check.log
+	@. $(SLICE_VARS) && CHECKS='$(CHECKS)' CHECK_NETLIST=$(SRAM_GATE_NETLIST) CHECK_TOP=srch_slice \
+	  CHECK_LIBERTY="$$SLOW_LIB_FILES" CHECK_MACRO_LIBERTY="$$ADDITIONAL_LIBS" CHECK_MACROS='$(SRAM_GATE_MACROS)' \
+	  CHECK_MACRO_COUNT=$(SRAM_GATE_COUNT) CHECK_CLOCK_PORT=clk CHECK_CLOCK_PIN=clk CHECK_ENABLE_PIN=ce_in \
+	  CHECK_TIMEOUT_S=$(SRAM_GATE_TIMEOUT_S) CHECK_LOG=$(SRAM_GATE_LOGS)/proof.log \
+	  $(YOSYS) -q -y scripts/check_sram_gates.py 2>&1 | tee $(SRAM_GATE_LOGS)/check.log; \
+	status=$$?; \
+	if grep -qs '^PASS check_sram_gates' $(SRAM_GATE_LOGS)/check.log; then exit $$status; fi; \
+	if ! grep -qs '^FAIL check_sram_gates' $(SRAM_GATE_LOGS)/check.log; then \
+	  echo "FAIL check_sram_gates: stopped without a verdict, see $(SRAM_GATE_LOGS)/proof.log"; \
+	  tail -3 $(SRAM_GATE_LOGS)/proof.log 2>/dev/null; \
+	fi; \
+	exit 1
+
+ci-sram-gates: slice-synth
+	@$(MAKE) --no-print-directory check-sram-gates SRAM_GATE_NETLIST=$(BUILD)/srch_slice/synth/srch_slice.v
+
 # BUS NETS AND IR DROP OVER THE LEVELS
 # The drop of each rail adds up over the levels, so the sum of the two sign-off figures is judged.
 BUS_MIN_LENGTH_UM := 100
@@ -601,7 +638,8 @@ signoff: slice-final top-final
 	signoff run signoff/srch_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/srch_top || status=1; \
 	$(MAKE) --no-print-directory check-slice-floorplan check-top-floorplan check-slice-vt check-top-vt || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
-	for check in scan-shift-slice scan-shift-top reset-x-slice reset-x-top broadcast-latency bus-nets ir-sum; do \
+	for check in check-sram-gates scan-shift-slice scan-shift-top reset-x-slice reset-x-top broadcast-latency \
+	  bus-nets ir-sum; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -360,6 +360,42 @@ and counts the ``clk`` edges until the broadcast input register of each slice, r
 the word. The count must be equal at all eight slices and at most 6. Timing is not part of the run, so
 the count is in clock edges.
 
+SRAM clock gates
+----------------
+
+Every SRAM wrapper gates its macro's clock with a ``clock_gate`` whose enable is the macro's own
+registered chip enable, the net on ``ce_in``. The gate is also open during reset and in ``test_mode``. If
+the gate were shut in a cycle in which ``ce_in`` is set, that access would be lost without a trace: a
+write-back, a readout read, a replica load or a window write. The bench does not reach every requester of
+every bank, so we prove the property on the netlist with ``make check-sram-gates``.
+
+The check reads the slice netlist into Yosys with the slow-corner Liberty files. By default this is
+``build/srch_slice/final/srch_slice.v``, and ``SRAM_GATE_NETLIST`` names another. It judges four items:
+
+==============  ==========================================================================================
+Item            Passes when
+==============  ==========================================================================================
+``macros``      the netlist holds exactly 11 instances of ``fakeram_256x64`` and ``fakeram7_64x256``
+``gates``       the ``clk`` pin of every macro traces back through buffers and inverters to exactly one
+                integrated clock gate, and no other macro is clocked by that gate
+``clock_tree``  the gate's clock input traces on through buffers and inverters to the ``clk`` port, with an
+                even number of inverters between the port and the gate and between the gate and the macro
+``enable``      ``ce_in`` at 1 implies ENA or SE at 1 on the macro's gate, proved by SAT for every macro
+==============  ==========================================================================================
+
+Buffers and inverters are the cells with one input and one output whose Liberty function is ``A`` or
+``!A``. Clock gates are the cells marked ``clock_gating_integrated_cell``, and their pins are taken by
+their clock gate roles, so a gate that the layout resized is still recognized. The proof is built from
+the Liberty functions of the cells in the combinational cones of ``ce_in``, ENA and SE. It stops at
+register outputs, ports and macro pins, which it leaves free. A free net can only make the proof harder,
+so a pass holds for the netlist as built. A counterexample fails the check, and so does a proof that has
+no answer within its time limit, a missing input or a cell without a Liberty view on a clock path.
+
+``make signoff`` runs the check on the final netlist. ``make ci`` runs it on the synthesized netlist,
+which is the only slice netlist that CI builds. The planted fault ``sram_gate_on_another_enable`` in
+``signoff/srch_slice.toml`` connects the ENA of bank 3's gate to the enable net of bank 4's gate in the
+final netlist. The check must then report a counterexample for ``u_accum.g_bank[3].u_sram.u_macro``.
+
 Readings of the interface note
 ------------------------------
 

@@ -1,6 +1,6 @@
-lassign $argv kind file instance
-if {[llength $argv] != 3 || ![file isfile $file]} {
-  puts stderr "usage: tclsh netlist_damage.tcl KIND NETLIST INSTANCE"
+lassign $argv kind file instance donor
+if {[llength $argv] ni {3 4} || ![file isfile $file]} {
+  puts stderr "usage: tclsh netlist_damage.tcl KIND NETLIST INSTANCE \[DONOR\]"
   exit 2
 }
 set channel [open $file r]
@@ -25,6 +25,23 @@ switch $kind {
     lassign [statement_of $instance] first last
     set statement [string range $text $first $last]
     if {![regsub {\.ENA\([^()]*\)} $statement {.ENA(1'b0)} statement]} {
+      puts stderr "damage $kind: $instance has no ENA pin"
+      exit 1
+    }
+    set text [string replace $text $first $last $statement]
+  }
+  rewire-enable {
+    # The clock gate takes the enable of another gate, DONOR, so it can stay shut in a cycle that
+    # its own SRAM is enabled.
+    lassign [statement_of $donor] first last
+    if {![regexp {\.ENA\(([^()]*)\)} [string range $text $first $last] -> net]} {
+      puts stderr "damage $kind: $donor has no ENA pin"
+      exit 1
+    }
+    lassign [statement_of $instance] first last
+    set statement [string range $text $first $last]
+    set replacement ".ENA([string map {\\ \\\\ & \\&} $net])"
+    if {![regsub {\.ENA\([^()]*\)} $statement $replacement statement]} {
       puts stderr "damage $kind: $instance has no ENA pin"
       exit 1
     }
