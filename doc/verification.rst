@@ -43,6 +43,7 @@ Case files
 ``Scenario`` that drives the model and writes the bench script in step with it, so the expected words
 and read data cannot drift from the stimulus. Thresholds and amplitudes are chosen on a copy of the
 scenario (``Scenario.fork()``), which runs the same search first. All cases together take about 150 KB.
+The script also writes the case of the extra bench, ``two_periods``, into ``tests/extra/`` (see "Extra bench").
 
 A register access whose outcome depends on the sample it falls between goes into a slot of its own: the
 bench waits until the previous sample has been driven and 24 cycles more, and fails if the access is not
@@ -217,6 +218,65 @@ Review findings
 
 R2, R3, R10, R12 and R13 concern timing, the power grid, the outline, the netlist and the flow, and are
 checked by sign-off and the flow, not by the bench.
+
+Extra bench
+-----------
+
+Both sign-off configurations add one more run of the same testbench as an extra bench
+(``[[extra_bench]]``), ``+test=../extra/two_periods``. It counts for coverage and mutants, though not at a
+release, and CI runs it with them. The testbench opens ``tests/cases/NAME.case``, so the run names its case
+by a path relative to that folder. The case stands in ``tests/extra/`` because ``tests/cases/`` holds
+exactly the locked cases of release 1.0.
+
+=================  ======================================================================  =======  ======
+Run                Content                                                                 Cycles   Wall s
+=================  ======================================================================  =======  ======
+``two_periods``    ``FREQ_STEP`` 30 kHz; 1,024 positions over two periods in noise, one    354,210  7.9
+                   PSS peak for every hypothesis in quarter h mod 4 of its window, all 16
+                   peaks listed
+=================  ======================================================================  =======  ======
+
+Every multi-period case of the design bench has a window of at most 128 positions, so no run read banks 1
+to 3 and 5 to 7 in the accumulate phase and checked the result. A read that the macro misses leaves its
+output at the word of its last access. That word is old but valid, never unknown, so only the list can show
+the fault. In the second period of ``two_periods`` every bank of every slice is read with data.
+
+The bursts of other hypotheses raise some peaks' neighbours above the weakest peaks, so the generator
+levels the peak amplitudes once on a probe. It then emulates, for each of the 64 banks in turn, a second
+period whose reads in that bank are missed, and fails unless the list changes. Each position then takes
+the word of the position before it, and the first position of a quarter takes zero. In the quarter of a
+hypothesis's peak the peak itself moves. In the other three quarters the window sum changes, and with it
+the metric of that hypothesis's listed peak. With the emulated read made correct, the check fails and
+names all 64 banks.
+
+The wall time is that of the bench check in run xb-t1, a copy of the 1.1 RTL with ``two_periods`` as its
+only run. On the 1.1 RTL, run slice-xb1 (``signoff run signoff/srch_slice.toml -j 3 --only
+bench,coverage``) passes the twelve runs of the design bench and ``two_periods``, with 100% of lines (481)
+and branches (196) covered, and run top-xb1 (``--only coverage`` at the top) covers 100% of 895 lines and
+368 branches. The mutant checks of runs slice-xb2 and top-xb2 catch 26 of 30 and 18 of 20 at the slice and
+27 of 30 and 19 of 20 at the top, all by the design bench, because neither draw holds a read of an upper
+bank. The top keeps its four survivors. The slice's draw differs from release 1.0's in one survivor:
+``u_align.u_cg_align`` with ``enable_or_reset`` stuck at 1 is no longer drawn, and ``~rst_n`` inverted in
+the clock gate of the bank 2 macro (``u_accum.g_bank[2].u_sram.u_cg``) survives. That gate then stays
+open outside reset, and only power changes.
+
+Two mutants of bank 5 in ``slice_accum`` were made in a scratch copy of the 1.1 RTL and run with the
+design bench (runs mut5-a1 and mut5-b1) and with ``two_periods`` alone (runs mut5-a2 and mut5-b2). Each
+changes the module, so it stands in all eight slices.
+
+================================================  ===============================  ========================
+Mutant                                            Design bench, twelve runs        ``two_periods``
+================================================  ===============================  ========================
+read term of ``store_enable[5]`` stuck at 0       every run passes                 fails at list word 0
+(``slot_read && bank != 5``)
+bank 5 macro enabled only on writes               fails in ``long_window``, whose  fails at list word 0
+                                                  list ends after 8 of 9 entries
+================================================  ===============================  ========================
+
+With the first mutant, list word 0 is the peak of hypothesis 3 at position 838 (slice 1, bank 7) with
+metric 33,740, where 33,718 is expected. The window sum of hypothesis 3, root 0, has lost a word of bank 5,
+as the generator's emulation predicts bit for bit. The second mutant also misses the scan reads of the
+readout, which ``long_window`` sees at its peak of hypothesis 1 at position 460.
 
 Mutants
 -------
