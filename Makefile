@@ -644,6 +644,23 @@ signoff: slice-final top-final
 	done; \
 	exit $$status
 
+# PICTURES
+# Pictures of the routed slice and of the whole top for the documents, drawn
+# from the final DEFs. The top's DEF holds the slices as abstracts, so the
+# large picture fills every slice instance with the slice's own routing.
+PICTURE_DIR := doc/images
+SLICE_PICTURE_WIDTH := 1200
+TOP_PICTURE_WIDTH := 3000
+
+.PHONY: pictures
+pictures: $(SLICE_KEYS)/final.done $(TOP_KEYS)/final.done
+	. $(SLICE_VARS) && python3 flow/scripts/layout_picture.py --def $(BUILD)/srch_slice/final/srch_slice.def \
+	  --lefs "$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" --width $(SLICE_PICTURE_WIDTH) --output $(PICTURE_DIR)/srch_slice.png
+	. $(SLICE_VARS) && slice_lefs="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" && . $(TOP_VARS) && \
+	  python3 flow/scripts/layout_picture.py --def $(BUILD)/srch_top/final/srch_top.def \
+	  --lefs "$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" --macro-def $(BUILD)/srch_slice/final/srch_slice.def \
+	  --macro-lefs "$$slice_lefs" --width $(TOP_PICTURE_WIDTH) --output $(PICTURE_DIR)/srch_top_large.png
+
 # PIN TABLE
 # The pin file handed to the front end and the control DSP is written from the top's final database.
 # The check holds the file and the final database's own pins to the table of the integration note.
@@ -676,6 +693,7 @@ HANDOFF_RC_CORNER := nominal
 HANDOFF_SUPPLY_LAYERS := M8 M9
 HANDOFF_TOP_BLOCKED_LAYER := M7
 HANDOFF_TOP_PINS := 273
+HANDOFF_BOUNDS := $(HANDOFF)/srch_top/srch_top_bounds.sdc
 
 SLICE_HANDOFF_LIBS_slow = $$SLOW_LIB_FILES
 SLICE_HANDOFF_LIBS_typical = $$TYPICAL_LIB_FILES
@@ -737,7 +755,9 @@ $(HANDOFF_KEYS)/srch_top.done: $(HANDOFF_KEYS)/srch_top.key
 	$(foreach corner,$(VIEW_CORNERS),$(call handoff_liberty,TOP,srch_top,$(corner))$(newline))
 	$(call handoff_session,TOP,srch_top,shift,)
 	$(call handoff_session,TOP,srch_top,func,HANDOFF_LEF=$(HANDOFF)/srch_top/srch_top.lef \
-	  HANDOFF_SUPPLY_LAYERS="$(HANDOFF_SUPPLY_LAYERS)" HANDOFF_TOP_BLOCKED_LAYER=$(HANDOFF_TOP_BLOCKED_LAYER))
+	  HANDOFF_SUPPLY_LAYERS="$(HANDOFF_SUPPLY_LAYERS)" HANDOFF_TOP_BLOCKED_LAYER=$(HANDOFF_TOP_BLOCKED_LAYER) \
+	  HANDOFF_BOUNDS=$(HANDOFF_BOUNDS) \
+	  HANDOFF_BOUND_SDCS="func $(HANDOFF)/srch_top/srch_top_func.sdc shift $(HANDOFF)/srch_top/srch_top_shift.sdc")
 	CHECK_LEF=$(HANDOFF)/srch_top/srch_top.lef CHECK_SUPPLIES='VDD VSS' CHECK_SUPPLY_LAYERS='$(HANDOFF_SUPPLY_LAYERS)' \
 	  CHECK_TOP_BLOCKED_LAYER=$(HANDOFF_TOP_BLOCKED_LAYER) CHECK_PIN_LAYER=M5 CHECK_SIGNAL_PINS=$(HANDOFF_TOP_PINS) \
 	  tclsh scripts/check_handoff_lef.tcl
@@ -758,26 +778,44 @@ handoff: $(SLICE_KEYS)/final.done $(TOP_KEYS)/final.done $(SLICE_KEYS)/abstract.
 # takes a port path's reference pin late at the launch and early at the
 # capture with no reconvergence credit, and read the slice's result links
 # 32 ps below OpenROAD (run handoff-r1).
+#
+# The top's crossing bounds are read on its netlist, where they must leave
+# the worst path where it was, and on its own Liberty and LEF in a wrapper,
+# before and after the bounds file, which is what a reader of that view sees.
 READBACK := $(HANDOFF)/readback
 HANDOFF_RUN ?= handoff-r1
+READBACK_BOUNDS ?= $(HANDOFF_BOUNDS)
 
 # $(1) level, $(2) design, $(3) corner, $(4) path delay, $(5) sign-off figure, $(6) Liberty, $(7) block LEFs,
-# $(8) SPEF, $(9) result name
-define readback_session
+# $(8) SPEF, $(9) result name, $(10) more settings
+define readback_command
 . $($(1)_VARS) && READBACK_DESIGN=$(2) READBACK_CORNER=$(3) READBACK_PATH_DELAY=$(4) READBACK_FIGURE=$(5) \
   READBACK_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" READBACK_LIBS="$(6)" READBACK_BLOCK_LEFS="$(7)" \
   READBACK_NETLIST=$(HANDOFF)/$(2)/$(2).v READBACK_SPEF=$(8) READBACK_SDC=$(HANDOFF)/$(2)/$(2)_func.sdc \
-  READBACK_REPORT=$(BUILD)/signoff/$(2)/report.json READBACK_RESULT=$(READBACK)/$(9).txt \
-  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/scripts/handoff_readback.tcl \
-  > $(READBACK)/$(9).log 2>&1 || { tail -20 $(READBACK)/$(9).log; exit 1; }
+  READBACK_REPORT=$(BUILD)/signoff/$(2)/report.json READBACK_RESULT=$(READBACK)/$(9).txt $(10) \
+  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/scripts/handoff_readback.tcl > $(READBACK)/$(9).log 2>&1
+endef
+
+define readback_session
+$(call readback_command,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8),$(9),$(10)) || { tail -20 $(READBACK)/$(9).log; exit 1; }
 @grep '^readback' $(READBACK)/$(9).log
 endef
 
-# $(1) to $(7) as above, $(8) sign-off corner
+# $(1) to $(7) as above, $(8) sign-off corner, $(9) more settings
 define readback_level
-$(call readback_session,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(HANDOFF)/$(2)/$(2)_$(HANDOFF_RC_CORNER).spef,$(2)_$(3))
-$(call readback_session,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(BUILD)/signoff/$(2)/parasitics/$(8).spef,$(2)_$(3)_signoff_rc)
+$(call readback_session,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(HANDOFF)/$(2)/$(2)_$(HANDOFF_RC_CORNER).spef,$(2)_$(3),$(9))
+$(call readback_session,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(BUILD)/signoff/$(2)/parasitics/$(8).spef,$(2)_$(3)_signoff_rc,$(9))
 endef
+
+# The top on its own Liberty and LEF, in a wrapper with the top's port names.
+# $(1) macro, $(2) corner, $(3) path delay, $(4) sign-off figure, $(5) cell Liberty, $(6) result name, $(7) bounds file
+define readback_top_view
+$(call $(1),TOP,srch_top,$(2),$(3),$(4),$(5) $(HANDOFF)/srch_top/srch_top_$(2).lib,$(HANDOFF)/srch_top/srch_top.lef,,$(6),READBACK_VIEW=liberty READBACK_WRAPPER=$(READBACK)/srch_top_context.v READBACK_BOUNDS=$(7))
+endef
+
+# The planted fault is the bounds file without its reset lines, which the
+# view's read-back must refuse.
+PLANTED_FAULT_SAYS := crossing bounds FAIL in the liberty view: reset_main
 
 handoff-readback: handoff
 	@rm -rf $(READBACK)
@@ -785,9 +823,16 @@ handoff-readback: handoff
 	$(call readback_level,SLICE,srch_slice,slow,max,setup_slack_func_SS_ns,$$SLOW_LIB_FILES,,SS)
 	$(call readback_level,SLICE,srch_slice,fast,min,hold_slack_func_FF_ns,$$FAST_LIB_FILES,,FF)
 	$(call readback_level,TOP,srch_top,slow,max,setup_slack_func_SS_ns,$$WC_NLDM_LIB_FILES \
-	  $(HANDOFF)/srch_slice/srch_slice_slow.lib,$(HANDOFF)/srch_slice/srch_slice.lef,SS)
+	  $(HANDOFF)/srch_slice/srch_slice_slow.lib,$(HANDOFF)/srch_slice/srch_slice.lef,SS,READBACK_BOUNDS=$(READBACK_BOUNDS))
 	$(call readback_level,TOP,srch_top,fast,min,hold_slack_func_FF_ns,$$BC_NLDM_LIB_FILES \
-	  $(HANDOFF)/srch_slice/srch_slice_fast.lib,$(HANDOFF)/srch_slice/srch_slice.lef,FF)
+	  $(HANDOFF)/srch_slice/srch_slice_fast.lib,$(HANDOFF)/srch_slice/srch_slice.lef,FF,READBACK_BOUNDS=$(READBACK_BOUNDS))
+	$(call readback_top_view,readback_session,slow,max,setup_slack_func_SS_ns,$$WC_NLDM_LIB_FILES,srch_top_slow_liberty,$(READBACK_BOUNDS))
+	$(call readback_top_view,readback_session,fast,min,hold_slack_func_FF_ns,$$BC_NLDM_LIB_FILES,srch_top_fast_liberty,$(READBACK_BOUNDS))
+	grep -v 'rst_n' $(READBACK_BOUNDS) > $(READBACK)/planted_fault.sdc
+	if $(call readback_top_view,readback_command,slow,max,setup_slack_func_SS_ns,$$WC_NLDM_LIB_FILES,planted_fault,$(READBACK)/planted_fault.sdc); then \
+	  echo "readback: the bounds file without its reset lines passed"; exit 1; fi
+	grep -q '$(PLANTED_FAULT_SAYS)' $(READBACK)/planted_fault.log || { tail -5 $(READBACK)/planted_fault.log; exit 1; }
+	@echo "readback: planted fault refused ($(PLANTED_FAULT_SAYS))"
 	python3 scripts/handoff_record.py $(HANDOFF_RUN) $(HANDOFF) runs/handoff_readback.rst
 
 # BUS REPORT

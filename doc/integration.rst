@@ -215,16 +215,78 @@ three corners at once. The Liberty views rest on the SRAMs' typical-only models 
      - ``srch_top/srch_top_func.sdc``, ``_shift.sdc``
      - constraints of each mode, read without the constraints file
      - handoff-r2, 6efaae6
+   * - ``srch_top``
+     - crossing bounds
+     - ``srch_top/srch_top_bounds.sdc``
+     - bounds of the register port, the resets and ``scan_en`` on the top's ports and clocks
+     - handoff-r3, working tree of 19b55cd
 
-Run handoff-r2 read the views back in OpenROAD as an integrator would (``make handoff-readback``,
+Run handoff-r3 wrote every view again from the same databases, byte for byte as in handoff-r2, and added
+the bounds file. It read the views back in OpenROAD as an integrator would (``make handoff-readback``,
 ``runs/handoff_readback.rst``). They give the sign-off figures within 2.5 ps at the slice and within 6.7 ps
 at the top. The top's difference is the SPEF's alone, because on sign-off's own parasitics the same session
 reads +42.4 ps of setup at slow, as sign-off does. Sign-off extracts with via resistances of its own, and
 the hand-off SPEF is the flow's extraction with the kit's.
 
-The top's Liberty is written without the bounds of the clock crossings, which name their end clock. The
-only port with arcs to both clocks is ``scan_en``, so its arc to ``ctl_clk`` can be tighter than the top's
-constraints.
+Crossing bounds
+---------------
+
+The writer of the top's Liberty drops every exception that names an end clock, and an arc of the view
+cannot carry a bound that ignores clock latency. Read on the view alone, both resets are untimed and the
+arc of ``scan_en`` into ``ctl_clk`` is timed as an ordinary crossing, which sign-off cuts. ``make handoff``
+therefore writes the bounds as SDC of their own, ``srch_top/srch_top_bounds.sdc``. The file is taken from
+the top's SDC of each mode as written, so every line is the one that sign-off reads, and it names only the
+top's ports and its clocks ``clk`` and ``ctl_clk``.
+
+=======================  ===============================  ======================  ==================  ==============
+Bound                    Paths                            Setup                   Hold                Section
+=======================  ===============================  ======================  ==================  ==============
+register port handshake  ``clk`` to ``ctl_clk`` and back  904 ps, latency         none                CLOCK CROSSING
+                                                          ignored
+resets                   from ``rst_n`` and               904 ps from the pin,    none                RESETS
+                         ``ctl_rst_n``                    latency ignored
+scan enable              from ``scan_en``                 none                    into ``clk`` only   MODE
+=======================  ===============================  ======================  ==================  ==============
+
+The sections are those of ``constraints/srch_top.sdc``.
+
+- The register port's request and acknowledge each pass a two-stage synchronizer, and the words that the
+  handshake holds are stable when the other side samples them (the crossings listed in
+  ``signoff/srch_top.toml``). Each direction is therefore bounded by one main clock period and has no hold
+  check. The port's own pins are on ``ctl_clk`` alone, with the budgets of the section REGISTER PORT
+  (1,800 ps at most and 0 ps at least, in and out), so the crossing lies wholly inside the top.
+- Both resets are asynchronous and enter through their synchronizers, so each path from the pin is bounded
+  by one main clock period and has no hold check.
+- ``scan_en`` is held at 0 in the functional mode and at 1 in shift, so sign-off times none of its paths
+  and it has no setup bound. It counts as a main clock input (section TEST, at least 0 ps of input delay),
+  so its hold into ``clk`` registers stands, and its hold into the ``ctl_clk`` registers of chain 35 falls
+  under the crossing's hold cut.
+
+On the top's netlist the file reads as it stands. Around the Liberty view, each port of the file stands for
+the pin of the top's instance, and the lines that name both clocks must be limited to paths through the
+instance (with ``-through`` on its pins), so that they bound none of the chip's own crossings.
+
+Run handoff-r3 read every bound on the netlist with sign-off's parasitics and on the Liberty view, setup at
+slow and hold at fast. The worst setup and hold of every session were the same with the file and without
+it, and the bounds file without its reset lines was refused as a planted fault.
+
+======================================  ============  ===============  ===============
+Bound                                   Netlist (ps)  View, without    View, with
+                                                      the file (ps)    the file (ps)
+======================================  ============  ===============  ===============
+handshake ``clk`` to ``ctl_clk``        +678.7        no arc           no arc
+handshake ``ctl_clk`` to ``clk``        +172.9        no arc           no arc
+``rst_n``                               +710.0        untimed          +1,103.3
+``ctl_rst_n``                           +810.4        untimed          +870.2
+``scan_en`` into ``clk``, hold          +21.6         +93.1            +93.1
+``scan_en`` into ``ctl_clk``, hold      cut           +135.2           cut
+======================================  ============  ===============  ===============
+
+The arc of ``scan_en`` into ``ctl_clk`` is not tight on this layout. The view reads the resets with up to
+393 ps more slack than the netlist and the hold of ``scan_en`` into ``clk`` with 72 ps more. Its arcs hold
+the top's clock tree as one insertion delay, and its port delays count from its clock pins rather than
+from the reference register, so its figures at the pins are not sign-off's. An integrator should compare
+against the netlist's figures, which are the ones that sign-off's constraints give.
 
 Connections
 -----------

@@ -627,6 +627,61 @@ something.
      - -
      - -
      - ``handoff_readback.rst``
+   * - slice-xb1
+     - 47e325b (1.1 RTL)
+     - slice
+     - sign-off (bench, coverage) with the extra bench ``two_periods``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``extra_bench.rst``
+   * - slice-xb2
+     - 47e325b (1.1 RTL)
+     - slice
+     - sign-off (mutants) with the extra bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``extra_bench.rst``
+   * - top-xb1
+     - 47e325b (1.1 RTL)
+     - top
+     - sign-off (coverage) with the extra bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``extra_bench.rst``
+   * - top-xb2
+     - 47e325b (1.1 RTL)
+     - top
+     - sign-off (mutants) with the extra bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``extra_bench.rst``
+   * - handoff-r3
+     - 6efaae6 databases, 1.1 hand-off scripts
+     - both
+     - hand-off views read back, with the top's crossing bounds
+     - +1.8 slice, +35.7 top
+     - -
+     - +9.8 slice, +6.3 top
+     - -
+     - -
+     - -
+     - ``handoff_readback.rst``
 
 (1) All of it on the feedthrough outputs, from the layout tool's reading of output-delay reference pins;
 every feedthrough is within its 110 ps budget pin to pin (87.9 ps at most).

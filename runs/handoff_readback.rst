@@ -1,13 +1,14 @@
 .. Written by scripts/handoff_record.py (make handoff-readback) from build/handoff/readback.
 
-Hand-off read-back, run handoff-r2
+Hand-off read-back, run handoff-r3
 ==================================
 
-Run handoff-r2 was made from commit 6efaae6. The working tree was clean. It read the hand-off views of both
-levels from ``build/handoff`` as an integrator reads them, in a fresh OpenROAD session for each level and
-corner. Each session read the technology and cell LEF, the Liberty of its corner, the level's final netlist,
-its SPEF and its functional SDC. The top was read with the slice's hand-off LEF and Liberty in place of the
-slice, as the chip will read it. Every loaded net was annotated in every session.
+Run handoff-r3 was made from commit 19b55cd. The working tree had uncommitted changes. It read the hand-off
+views of both levels from ``build/handoff`` as an integrator reads them, in a fresh OpenROAD session for
+each level and corner. Each session read the technology and cell LEF, the Liberty of its corner, the level's
+final netlist, its SPEF and its functional SDC. The top was read with the slice's hand-off LEF and Liberty
+in place of the slice, as the chip will read it. Every loaded net was annotated in every session. The top
+was also read on its own LEF and Liberty, with and without its crossing bounds.
 
 The figures beside the read-back are those of each level's last full sign-off run
 (``build/signoff/<level>/report.json``, figures ``setup_slack_func_SS_ns`` and ``hold_slack_func_FF_ns``),
@@ -75,6 +76,125 @@ The layout tool was tried first, in run handoff-r1, and read the slice's views a
 on the result link from ``res_in_data[38]`` to ``res_out_data[102]``, which OpenROAD reads at +19.1 ps on the
 same files. The tool takes the reference pin's clock arrival late at the launch and early at the capture
 of a port-to-port path and gives no reconvergence credit for it. The read-back therefore runs in OpenROAD.
+
+Crossing bounds
+---------------
+
+The top's Liberty view carries no exception that names an end clock. ``srch_top_bounds.sdc`` gives the
+bounds of the register port's handshake, of the resets and of ``scan_en`` on the top's own ports and
+clocks, taken from its SDC as written (FOLIGNO-SRCH integration notes, section "Crossing bounds"). The
+netlist sessions read the file after the functional SDC, which already holds every bound but that of
+``scan_en``, and their worst path must stay where it was. ``scan_en`` is held at 0 there, so its rows are
+read with that case analysis lifted. The Liberty sessions place the top's Liberty cell in a wrapper with
+the top's port names, take the clocks, port delays and loads of the functional SDC without its exceptions
+and case analysis, and read every bound before and after the file. Their port delays count from the clock
+pins, because the reference register lies inside the view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Corner
+     - Check
+     - Without bounds (ps)
+     - With bounds (ps)
+     - Worst endpoint
+   * - netlist, hand-off SPEF
+     - slow
+     - setup
+     - +35.7
+     - +35.7
+     - ``u_norm.g_step[2].g_radix4.g_carry.remainder[26]$_DFF_P_/D``
+   * - netlist, sign-off parasitics
+     - slow
+     - setup
+     - +42.4
+     - +42.4
+     - ``u_norm.g_step[4].g_radix4.g_carry.remainder[18]$_DFF_P_/D``
+   * - Liberty and LEF
+     - slow
+     - setup
+     - +160.1
+     - +160.1
+     - ``scan_out[34]``
+   * - netlist, hand-off SPEF
+     - fast
+     - hold
+     - +6.3
+     - +6.3
+     - ``u_norm.g_step[4].valid$_DFF_P_/SI``
+   * - netlist, sign-off parasitics
+     - fast
+     - hold
+     - +7.7
+     - +7.7
+     - ``u_norm.g_step[4].valid$_DFF_P_/SI``
+   * - Liberty and LEF
+     - fast
+     - hold
+     - +17.6
+     - +17.6
+     - ``u_srch_top/ctl_wdata[28]``
+
+Each bound's worst slack follows, setup at slow and hold at fast. A cut bound must leave no path once the
+file is read, and every other bound must time a path in the netlist, and in the view wherever the view has
+an arc for it. The register port's crossing lies inside the view, which has no arc for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Check
+     - Netlist, hand-off SPEF (ps)
+     - Netlist, sign-off parasitics (ps)
+     - Liberty, without bounds (ps)
+     - Liberty, with bounds (ps)
+   * - register port, ``clk`` to ``ctl_clk``
+     - setup (max delay)
+     - +674.5
+     - +678.7
+     - no path
+     - no path
+   * - register port, ``ctl_clk`` to ``clk``
+     - setup (max delay)
+     - +161.9
+     - +172.9
+     - no path
+     - no path
+   * - ``rst_n``
+     - setup (max delay)
+     - +702.8
+     - +710.0
+     - no path
+     - +1,103.3
+   * - ``ctl_rst_n``
+     - setup (max delay)
+     - +808.5
+     - +810.4
+     - no path
+     - +870.2
+   * - ``scan_en`` into ``clk``
+     - hold
+     - +24.1
+     - +21.6
+     - +93.1
+     - +93.1
+   * - ``scan_en`` into ``ctl_clk``
+     - hold (cut)
+     - no path
+     - no path
+     - +135.2
+     - no path
+
+Without the file the view leaves ``rst_n`` and ``ctl_rst_n`` untimed. It times the arc of ``scan_en`` into
+``ctl_clk`` as an ordinary crossing, which sign-off cuts, at +135.2 ps. Where the view and the netlist
+differ on a bound, the view's arc holds the top's clock tree as one insertion delay, and the view counts
+port delays from its clock pin, while a reset bound ignores clock latency. The netlist's figures are the
+ones that sign-off's constraints give.
+
+The planted fault, the bounds file without its reset lines, was refused with this message::
+
+    crossing bounds FAIL in the liberty view: reset_main (none, timed expected), reset_control (none, timed expected)
 
 Views
 -----
@@ -162,12 +282,17 @@ Views
      - SDC, shift
      - ``srch_top_shift.sdc``
      - 123,778
+   * - ``srch_top``
+     - SDC, crossing bounds
+     - ``srch_top_bounds.sdc``
+     - 1,171
 
 Not checked
 -----------
 
-- The shift mode's SDC, the typical corner and the top's own LEF and Liberty were written but not read
-  back. The top's LEF was held to its pin edge, pin layer and supply pins by ``scripts/check_handoff_lef.tcl``.
+- The shift mode's SDC and the typical corner were written but not read back, and the top's own LEF and
+  Liberty only in the wrapper. The top's LEF was held to its pin edge, pin layer and supply pins by
+  ``scripts/check_handoff_lef.tcl``.
 - The GDS files are copies of the final streams and were not compared with the LEF views.
 - The layout will be rebuilt on a changed power grid. ``make handoff-readback HANDOFF_RUN=<run>`` writes
   the views and this record again.

@@ -18,17 +18,30 @@ VIEWS = [
     ("SPEF, nominal RC", "{d}_nominal.spef"),
     ("SDC, func", "{d}_func.sdc"),
     ("SDC, shift", "{d}_shift.sdc"),
+    ("SDC, crossing bounds", "{d}_bounds.sdc"),
     ("port budgets", "{d}_budgets.txt"),
+]
+BOUNDS = [
+    ("register_main_to_control", "register port, ``clk`` to ``ctl_clk``", "setup (max delay)"),
+    ("register_control_to_main", "register port, ``ctl_clk`` to ``clk``", "setup (max delay)"),
+    ("reset_main", "``rst_n``", "setup (max delay)"),
+    ("reset_control", "``ctl_rst_n``", "setup (max delay)"),
+    ("scan_enable_main", "``scan_en`` into ``clk``", "hold"),
+    ("scan_enable_control", "``scan_en`` into ``ctl_clk``", "hold (cut)"),
 ]
 
 
 def read_result(path):
     # A missing file or field ends the run, so no figure is ever taken as zero.
-    fields = {}
+    fields = {"bound": {}}
     with open(path) as result:
         for line in result:
             key, _, value = line.rstrip("\n").partition(" ")
-            fields[key] = value
+            if key == "bound":
+                name, _, before, after = value.split()
+                fields["bound"][name] = (before, after)
+            else:
+                fields[key] = value
     for key in ("design", "corner", "check", "readback_ps", "signoff_ps", "endpoint", "startpoint"):
         if key not in fields:
             raise SystemExit(f"handoff record: {path} has no {key}")
@@ -45,6 +58,10 @@ def table(header, rows):
         lines.append(f"   * - {row[0]}")
         lines.extend(f"     - {cell}" for cell in row[1:])
     return "\n".join(lines)
+
+
+def slack(value):
+    return "no path" if value == "none" else f"{float(value):+,.1f}"
 
 
 commit = git("rev-parse", "--short", "HEAD")
@@ -70,6 +87,52 @@ for design in LEVELS:
             f"``{own['endpoint']}``",
         ])
 
+# CROSSING BOUNDS
+sessions = [
+    ("netlist, hand-off SPEF", "{c}"),
+    ("netlist, sign-off parasitics", "{c}_signoff_rc"),
+    ("Liberty and LEF", "{c}_liberty"),
+]
+worst_rows = []
+bound_cells = {}
+for corner, check, _ in CORNERS:
+    for label, pattern in sessions:
+        result = read_result(os.path.join(readback, "srch_top_" + pattern.format(c=corner) + ".txt"))
+        if "bounds_ps" not in result or not result["bound"]:
+            raise SystemExit(f"handoff record: the {label} session at {corner} read no crossing bounds")
+        worst_rows.append([label, corner, check, slack(result["readback_ps"]), slack(result["bounds_ps"]),
+                           f"``{result['endpoint']}``"])
+        for name, (before, after) in result["bound"].items():
+            bound_cells.setdefault(name, {})[label] = (before, after)
+
+bound_rows = []
+for name, bound, check in BOUNDS:
+    cells = bound_cells.get(name)
+    if cells is None:
+        raise SystemExit(f"handoff record: no session read the bound {name}")
+    before, after = cells["Liberty and LEF"]
+    bound_rows.append([bound, check, slack(cells["netlist, hand-off SPEF"][1]),
+                       slack(cells["netlist, sign-off parasitics"][1]), slack(before), slack(after)])
+
+liberty = {name: cells["Liberty and LEF"][0] for name, cells in bound_cells.items()}
+untimed = [bound for name, bound, _ in BOUNDS if name.startswith("reset") and liberty[name] == "none"]
+crossing = liberty["scan_enable_control"]
+without_text = textwrap.fill(
+    (f"Without the file the view leaves {' and '.join(untimed)} untimed. " if untimed
+     else "Without the file the view times both resets. ")
+    + ("It times the arc of ``scan_en`` into ``ctl_clk`` as an ordinary crossing, which sign-off cuts, at "
+       f"{slack(crossing)} ps. " if crossing != "none" else "It has no arc of ``scan_en`` into ``ctl_clk``. ")
+    + "Where the view and the netlist differ on a bound, the view's arc holds the top's clock tree as one "
+    "insertion delay, and the view counts port delays from its clock pin, while a reset bound ignores clock "
+    "latency. The netlist's figures are the ones that sign-off's constraints give.",
+    width=108)
+
+with open(os.path.join(readback, "planted_fault.log")) as log:
+    refused = [line.strip() for line in log if "crossing bounds FAIL" in line]
+if not refused:
+    raise SystemExit("handoff record: the planted fault left no refusal in planted_fault.log")
+refusal = refused[0].split("readback: ", 1)[1]
+
 view_rows = []
 for design in LEVELS:
     for view, pattern in VIEWS:
@@ -85,7 +148,8 @@ intro = textwrap.fill(
     f"``{handoff}`` as an integrator reads them, in a fresh OpenROAD session for each level and corner. "
     "Each session read the technology and cell LEF, the Liberty of its corner, the level's final netlist, "
     "its SPEF and its functional SDC. The top was read with the slice's hand-off LEF and Liberty in place "
-    "of the slice, as the chip will read it. Every loaded net was annotated in every session.", width=108)
+    "of the slice, as the chip will read it. Every loaded net was annotated in every session. The top was "
+    "also read on its own LEF and Liberty, with and without its crossing bounds.", width=108)
 text = f""".. Written by scripts/handoff_record.py (make handoff-readback) from {readback}.
 
 Hand-off read-back, run {run}
@@ -119,6 +183,34 @@ on the result link from ``res_in_data[38]`` to ``res_out_data[102]``, which Open
 same files. The tool takes the reference pin's clock arrival late at the launch and early at the capture
 of a port-to-port path and gives no reconvergence credit for it. The read-back therefore runs in OpenROAD.
 
+Crossing bounds
+---------------
+
+The top's Liberty view carries no exception that names an end clock. ``srch_top_bounds.sdc`` gives the
+bounds of the register port's handshake, of the resets and of ``scan_en`` on the top's own ports and
+clocks, taken from its SDC as written (FOLIGNO-SRCH integration notes, section "Crossing bounds"). The
+netlist sessions read the file after the functional SDC, which already holds every bound but that of
+``scan_en``, and their worst path must stay where it was. ``scan_en`` is held at 0 there, so its rows are
+read with that case analysis lifted. The Liberty sessions place the top's Liberty cell in a wrapper with
+the top's port names, take the clocks, port delays and loads of the functional SDC without its exceptions
+and case analysis, and read every bound before and after the file. Their port delays count from the clock
+pins, because the reference register lies inside the view.
+
+{table(["View", "Corner", "Check", "Without bounds (ps)", "With bounds (ps)", "Worst endpoint"], worst_rows)}
+
+Each bound's worst slack follows, setup at slow and hold at fast. A cut bound must leave no path once the
+file is read, and every other bound must time a path in the netlist, and in the view wherever the view has
+an arc for it. The register port's crossing lies inside the view, which has no arc for it.
+
+{table(["Bound", "Check", "Netlist, hand-off SPEF (ps)", "Netlist, sign-off parasitics (ps)",
+        "Liberty, without bounds (ps)", "Liberty, with bounds (ps)"], bound_rows)}
+
+{without_text}
+
+The planted fault, the bounds file without its reset lines, was refused with this message::
+
+    {refusal}
+
 Views
 -----
 
@@ -127,8 +219,9 @@ Views
 Not checked
 -----------
 
-- The shift mode's SDC, the typical corner and the top's own LEF and Liberty were written but not read
-  back. The top's LEF was held to its pin edge, pin layer and supply pins by ``scripts/check_handoff_lef.tcl``.
+- The shift mode's SDC and the typical corner were written but not read back, and the top's own LEF and
+  Liberty only in the wrapper. The top's LEF was held to its pin edge, pin layer and supply pins by
+  ``scripts/check_handoff_lef.tcl``.
 - The GDS files are copies of the final streams and were not compared with the LEF views.
 - The layout will be rebuilt on a changed power grid. ``make handoff-readback HANDOFF_RUN=<run>`` writes
   the views and this record again.

@@ -28,6 +28,98 @@ puts $channel "# Written by flow/scripts/handoff_views.tcl from $::env(HANDOFF_C
 puts -nonewline $channel [regsub -all -line {^(set_driving_cell) -library \S+} $text {\1}]
 close $channel
 
+# CROSSING BOUNDS
+# The Liberty view keeps no exception that names an end clock, and a reader of
+# it would time scan_en into ctl_clk as a plain crossing and leave the resets
+# untimed. The bounds go to the integrator as SDC of their own, on the level's
+# ports and clocks, taken from the SDC files as written, so that they are
+# exactly what sign-off reads.
+if {[info exists ::env(HANDOFF_BOUNDS)]} {
+  set statements {}
+  foreach {mode file} $::env(HANDOFF_BOUND_SDCS) {
+    set channel [open $file r]
+    set text [read $channel]
+    close $channel
+    set lines {}
+    foreach line [split [string map [list "\\\n" " "] $text] "\n"] {
+      lappend lines [regsub -all {\s+} [string trim $line] " "]
+    }
+    dict set statements $mode $lines
+  }
+  set func [dict get $statements func]
+
+  set clock_bounds [lsearch -all -inline -regexp $func \
+    {^set_(max_delay|false_path) .*-from \[get_clocks \{\S+\}\] -to \[get_clocks \{\S+\}\]}]
+
+  # The resets are the ports bounded by a max delay with no end, and their
+  # group holds every exception from the same ports.
+  set port_list {(\[list (?:\[get_ports \{[^\}]+\}\] ?)+\]|\[get_ports \{[^\}]+\}\])}
+  set reset_bounds {}
+  foreach statement $func {
+    if {[regexp "^set_max_delay .*-from $port_list \[0-9.\]+$" $statement -> from]} {
+      foreach other $func {
+        if {[regexp "^set_(max_delay|false_path) .*-from ${port_list}( \[0-9.\]+)?$" $other -> kind other_from] \
+            && $other_from eq $from && $other ni $reset_bounds} {
+          lappend reset_bounds $other
+        }
+      }
+    }
+  }
+
+  # A static port is held by case analysis in every mode, yet has a port
+  # delay. Sign-off times none of its paths. The view keeps its hold arcs,
+  # into its own clock and across the crossing.
+  set cases {}
+  dict for {mode lines} $statements {
+    foreach line $lines {
+      if {[regexp {^set_case_analysis \S+ \[get_ports \{(\S+)\}\]$} $line -> port]} {
+        dict incr cases $port
+      }
+    }
+  }
+  set static_bounds {}
+  dict for {port count} $cases {
+    if {$count < [dict size $statements]} {
+      continue
+    }
+    set delays [lsearch -all -inline -glob $func "set_input_delay * \\\[get_ports {$port}\\\]"]
+    if {![llength $delays]} {
+      continue
+    }
+    regexp {\-clock \[get_clocks \{(\S+)\}\]} [lindex $delays 0] -> clock
+    lappend static_bounds "set_false_path -setup -from \[get_ports {$port}\]"
+    foreach bound $clock_bounds {
+      if {[regexp "^set_false_path -hold -from \\\[get_clocks \\{$clock\\}\\\] -to \\\[get_clocks \\{(\\S+)\\}\\\]$" $bound -> other]} {
+        lappend static_bounds "set_false_path -hold -from \[get_ports {$port}\] -to \[get_clocks {$other}\]"
+      }
+    }
+  }
+
+  foreach {group found} [list "clock crossing" $clock_bounds reset $reset_bounds "static port" $static_bounds] {
+    if {![llength $found]} {
+      error "crossing bounds: no $group bound in $::env(HANDOFF_BOUND_SDCS)"
+    }
+  }
+
+  set source $::env(HANDOFF_CONSTRAINTS)
+  set channel [open $::env(HANDOFF_BOUNDS) w]
+  puts $channel "# Written by flow/scripts/handoff_views.tcl from the SDC of each mode of $design as written"
+  puts $channel "# Crossing bounds of $design in ps, on its own ports and clocks"
+  puts $channel ""
+  puts $channel "# REGISTER PORT"
+  puts $channel "# One main clock period each way across the handshake and no hold, as in CLOCK CROSSING of $source"
+  puts $channel [join $clock_bounds "\n"]
+  puts $channel ""
+  puts $channel "# RESETS"
+  puts $channel "# One main clock period from each reset pin and no hold, as in RESETS of $source"
+  puts $channel [join $reset_bounds "\n"]
+  puts $channel ""
+  puts $channel "# SCAN ENABLE"
+  puts $channel "# Held constant in every mode (MODE of $source), so no setup, and no hold across the crossing"
+  puts $channel [join $static_bounds "\n"]
+  close $channel
+}
+
 # ABSTRACT
 # The abstract writer makes supply pins of the bump straps on M9 alone and
 # blocks every layer up to M9. The straps of the other supply layers are added
