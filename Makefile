@@ -661,6 +661,50 @@ pictures: $(SLICE_KEYS)/final.done $(TOP_KEYS)/final.done
 	  --lefs "$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" --macro-def $(BUILD)/srch_slice/final/srch_slice.def \
 	  --macro-lefs "$$slice_lefs" --width $(TOP_PICTURE_WIDTH) --output $(PICTURE_DIR)/srch_top_large.png
 
+# POWER RECORD
+# Power by class over the whole workload and for a search. Each level's power check runs again on the
+# workload's in-window slots and on the slots just before them, from a generated configuration that
+# includes the level's own, and the search weights the two to one SSB period at the largest window. The
+# top's windows must count each slice at the slice's figure of the same window, never at its whole run's.
+POWER_RUN ?= pw1
+POWER_OUT := $(BUILD)/power
+POWER_WORDS := $(POWER_OUT)/words.log
+POWER_WORKLOAD := test=workload
+POWER_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("designs/srch_slice.json"))["clocks"][0]["period_ns"])')
+POWER_OUT_SLOTS := 150
+SEARCH_POSITIONS := 1024
+SSB_PERIOD_SAMPLES := 153600
+POWER_JOBS ?= 4
+POWER_SLICE_WHOLE ?= $(BUILD)/signoff/srch_slice
+POWER_TOP_WHOLE ?= $(BUILD)/signoff/srch_top
+POWER_SLICE_WHOLE_RUN ?= sign-off
+POWER_TOP_WHOLE_RUN ?= sign-off
+POWER_ENABLE_PIN := ce_in
+POWER_ESTIMATE ?=
+POWER_REUSE ?=
+
+include tools/power_windows.mk
+
+POWER_SLICE_OPTIONS = --config signoff/srch_slice.toml --whole $(POWER_SLICE_WHOLE)
+POWER_TOP_OPTIONS = --config signoff/srch_top.toml --whole $(POWER_TOP_WHOLE) --block srch_slice \
+  --block-config signoff/srch_slice.toml --block-whole $(POWER_SLICE_WHOLE)
+POWER_WINDOW_OPTIONS = --probe $(POWER_WORDS) --run $(POWER_RUN) --out $(POWER_OUT) --signoff-dir $(BUILD)/signoff \
+  --period-ns $(POWER_PERIOD_NS) --out-slots $(POWER_OUT_SLOTS) --positions $(SEARCH_POSITIONS) \
+  --period-samples $(SSB_PERIOD_SAMPLES) --jobs $(POWER_JOBS) $(if $(POWER_REUSE),--reuse) \
+  $(if $(POWER_ESTIMATE),--enable-pin $(POWER_ENABLE_PIN))
+
+.PHONY: power-record power-classes
+power-record: power-words
+	python3 scripts/power_record.py slice $(POWER_SLICE_OPTIONS) --whole-run $(POWER_SLICE_WHOLE_RUN) \
+	  $(POWER_WINDOW_OPTIONS) --table $(POWER_OUT)/srch_slice.rst
+	python3 scripts/power_record.py top $(POWER_TOP_OPTIONS) --whole-run $(POWER_TOP_WHOLE_RUN) \
+	  $(POWER_WINDOW_OPTIONS) --table $(POWER_OUT)/srch_top.rst
+
+# The classes of the last sign-off runs alone, which the planted fault of the top's sign-off reads.
+power-classes:
+	python3 scripts/power_record.py slice $(POWER_SLICE_OPTIONS) --whole-run $(POWER_SLICE_WHOLE_RUN) --whole-only \
+	  --table $(POWER_OUT)/srch_slice_classes.rst
+
 # PIN TABLE
 # The pin file handed to the front end and the control DSP is written from the top's final database.
 # The check holds the file and the final database's own pins to the table of the integration note.

@@ -682,6 +682,61 @@ something.
      - -
      - -
      - ``handoff_readback.rst``
+   * - slice-pw0
+     - 19b55cd (databases of 6efaae6)
+     - slice
+     - power of the whole workload, release databases: 67.45 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power_recovery.rst``
+   * - slice-pw1-in
+     - 19b55cd (databases of 6efaae6)
+     - slice
+     - power of the workload's in-window slots: 70.37 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power_recovery.rst``
+   * - slice-pw1-out
+     - 19b55cd (databases of 6efaae6)
+     - slice
+     - power of 150 slots before the window: 62.07 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power_recovery.rst``
+   * - top-pw1-in
+     - 19b55cd (databases of 6efaae6)
+     - top
+     - power of the in-window slots, slices at slice-pw1-in: 565.45 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power_recovery.rst``
+   * - top-pw1-out
+     - 19b55cd (databases of 6efaae6)
+     - top
+     - power of the slots before the window, slices at slice-pw1-out: 499.07 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power_recovery.rst``
 
 (1) All of it on the feedthrough outputs, from the layout tool's reading of output-delay reference pins;
 every feedthrough is within its 110 ps budget pin to pin (87.9 ps at most).
