@@ -23,7 +23,7 @@ proc base_name {name} {
 }
 
 proc is_repeater {master} {
-  regexp {^(BUF|INV|HB)} [$master getName]
+  regexp {^(BUF|INV|CKINV|HB)} [$master getName]
 }
 
 proc is_latch {master} {
