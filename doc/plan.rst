@@ -447,15 +447,15 @@ OCV, the budgets are as follows. Run flat-c1 measured every segment in flat timi
 =========================================================  =======
 Segment                                                    Budget
 =========================================================  =======
-launch clock-to-output (about 100 ps) and top band to row 0  140 ps
+launch clock-to-output and top band to row 0                240 ps
 feedthrough through one slice, pin to pin                  110 ps
 channel hop between slices                                 10 ps
 row 3: ``bc_in`` to its input register, with setup           150 ps
-uncertainty 27 ps, data and clock OCV, skew between levels   185 ps
-total for row 3: 140 + 3 x 120 + 150 + 185                 835 ps
+uncertainty 27 ps, data and clock OCV, skew between levels   150 ps
+total for row 3: 240 + 3 x 120 + 150 + 150                 900 ps
 =========================================================  =======
 
-That leaves 69 ps of the 904 ps period. The slice's constraints express each segment as a port delay, with
+That leaves 4 ps of the 904 ps period. The slice's constraints express each segment as a port delay, with
 the 27 ps setup uncertainty applied on top:
 
 =================================================  ===================  ========================================
@@ -471,6 +471,38 @@ own output register to ``res_out`` lane 0          140 ps               output 9
 
 Because ``res_out_ready[0]`` loads only the one flop of the own link's output stage, its 150 ps hold
 easily. Flat timing across both levels checks the sums.
+
+The launch row first assumed about 100 ps of clock-to-output and a 140 ps share. At SS an ``SDFH``
+scan flop alone takes 107 to 118 ps from its clock to ``QN``, and every bit needs an inverter after
+``QN`` that drives the slice's feed-in buffer (14 fF). Release 1.0 also left the launch registers up to
+75 um from their pins, with repeaters on the way, and the segment took up to 337.8 ps (run flat-c1). The
+placement hook now puts each launch register and its inverter below its row-0 pin, which takes the
+longest wire from 119.3 to 17.6 um and the segment to 237.6 ps at worst (run flat-g1). The share is
+corrected to 240 ps. Sizing the launch cells up would shorten it further, but the flow's repairs return
+them to weaker cells, and the earlier arrival would take the hold margin at row 0 that the minimum input
+budgets below rest on. The reserve for uncertainty, OCV and skew falls from 185 to 150 ps to keep the sum
+within the period. Flat timing reads the row-3 trunk at +283.0 ps with every one of those terms in it
+(run flat-g1).
+
+Minimum input delays count from the reference register's early clock at FF. They follow the earliest
+arrival that flat timing reads at each group of slice pins, less the 8 ps by which flat timing reads hold
+inside a slice worse than the slice alone, and a margin:
+
+=======================================  =========  ==========================================================
+Inputs                                   Minimum    Earliest arrival in flat timing (run flat-g1)
+=======================================  =========  ==========================================================
+``bc_in_valid``, ``bc_in_data[*]``       10 ps      25.3 ps (row 0); rows 1 to 3 at least 84 ps
+``res_out_ready[*]``                     10 ps      28.6 ps (row 0)
+``rst_n``                                50 ps      131.2 ps
+``slice_id[*]``                          50 ps      tied in the top, never switches
+=======================================  =========  ==========================================================
+
+The same minimums hold in shift mode, since the same registers drive these pins. Until release 1.1 every
+one of them was 0, which asked up to 71 ps of hold buffers at SS from the register branch's window. On the
+same gated layout the narrowest window of the ``bc_in`` branch (setup at SS plus hold at FF) went from
+-10.8 to +15.7 ps (``runs/power_recovery.rst``). A slice with less padding asks more hold at its pins in
+its timing view, and the top's own arrival covers it: flat timing reads hold at FF at +4.2 ps in every
+mode, and +19.5 ps on the row-0 broadcast (run flat-g1).
 
 Power
 -----

@@ -746,7 +746,7 @@ if {$step eq "write"} {
   # SEGMENTS
   # key, label, level of its wire, budget in ps (empty where the plan gives none)
   set segments {
-    bc_band          "launch register to row 0 ``bc_in``"             top    140
+    bc_band          "launch register to row 0 ``bc_in``"             top    240
     bc_through       "``bc_in`` to ``bc_out`` in a slice"              slice  110
     bc_hop           "channel hop, ``bc_out`` to ``bc_in``"            top    10
     bc_capture_row3  "row 3 ``bc_in`` to its input register"           slice  150

@@ -71,9 +71,10 @@ puts "port registers: $moved registers over their pins"
 # BROADCAST LAUNCH REGISTERS
 # Each broadcast bit leaves the band from a register and an inverter, straight
 # into the pin of its row-0 slice. The placer left them up to 75 um from the
-# pin, and an SDFHx1 with an INVx1 and the repair step's repeaters then took up
-# to 338 ps of the segment's 140 ps share, which no check bounds alone. They
-# take stronger cells and stand below their pins, in the band's top rows.
+# pin, and the repair step's repeaters then took the segment to 338 ps, which
+# no check bounds alone. They stand below their pins, in the band's top rows.
+# Their cells are left to the repairs: stronger ones would take the hold
+# margin at row 0 that the slices' minimum input budget rests on.
 proc launch_cells {iterm} {
   set cells {}
   set net [$iterm getNet]
@@ -88,7 +89,6 @@ proc launch_cells {iterm} {
   return $cells
 }
 
-set db [ord::get_db]
 set launched 0
 foreach slice $::env(BROADCAST_ROW0_SLICES) {
   set slice_inst [$block findInst $slice]
@@ -110,12 +110,6 @@ foreach slice $::env(BROADCAST_ROW0_SLICES) {
       error "launch registers: [$slice_inst getName]/[[$iterm getMTerm] getName] has no launch register"
     }
     foreach inst $cells {
-      set master [[$inst getMaster] getName]
-      if {[regexp {^SDFHx[0-9]_ASAP7_75t_} $master]} {
-        $inst swapMaster [$db findMaster $::env(BROADCAST_LAUNCH_REGISTER)]
-      } elseif {[regexp {^INVx[0-9]+_ASAP7_75t_} $master]} {
-        $inst swapMaster [$db findMaster $::env(BROADCAST_LAUNCH_INVERTER)]
-      }
       set row [expr {[is_register $inst] ? 1 + $launched % 2 : 0}]
       $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$slice_bottom - (2 + $row) * $row_height}]
     }

@@ -9,8 +9,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_port_registers.tcl
 
 # BROADCAST LAUNCH
 export BROADCAST_ROW0_SLICES = u_slice_0 u_slice_4
-export BROADCAST_LAUNCH_REGISTER = SDFHx3_ASAP7_75t_SL
-export BROADCAST_LAUNCH_INVERTER = INVx3_ASAP7_75t_SL
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_test_nets.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place_repair.tcl
 export SCAN_CHAINS = clk:32:3 ctl_clk:35:1
