@@ -189,3 +189,116 @@ here with the same columns, since each changed the design.
      - The lookup stage reduces the product's rows to a sum word and a carry word with full adders
        written as gates, and registers those. The table and every output are unchanged.
      - rtl check of run top-c1 (every register proved); bench runs at both levels
+
+Review of the SRAM clock gates (release 1.1)
+--------------------------------------------
+
+Release 1.1 stops each SRAM's clock in the cycles in which the macro is not accessed, which changes the
+clocking of the slice. The change was reviewed in the same way before its RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A gate enable decoded from the slot table misses the accumulator write-back (the slot counter stops
+       at 111 and the write comes from the adder pipeline), the readout reads behind the link's
+       back-pressure, the replica loads from the register port and the window writes outside the window.
+       ``workload``, ``long_window`` and ``backpressure`` then fail.
+     - serious
+     - Each SRAM wrapper's gate takes the macro's own registered chip enable, which already ORs every
+       requester, so reads and writes keep one decode.
+     - the 12 locked runs at both levels; ``make check-sram-gates`` (a proof on the final netlist that each
+       gate is open whenever its ``ce_in`` is set, fault ``sram_gate_on_another_enable``); extra bench
+       ``sram_clock_tb``
+   * - G2
+     - The clock tree hook set aside only SRAM clock pins on the clock port's net. Behind a gate it finds
+       none, reports 0 set aside and fails nothing, and the SRAMs then get their own late tree. Hold into
+       the SRAMs had only one gate delay to spare at FF.
+     - serious
+     - The hook traces each SRAM's clock to its gate, stops the flow unless it sets aside 11, puts the gate
+       at the SRAM's pin as an ``ICGx4`` and aims its buffer with the gate's delay counted.
+     - CTS log of every 1.1 slice layout (11 gates set aside, SRAMs -31 to +7 ps from the registers' mean);
+       SRAM input hold and repair buffer count compared with 1.0 in ``runs/power_recovery.rst``
+   * - G3
+     - Every multi-period locked case has a window of at most 128 positions, and the SRAM model holds
+       ``rd_out`` without an edge. A missed read in banks 1 to 3 and 5 to 7 returns the previous word,
+       which is never X, and passes.
+     - moderate
+     - One decode for reads and writes (G1), and an extra bench over two periods of 1,024 positions with a
+       peak of each hypothesis in each quarter of the window.
+     - extra bench ``two_periods``: a mutant with bank 5's read enable stuck at 0 passes the locked bench
+       and fails it (``runs/extra_bench.rst``)
+   * - G4
+     - The slice catches 26 of 30 mutants, exactly the bar, and an extra bench does not count at a release.
+       New RTL beyond the gate and its enable could draw a new survivor.
+     - moderate
+     - The RTL change is the gate and its enable alone, inside the two SRAM wrappers.
+     - mutant runs on the 1.1 RTL before any layout: 26 of 30 and 18 of 20 (slice), 27 of 30 and 19 of 20
+       (top); the two survivors in the new gates are caught by ``sram_clock_tb``
+   * - G5
+     - ``workload`` puts strobes one 128-position window apart, so 68% of its samples are in the window and
+       only banks 0 and 4 switch, while a 20 ms SSB period has 153,600 samples. The whole-run power is no
+       figure for a search.
+     - minor
+     - The whole run is recorded as an upper bound, and a search figure is made from the in-window and
+       out-of-window slots of ``workload`` weighted to a 20 ms period at 1,024 positions.
+     - ``make power-record`` (``runs/power_recovery.rst``), for 1.0 and 1.1 side by side
+
+Findings from reading release 1.0
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The band's launch segment of the broadcast took 337.8 ps against its 140 ps share (run flat-c1). The
+       launch registers stood up to 75 um from their pins with repeaters on the way, and the share had
+       assumed 100 ps of clock-to-output, where an ``SDFH`` and the inverter after its ``QN`` take about
+       160 ps at SS. No check bounds the segment alone.
+     - moderate
+     - The placement hook puts each launch register and inverter below its row-0 pin (longest wire 17.6 um,
+       segment 237.6 ps). The plan's share is corrected to 240 ps and the reserve to 150 ps, so row 3 sums
+       to 900 ps. Stronger launch cells were tried and left out, since they would take the row-0 hold
+       margin of H2.
+     - bus report of run flat-g1 (budget and measured figure agree); flat timing (row-3 trunk +283.0 ps)
+   * - H2
+     - Every slice register input had a minimum input delay of 0, which asked up to 71 ps of hold buffers
+       at SS on the ``bc_in`` branch, inside a setup window of a few picoseconds. Flat timing shows the
+       broadcast at row 0 at least 25 ps after the reference's early clock.
+     - moderate
+     - Minimum input delays from the flat arrivals: 10 ps for ``bc_in`` and ``res_out_ready``, 50 ps for
+       ``rst_n`` and ``slice_id``, in both modes, in the SDC and in the sign-off configuration.
+     - flat timing across both levels (+4.2 ps hold at FF, +19.5 ps on the row-0 broadcast); the branch's
+       narrowest window went from -10.8 to +15.7 ps on the gated layout (``runs/power_recovery.rst``)
+   * - H3
+     - The README showed only a small picture of the top, which cannot show the band, the feedthrough
+       columns or the channel hops.
+     - minor
+     - ``make pictures`` draws the routed slice and a 3,000-pixel top, and the README says what each colour
+       and feature is.
+     - ``doc/images`` of the 1.1 layouts
+   * - H4
+     - The record of the run that decided release 1.0 had no exit status of ``make signoff``.
+     - minor
+     - Every ``make signoff`` run is recorded with its exit status.
+     - ``runs/closure.rst`` (run signoff-c2)
+   * - H5
+     - The top's Liberty view leaves out the bounds of the crossings, and leaves both resets untimed, so an
+       integrator cannot see them.
+     - moderate
+     - ``make handoff`` writes ``srch_top_bounds.sdc`` with the register port handshake, the two resets and
+       ``scan_en``, taken from the top's SDC, and the integration notes list them. ``make
+       handoff-readback`` applies them to the netlist and to the Liberty view.
+     - ``runs/handoff_readback.rst``

@@ -367,11 +367,19 @@ Level          Die (width x height)    Area
 =============  ======================  ===========
 
 From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, given
-in its commit. One change has been made since (commit b207901). The top's RTL check left 24 registers of the
+in its commit. Two changes have been made since. The first (commit b207901) is for the proof. The top's RTL check left 24 registers of the
 normalizer's lookup stage to random cycles, because synthesis builds its two partial products from radix-4
 digits that the proof cannot pair with the RTL. The stage now reduces the product's 11 rows to a sum word
 and a carry word with full adders written as gates, and registers those two words. The table and every
 output are the same, and the top's outline is unchanged.
+
+Release 1.1 changes the RTL once more (commit 47e325b), for power. The power report of release 1.0 (run
+slice-c1) gave 34.3 of the slice's 67.4 mW to the SRAMs' own clock pins, which the macros' Liberty charges
+1.345 pJ on every edge whether the macro is enabled or not, while six of the eight accumulator banks are
+idle in every slot. Each SRAM wrapper now clocks its macro through a clock gate whose enable is the macro's
+registered chip enable, which already ORs every requester. Nothing else in the RTL changed, and the locked
+testbench passes unchanged. The slice's power fell to 38.0 mW in run slice-g1, and the outlines are
+unchanged.
 
 Floorplan
 ---------
