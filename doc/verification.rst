@@ -257,8 +257,18 @@ and branches (196) covered, and run top-xb1 (``--only coverage`` at the top) cov
 27 of 30 and 19 of 20 at the top, all by the design bench, because neither draw holds a read of an upper
 bank. The top keeps its four survivors. The slice's draw differs from release 1.0's in one survivor:
 ``u_align.u_cg_align`` with ``enable_or_reset`` stuck at 1 is no longer drawn, and ``~rst_n`` inverted in
-the clock gate of the bank 2 macro (``u_accum.g_bank[2].u_sram.u_cg``) survives. That gate then stays
-open outside reset, and only power changes.
+the clock gate of the bank 2 macro (``u_accum.g_bank[2].u_sram.u_cg``) survives the design bench. That
+gate then stays open outside reset, and only power changes.
+
+The extra bench ``sram_clock_tb`` (``tests/extra/sram_clock_tb.sv``) runs ``workload``, ``registers``,
+``backpressure`` and ``long_window`` of the locked testbench with a monitor bound to every SRAM model. Once
+the slices are out of reset, each macro's clock must rise in exactly the cycles whose edge samples its
+``ce_in`` high, and only on the main clock's rising edge. It is bound to the models by module name, since a
+mutant run flattens the slice and keeps only the macros' instances. It catches the gate survivor above in
+``backpressure`` (run slice-x3: 27 of 30 and 18 of 20 with the extra benches), and a copy of the RTL
+whose 256x64 gates are held open fails it at the first idle cycle of bank 0. The top's draw holds no
+mutant of the SRAM gates (run top-x3: 27 of 30 and 19 of 20 with the extra benches, the same four
+survivors).
 
 Two mutants of bank 5 in ``slice_accum`` were made in a scratch copy of the 1.1 RTL and run with the
 design bench (runs mut5-a1 and mut5-b1) and with ``two_periods`` alone (runs mut5-a2 and mut5-b2). Each
@@ -334,9 +344,12 @@ the ports. The proof that would set them aside does not finish on a design of th
 Level       Mutant                                       Reason
 ==========  ===========================================  ================================================
 srch_slice  ``u_derot.u_cg_increment.enable`` stuck at   Clock gate held open. The register behind it
-            1 (all), ``u_align.u_cg_align``              loads again, with the same value or with one
-            ``enable_or_reset`` stuck at 1 (all)         that is replaced before it is used, so only
-                                                         power changes.
+            1 (all)                                      loads again, with the same value or with one
+                                                         that is replaced before it is used, so only
+                                                         power changes. Release 1.0's draw also held
+                                                         ``u_align.u_cg_align`` with ``enable_or_reset``
+                                                         stuck at 1, which 1.1's draw replaces by the
+                                                         bank 2 gate that ``sram_clock_tb`` catches.
 srch_slice  ``u_align.coarse_load`` with                 The coarse shift register also loads in the
             ``slot_cycle[1:0] == 2'b10`` stuck at 1      three cycles between fine loads. The fine stage
             (all)                                        takes it only at cycles 3 mod 4, after a load at
