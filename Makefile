@@ -693,7 +693,7 @@ POWER_WINDOW_OPTIONS = --probe $(POWER_WORDS) --run $(POWER_RUN) --out $(POWER_O
   --period-samples $(SSB_PERIOD_SAMPLES) --jobs $(POWER_JOBS) $(if $(POWER_REUSE),--reuse) \
   $(if $(POWER_ESTIMATE),--enable-pin $(POWER_ENABLE_PIN))
 
-.PHONY: power-record power-classes
+.PHONY: power-record power-classes power-figures
 power-record: power-words
 	python3 scripts/power_record.py slice $(POWER_SLICE_OPTIONS) --whole-run $(POWER_SLICE_WHOLE_RUN) \
 	  $(POWER_WINDOW_OPTIONS) --table $(POWER_OUT)/srch_slice.rst
@@ -704,6 +704,12 @@ power-record: power-words
 power-classes:
 	python3 scripts/power_record.py slice $(POWER_SLICE_OPTIONS) --whole-run $(POWER_SLICE_WHOLE_RUN) --whole-only \
 	  --table $(POWER_OUT)/srch_slice_classes.rst
+
+# The figures alone, from the report, for the planted fault: sign-off's copies of the project leave out
+# the instance tables.
+power-figures:
+	python3 scripts/power_record.py slice $(POWER_SLICE_OPTIONS) --whole-run $(POWER_SLICE_WHOLE_RUN) --whole-only \
+	  --figures-only --table $(POWER_OUT)/srch_slice_classes.rst
 
 # PIN TABLE
 # The pin file handed to the front end and the control DSP is written from the top's final database.

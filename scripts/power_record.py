@@ -307,12 +307,16 @@ def check_window(figures, window, folder):
 
 
 def check_whole(folder):
-    path = os.path.join(folder, "activity", "run.log.cmd")
+    # The power check notes a counted window; the sign-off's fault copies leave out the activity's command.
+    path = os.path.join(folder, "report.json")
     if not os.path.isfile(path):
-        fail(f"no activity command {path}")
+        fail(f"no report {path}")
     with open(path) as stream:
-        if "+so_from_ns=" in stream.read():
-            fail(f"{path}: the whole run's activity was counted over a window")
+        checks = json.load(stream).get("checks", {})
+    if "power" not in checks:
+        fail(f"{path} has no power check")
+    if any(note.startswith("activity is counted from") for note in checks["power"].get("notes", [])):
+        fail(f"{path}: the whole run's activity was counted over a window")
 
 
 # TABLE
@@ -360,6 +364,7 @@ def main():
     parser.add_argument("--whole-run", required=True, help="name of that run, for the table")
     parser.add_argument("--table", required=True)
     parser.add_argument("--whole-only", action="store_true", help="classes of the whole run alone, no window")
+    parser.add_argument("--figures-only", action="store_true", help="check the whole run's figures alone")
     parser.add_argument("--probe")
     parser.add_argument("--run", help="tag of the window runs")
     parser.add_argument("--out", help="folder of the generated configurations")
@@ -393,6 +398,10 @@ def main():
 
     columns = {}
     check_whole(options.whole)
+    if options.figures_only:
+        figures = power_figures(options.whole)
+        print(f"power record {options.whole}: {len(figures) - 1} figures, {figures['power_mw']:.3f} mW")
+        return
     block_whole = None
     if top:
         check_whole(options.block_whole)
