@@ -329,13 +329,13 @@ Size
 
 The first synthesis at ``LANES`` = 32 (RVT, LVT and SLVT cells, SS corner) gave these counts:
 
-=============  ========  =========  =====================  ===============================================
-Level          Cells     Registers  Standard-cell area     Compared with the plan
-=============  ========  =========  =====================  ===============================================
-``srch_slice``  25,068   5,489      3,556 um2              25,000 estimated
-``srch_top``    about    6,442      about 3,300 um2        14,000 estimated; corrected to 19,000
+==============  ========  =========  =====================  ===============================================
+Level           Cells     Registers  Standard-cell area     Compared with the plan
+==============  ========  =========  =====================  ===============================================
+``srch_slice``  25,068    5,489      3,556 um2              25,000 estimated
+``srch_top``    about     6,442      about 3,300 um2        14,000 estimated; corrected to 19,000
                 19,000
-=============  ========  =========  =====================  ===============================================
+==============  ========  =========  =====================  ===============================================
 
 The slice lands on its estimate, so ``LANES`` stays at 32. The lanes take 10,000 of its cells, the
 derotator 3,200, the accumulator 2,100 and the window store 2,000. The top's estimate left out the
@@ -359,12 +359,12 @@ The RTL is frozen at commit 4c9a35b, the last change to ``rtl/`` and to the SRAM
 in ``sim/``. The first full layout and sign-off pass of both levels ran on that RTL and called for no
 change to it. The measured outlines that the specification's utilization gives are:
 
-=============  ======================  ===========
-Level          Die (width x height)    Area
-=============  ======================  ===========
-``srch_slice``  172.476 x 159.30 um    27,475 um2
-``srch_top``    361.8 x 704.16 um      254,765 um2
-=============  ======================  ===========
+==============  ======================  ===========
+Level           Die (width x height)    Area
+==============  ======================  ===========
+``srch_slice``  172.476 x 159.30 um     27,475 um2
+``srch_top``    361.8 x 704.16 um       254,765 um2
+==============  ======================  ===========
 
 From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, given
 in its commit. Two changes have been made since. The first (commit b207901) is for the proof. The top's RTL check left 24 registers of the
@@ -412,21 +412,21 @@ Bus plan
 
 Row r of column c holds ``u_slice_(4c + r)``; row 0 is next to the pin edge.
 
-===============  ===========  ===================================  ============  =========  =================
-Bus              Width        Route                                Layers        Stations   Feedthroughs
-===============  ===========  ===================================  ============  =========  =================
-broadcast        65           launch register at each column's     M5 in the     none after every slice,
-                              root in the top band, then up        slices, M5    the launch ``bc_in`` to
-                              through the four slices of the       and M7 in     register   ``bc_out``
-                              column                               the band
-result links     8 x 66       own output register in the slice,    M5, lane      none       three lanes in
-                 (valid, 64   down through the slices below,       jogs on M6                every slice
-                 data, ready) receiver register in the top band
-slice reset,     1 each       top band up the central channel or   M7            top reset  none
-scan, test                    over the slices                                    register
-clock            1            top tree up the central channel to   M7, M6                   none
-                              each slice's ``clk`` pin
-===============  ===========  ===================================  ============  =========  =================
+===============  ============  ===================================  ============  ===========  =================
+Bus              Width         Route                                Layers        Stations     Feedthroughs
+===============  ============  ===================================  ============  ===========  =================
+broadcast        65            launch register at each column's     M5 in the     none after   every slice,
+                               root in the top band, then up        slices, M5    the launch   ``bc_in`` to
+                               through the four slices of the       and M7 in     register     ``bc_out``
+                               column                               the band
+result links     8 x 66        own output register in the slice,    M5, lane      none         three lanes in
+                 (valid, 64    down through the slices below,       jogs on M6                 every slice
+                 data, ready)  receiver register in the top band
+slice reset,     1 each        top band up the central channel or   M7            top reset    none
+scan, test                     over the slices                                    register
+clock            1             top tree up the central channel to   M7, M6                     none
+                               each slice's ``clk`` pin
+===============  ============  ===================================  ============  ===========  =================
 
 Broadcast latency is three cycles at every slice: the pins into ``top_ingress`` (1), the launch register in
 ``top_seq`` (2), and the slice's broadcast input register in ``slice_ctrl`` (3). A sample sampled at the pins
@@ -452,16 +452,16 @@ share, not merely meet the period alone. Counted from the mean clock arrival at 
 OCV, the budgets are as follows. Run flat-c1 measured every segment in flat timing, and the integration notes
 (FOLIGNO-SRCH integration notes, section "Port budgets") give the measured delays and slacks beside them:
 
-=========================================================  =======
-Segment                                                    Budget
-=========================================================  =======
+==========================================================  =======
+Segment                                                     Budget
+==========================================================  =======
 launch clock-to-output and top band to row 0                240 ps
-feedthrough through one slice, pin to pin                  110 ps
-channel hop between slices                                 10 ps
-row 3: ``bc_in`` to its input register, with setup           150 ps
-uncertainty 27 ps, data and clock OCV, skew between levels   150 ps
-total for row 3: 240 + 3 x 120 + 150 + 150                 900 ps
-=========================================================  =======
+feedthrough through one slice, pin to pin                   110 ps
+channel hop between slices                                  10 ps
+row 3: ``bc_in`` to its input register, with setup          150 ps
+uncertainty 27 ps, data and clock OCV, skew between levels  150 ps
+total for row 3: 240 + 3 x 120 + 150 + 150                  900 ps
+==========================================================  =======
 
 That leaves 4 ps of the 904 ps period. The slice's constraints express each segment as a port delay, with
 the 27 ps setup uncertainty applied on top:

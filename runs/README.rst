@@ -737,6 +737,160 @@ something.
      - -
      - -
      - ``power_recovery.rst``
+   * - slice-t1
+     - 2a96af9 (working tree)
+     - slice
+     - clock tree: SRAM gates where the placer left them (``ICGx1``, 127 to 169 ps), SRAMs +52 to +112 ps from the registers' mean
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 25,264
+     - ``release_1_1.rst``
+   * - slice-t2
+     - 2a96af9
+     - slice
+     - sign-off (slack, clocks, electrical): gates at the SRAM pins
+     - -11.0 (sign-off)
+     - -163
+     - -1.8 (sign-off)
+     - -
+     - -
+     - 25,264
+     - ``release_1_1.rst``
+   * - slice-t3
+     - 0c76bb5 (working tree)
+     - slice
+     - sign-off (slack): ``bc_in`` minimum 10 ps
+     - +4.8 (sign-off)
+     - -
+     - -2.8 (sign-off)
+     - -
+     - -
+     - 25,253
+     - ``release_1_1.rst``
+   * - slice-t4
+     - 0c76bb5
+     - slice
+     - sign-off (slack): every branch minimum
+     - +9.6 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - -
+     - -
+     - 25,253
+     - ``release_1_1.rst``
+   * - top-t1
+     - 0c76bb5 (working tree)
+     - top
+     - flat timing: launch cells sized, candidate padding 25 ps
+     - +18.6 (flat)
+     - -
+     - -3.7 (flat)
+     - -
+     - -
+     - 18,015
+     - ``release_1_1.rst``
+   * - top-t2
+     - 0c76bb5
+     - top
+     - sign-off (slack) and flat timing: candidate padding 40 ps
+     - +43.0 (sign-off)
+     - 0
+     - +6.3 (sign-off), +4.2 (flat)
+     - -
+     - -
+     - 18,015
+     - ``release_1_1.rst``
+   * - top-t3
+     - 88ee1f4
+     - top
+     - flat timing: launch cells placed, not sized
+     - +21.2 (flat)
+     - 0
+     - +4.2 (flat)
+     - -
+     - -
+     - 18,015
+     - ``release_1_1.rst``
+   * - slice-g1
+     - 88ee1f4
+     - slice
+     - sign-off (full): FAIL on faults and record, since fixed
+     - +9.6 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 0
+     - 0
+     - 25,253
+     - ``release_1_1.rst``
+   * - top-g1
+     - 88ee1f4
+     - top
+     - sign-off without drc: FAIL on levels, faults and record, since fixed
+     - +40.5 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - -
+     - 18,015
+     - ``release_1_1.rst``
+   * - flat-g1
+     - 88ee1f4
+     - both
+     - flat timing and bus report
+     - +21.2 (flat)
+     - 0
+     - +4.2 (flat)
+     - -
+     - -
+     - -
+     - ``doc/generated``
+   * - slice-x3
+     - 1598fd0
+     - slice
+     - sign-off (mutants) with both extra benches: 27 of 30, 18 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``doc/verification.rst``
+   * - top-x3
+     - 1598fd0
+     - top
+     - sign-off (mutants, coverage) with both extra benches: 27 of 30, 19 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``doc/verification.rst``
+   * - slice-pw2-in, slice-pw2-out
+     - db097f2 (layouts of 88ee1f4)
+     - slice
+     - power of the in-window and out-of-window slots: 42.51 and 29.55 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power_recovery.rst``
+   * - top-pw2-in, top-pw2-out
+     - db097f2 (layouts of 88ee1f4)
+     - top
+     - power of the same slots, slices at their windows: 342.59 and 238.92 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power_recovery.rst``
 
 (1) All of it on the feedthrough outputs, from the layout tool's reading of output-delay reference pins;
 every feedthrough is within its 110 ps budget pin to pin (87.9 ps at most).

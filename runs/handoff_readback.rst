@@ -1,9 +1,9 @@
 .. Written by scripts/handoff_record.py (make handoff-readback) from build/handoff/readback.
 
-Hand-off read-back, run handoff-r3
+Hand-off read-back, run handoff-r4
 ==================================
 
-Run handoff-r3 was made from commit 19b55cd. The working tree had uncommitted changes. It read the hand-off
+Run handoff-r4 was made from commit b2dda9a. The working tree had uncommitted changes. It read the hand-off
 views of both levels from ``build/handoff`` as an integrator reads them, in a fresh OpenROAD session for
 each level and corner. Each session read the technology and cell LEF, the Liberty of its corner, the level's
 final netlist, its SPEF and its functional SDC. The top was read with the slice's hand-off LEF and Liberty
@@ -30,37 +30,37 @@ sign-off's, and the endpoint is that of the read-back on the hand-off SPEF.
    * - ``srch_slice``
      - slow
      - setup
-     - +1.8
-     - +2.9
-     - +4.3
-     - -2.5
-     - ``u_ctrl.word[48]$_DFF_P_/D``
+     - +8.6
+     - +9.9
+     - +9.6
+     - -1.0
+     - ``u_ctrl.word[0]$_DFF_P_/D``
    * - ``srch_slice``
      - fast
      - hold
-     - +9.8
-     - +9.3
-     - +9.3
-     - +0.5
-     - ``u_replica.store_address[0]$_DFFE_PP_/SI``
+     - +4.2
+     - +3.6
+     - +3.6
+     - +0.6
+     - ``u_detect.link_data[33]$_DFFE_PP_/SI``
    * - ``srch_top``
      - slow
      - setup
-     - +35.7
-     - +42.4
-     - +42.4
-     - -6.7
-     - ``u_norm.g_step[2].g_radix4.g_carry.remainder[26]$_DFF_P_/D``
+     - +34.6
+     - +40.5
+     - +40.5
+     - -5.9
+     - ``u_norm.g_step[7].g_radix4.g_carry.remainder[27]$_DFF_P_/D``
    * - ``srch_top``
      - fast
      - hold
-     - +6.3
-     - +7.7
-     - +7.7
-     - -1.3
-     - ``u_norm.g_step[4].valid$_DFF_P_/SI``
+     - +6.5
+     - +6.7
+     - +6.7
+     - -0.2
+     - ``u_ctl_cdc.held_write_data[29]$_DFFE_PP_/D``
 
-The largest difference is 6.7 ps. The views cannot match sign-off to the picosecond, for
+The largest difference is 5.9 ps. The views cannot match sign-off to the picosecond, for
 reasons that they carry by design:
 
 - The SPEF is the flow's extraction of the final database with the kit's rules. Sign-off extracts the
@@ -102,39 +102,39 @@ pins, because the reference register lies inside the view.
    * - netlist, hand-off SPEF
      - slow
      - setup
-     - +35.7
-     - +35.7
-     - ``u_norm.g_step[2].g_radix4.g_carry.remainder[26]$_DFF_P_/D``
+     - +34.6
+     - +34.6
+     - ``u_norm.g_step[7].g_radix4.g_carry.remainder[27]$_DFF_P_/D``
    * - netlist, sign-off parasitics
      - slow
      - setup
-     - +42.4
-     - +42.4
-     - ``u_norm.g_step[4].g_radix4.g_carry.remainder[18]$_DFF_P_/D``
+     - +40.5
+     - +40.5
+     - ``u_norm.g_step[7].g_radix4.g_carry.remainder[27]$_DFF_P_/D``
    * - Liberty and LEF
      - slow
      - setup
-     - +160.1
-     - +160.1
+     - +151.0
+     - +151.0
      - ``scan_out[34]``
    * - netlist, hand-off SPEF
      - fast
      - hold
-     - +6.3
-     - +6.3
-     - ``u_norm.g_step[4].valid$_DFF_P_/SI``
+     - +6.5
+     - +6.5
+     - ``u_ctl_cdc.held_write_data[29]$_DFFE_PP_/D``
    * - netlist, sign-off parasitics
      - fast
      - hold
-     - +7.7
-     - +7.7
-     - ``u_norm.g_step[4].valid$_DFF_P_/SI``
+     - +6.7
+     - +6.7
+     - ``u_ctl_cdc.held_write_data[29]$_DFFE_PP_/D``
    * - Liberty and LEF
      - fast
      - hold
-     - +17.6
-     - +17.6
-     - ``u_srch_top/ctl_wdata[28]``
+     - +13.7
+     - +13.7
+     - ``u_srch_top/ctl_wdata[29]``
 
 Each bound's worst slack follows, setup at slow and hold at fast. A cut bound must leave no path once the
 file is read, and every other bound must time a path in the netlist, and in the view wherever the view has
@@ -151,43 +151,43 @@ an arc for it. The register port's crossing lies inside the view, which has no a
      - Liberty, with bounds (ps)
    * - register port, ``clk`` to ``ctl_clk``
      - setup (max delay)
-     - +674.5
-     - +678.7
+     - +678.8
+     - +680.3
      - no path
      - no path
    * - register port, ``ctl_clk`` to ``clk``
      - setup (max delay)
-     - +161.9
-     - +172.9
+     - +172.0
+     - +184.7
      - no path
      - no path
    * - ``rst_n``
      - setup (max delay)
-     - +702.8
-     - +710.0
+     - +768.1
+     - +770.1
      - no path
-     - +1,103.3
+     - +1,206.5
    * - ``ctl_rst_n``
      - setup (max delay)
-     - +808.5
-     - +810.4
+     - +831.2
+     - +833.5
      - no path
-     - +870.2
+     - +887.2
    * - ``scan_en`` into ``clk``
      - hold
-     - +24.1
-     - +21.6
-     - +93.1
-     - +93.1
+     - +24.4
+     - +22.8
+     - +97.6
+     - +97.6
    * - ``scan_en`` into ``ctl_clk``
      - hold (cut)
      - no path
      - no path
-     - +135.2
+     - +180.2
      - no path
 
 Without the file the view leaves ``rst_n`` and ``ctl_rst_n`` untimed. It times the arc of ``scan_en`` into
-``ctl_clk`` as an ordinary crossing, which sign-off cuts, at +135.2 ps. Where the view and the netlist
+``ctl_clk`` as an ordinary crossing, which sign-off cuts, at +180.2 ps. Where the view and the netlist
 differ on a bound, the view's arc holds the top's clock tree as one insertion delay, and the view counts
 port delays from its clock pin, while a reset bound ignores clock latency. The netlist's figures are the
 ones that sign-off's constraints give.
@@ -209,7 +209,7 @@ Views
    * - ``srch_slice``
      - GDS
      - ``srch_slice.gds``
-     - 46,438,156
+     - 45,713,240
    * - ``srch_slice``
      - LEF abstract
      - ``srch_slice.lef``
@@ -217,39 +217,39 @@ Views
    * - ``srch_slice``
      - Liberty, slow
      - ``srch_slice_slow.lib``
-     - 1,536,885
+     - 1,529,466
    * - ``srch_slice``
      - Liberty, typical
      - ``srch_slice_typical.lib``
-     - 1,531,337
+     - 1,531,212
    * - ``srch_slice``
      - Liberty, fast
      - ``srch_slice_fast.lib``
-     - 1,516,751
+     - 1,488,060
    * - ``srch_slice``
      - netlist
      - ``srch_slice.v``
-     - 3,645,784
+     - 3,594,886
    * - ``srch_slice``
      - SPEF, nominal RC
      - ``srch_slice_nominal.spef``
-     - 48,777,960
+     - 47,802,514
    * - ``srch_slice``
      - SDC, func
      - ``srch_slice_func.sdc``
-     - 260,737
+     - 259,600
    * - ``srch_slice``
      - SDC, shift
      - ``srch_slice_shift.sdc``
-     - 261,920
+     - 260,781
    * - ``srch_slice``
      - port budgets
      - ``srch_slice_budgets.txt``
-     - 2,592
+     - 2,590
    * - ``srch_top``
      - GDS
      - ``srch_top.gds``
-     - 96,075,324
+     - 95,434,990
    * - ``srch_top``
      - LEF abstract
      - ``srch_top.lef``
@@ -257,31 +257,31 @@ Views
    * - ``srch_top``
      - Liberty, slow
      - ``srch_top_slow.lib``
-     - 631,982
+     - 632,124
    * - ``srch_top``
      - Liberty, typical
      - ``srch_top_typical.lib``
-     - 620,009
+     - 620,496
    * - ``srch_top``
      - Liberty, fast
      - ``srch_top_fast.lib``
-     - 602,214
+     - 609,508
    * - ``srch_top``
      - netlist
      - ``srch_top.v``
-     - 3,066,979
+     - 3,092,899
    * - ``srch_top``
      - SPEF, nominal RC
      - ``srch_top_nominal.spef``
-     - 32,443,264
+     - 33,591,271
    * - ``srch_top``
      - SDC, func
      - ``srch_top_func.sdc``
-     - 124,973
+     - 126,095
    * - ``srch_top``
      - SDC, shift
      - ``srch_top_shift.sdc``
-     - 123,778
+     - 124,900
    * - ``srch_top``
      - SDC, crossing bounds
      - ``srch_top_bounds.sdc``

@@ -1,12 +1,12 @@
-Power recovery, release 1.1 (draft)
-===================================
+Power recovery, release 1.1
+===========================
 
 Every SRAM of release 1.0 takes the main clock in every cycle. The macros' Liberty charges 1.345 pJ on each
 edge of the clock pin, whatever the chip enable, so the eleven SRAMs of a slice draw 32.7 mW of clock power
 even where they are idle. Release 1.1 gates each SRAM's clock with a clock gate whose enable is the macro's
 own registered chip enable (``rtl/sram_256x64.sv`` and ``rtl/sram_64x256.sv``). This note records the power
 of release 1.0 by class at both levels, for the whole workload and for a search, and estimates release 1.1
-from the SRAMs' access rates before any 1.1 layout exists. The 1.1 columns stay open until its sign-off runs.
+from the SRAMs' access rates before any 1.1 layout existed, then measures release 1.1 in the same way.
 
 ``make power-record`` writes each level's table into ``build/power`` from the sign-off reports and the window
 runs described below. The figures here were copied from those tables.
@@ -30,71 +30,71 @@ generator fails unless the rows add up to the report's total within 0.005 mW.
      - In window (slice-pw1-in)
      - Out of window (slice-pw1-out)
      - Search
-     - 1.1 whole run
-     - 1.1 search
+     - 1.1 whole run (slice-g1)
+     - 1.1 search (slice-pw2)
    * - Specified macro power
      - 25.00
      - 25.00
      - 25.00
      - 25.00
-     - not yet run
-     - not yet run
+     - 25.00
+     - 25.00
    * - Macro clock pins (Liberty)
      - 32.73
      - 32.73
      - 32.73
      - 32.73
-     - not yet run
-     - not yet run
+     - 3.16
+     - 0.20
    * - Macro leakage (Liberty)
      - 1.42
      - 1.42
      - 1.42
      - 1.42
-     - not yet run
-     - not yet run
+     - 1.42
+     - 1.42
    * - Macro data and control pins (Liberty)
      - 0.13
      - 0.20
      - 0.00
      - 0.00
-     - not yet run
-     - not yet run
+     - 0.07
+     - 0.00
    * - Clock tree
      - 1.67
      - 1.95
      - 1.17
      - 1.18
-     - not yet run
-     - not yet run
+     - 1.75
+     - 1.20
    * - Sequential
      - 3.98
      - 5.28
      - 1.54
      - 1.56
-     - not yet run
-     - not yet run
+     - 3.89
+     - 1.59
    * - Combinational
      - 2.51
      - 3.79
      - 0.20
      - 0.23
-     - not yet run
-     - not yet run
+     - 2.67
+     - 0.23
    * - Total
      - 67.45
      - 70.37
      - 62.07
      - 62.12
-     - not yet run
-     - not yet run
+     - 37.96
+     - 29.64
    * - Standard-cell leakage, within the three rows above
      - 0.09
      - 0.09
      - 0.10
      - 0.10
-     - not yet run
-     - not yet run
+     - 0.09
+     - 0.11
 
 Of the slice's 67.45 mW over the workload, 59.28 mW is the macros' (25.0 mW specified and 34.3 mW from
 their Liberty) and 8.2 mW the standard cells'. The macro clock pins alone are 32.73 mW, and they are the same
@@ -108,71 +108,71 @@ in every stretch, because the clock pin's energy does not depend on the enable.
      - In window (top-pw1-in)
      - Out of window (top-pw1-out)
      - Search
-     - 1.1 whole run
-     - 1.1 search
+     - 1.1 whole run (top-g1)
+     - 1.1 search (top-pw2)
    * - Slices, specified macro power
      - 200.00
      - 200.00
      - 200.00
      - 200.00
-     - not yet run
-     - not yet run
+     - 200.00
+     - 200.00
    * - Slices, macro clock pins (Liberty)
      - 261.86
      - 261.86
      - 261.86
      - 261.86
-     - not yet run
-     - not yet run
+     - 25.26
+     - 1.57
    * - Slices, macro leakage (Liberty)
      - 11.34
      - 11.34
      - 11.34
      - 11.34
-     - not yet run
-     - not yet run
+     - 11.34
+     - 11.34
    * - Slices, macro data and control pins (Liberty)
      - 1.04
      - 1.59
      - 0.03
      - 0.04
-     - not yet run
-     - not yet run
+     - 0.58
+     - 0.03
    * - Slices, standard cells
      - 65.32
      - 88.13
      - 23.32
      - 23.75
-     - not yet run
-     - not yet run
+     - 66.49
+     - 24.15
    * - Top, clock tree
      - 1.78
      - 1.77
      - 1.77
      - 1.77
-     - not yet run
-     - not yet run
+     - 1.72
+     - 1.71
    * - Top, sequential
      - 0.63
      - 0.60
      - 0.61
      - 0.61
-     - not yet run
-     - not yet run
+     - 0.63
+     - 0.61
    * - Top, combinational
      - 0.16
      - 0.15
      - 0.15
      - 0.15
-     - not yet run
-     - not yet run
+     - 0.23
+     - 0.21
    * - Total
      - 542.14
      - 565.45
      - 499.07
      - 499.51
-     - not yet run
-     - not yet run
+     - 306.26
+     - 239.61
 
 The slices' standard cells are shown as one row here. The generated table splits them into clock tree,
 sequential and combinational as for the slice.
@@ -338,27 +338,27 @@ their sum is the same. The eleven macros' clock power then falls from 32.73 mW t
    * - Slice, whole workload
      - 67.45 (slice-c1)
      - 37.85
-     - not yet run
+     - 37.96 (slice-g1)
    * - Slice, search
      - 62.12 (slice-pw1-in, slice-pw1-out)
      - 29.59
-     - not yet run
+     - 29.64 (slice-pw2-in, slice-pw2-out)
    * - Hierarchy, whole workload
      - 542.14 (top-c1)
      - 305.38
-     - not yet run
+     - 306.26 (top-g1)
    * - Hierarchy, search
      - 499.51 (top-pw1-in, top-pw1-out)
      - 239.22
-     - not yet run
+     - 239.61 (top-pw2-in, top-pw2-out)
    * - Macro clock pins, one slice, whole workload
      - 32.73
      - 3.14
-     - not yet run
+     - 3.16
    * - Macro clock pins, one slice, search
      - 32.73
      - 0.20
-     - not yet run
+     - 0.20
 
 The estimate recovers 29.6 mW a slice over the workload (44%) and 32.5 mW in a search (52%), which is
 236.8 and 260.3 mW over the hierarchy. It keeps the clock tree of release 1.0. The eleven new clock gates add
@@ -367,9 +367,42 @@ The eleven buffers that drive the SRAM clock pins in 1.0 (``sram_clock_*``, 0.31
 switching) would drive only the gates' clock inputs if they stay in 1.1's tree, so the clock tree may also
 fall. Neither is in the figures above.
 
-For release 1.1, once both levels are signed off, ``make power-record POWER_RUN=pw2
-POWER_SLICE_WHOLE_RUN=<slice run> POWER_TOP_WHOLE_RUN=<top run>`` runs the four windows on its databases
-and writes the same tables. Its macro clock row will then show the gated clock pins' own toggle rates.
+Release 1.1 measured
+--------------------
+
+``make power-record POWER_RUN=pw2 POWER_SLICE_WHOLE_RUN=slice-g1 POWER_TOP_WHOLE_RUN=top-g1`` ran the four
+windows on the 1.1 databases of commit 88ee1f4, which the clean checkout of run signoff-c2 rebuilt bit for
+bit. The measured figures lie within 0.4% of the estimate:
+
+=======================================  ============  ============  ============  ==============
+Figure                                   1.0           1.1 estimate  1.1 measured  Bar of 1.1
+=======================================  ============  ============  ============  ==============
+slice, whole workload                    67.45 mW      37.85 mW      37.96 mW      at most 45 mW
+slice, search                            62.12 mW      29.59 mW      29.64 mW
+hierarchy, whole workload                542.14 mW     305.38 mW     306.26 mW     at most 360 mW
+hierarchy, search                        499.51 mW     239.22 mW     239.61 mW
+macro clock pins, one slice, workload    32.73 mW      3.14 mW       3.16 mW
+=======================================  ============  ============  ============  ==============
+
+The macros' clock pins now toggle at their chip-enable rate, and in the window they read 4.76 mW, the
+estimate exactly. The slice's clock tree rose from 1.67 to 1.75 mW over the workload, since the tree
+holds 256 buffers against 219 and the SRAM gates add 11 cells. Sequential and combinational power are
+within 0.2 mW of 1.0's. The recovery is 29.5 mW a slice (44%) over the workload and 32.5 mW (52%) in a
+search, which is 235.9 and 259.9 mW over the hierarchy. The 25 mW a slice of specified SRAM power stays,
+as expected. No further recovery was taken: the next classes are the slices' sequential cells (3.9 mW a
+slice over the workload, 1.6 mW in a search) and the specified SRAM power, which no design change moves.
+
+IR drop fell with the power:
+
+=======  ======================  ======================
+Level    1.0 (slice-c1, top-c1)  1.1 (slice-c3, top-c3)
+=======  ======================  ======================
+slice    0.219% VDD, 0.252% VSS  0.205% VDD, 0.191% VSS
+top      1.396% VDD, 1.330% VSS  0.786% VDD, 0.749% VSS
+sum      1.615% VDD, 1.582% VSS  0.991% VDD, 0.940% VSS
+=======  ======================  ======================
+
+Timing moves that the gates caused, and their fixes, are recorded in ``release_1_1.rst``.
 
 Runs
 ----
@@ -384,6 +417,9 @@ Runs
   19b55cd, with the new files in the working tree. Slice-pw1-in had been run by hand before with the same
   window keys, and the target kept it after checking its counted stretch. The power check took 443 and
   515 s on the slice's windows and 222 and 234 s on the top's, on four threads.
+- Runs slice-pw2-in, slice-pw2-out, top-pw2-in and top-pw2-out were made by ``make power-record
+  POWER_RUN=pw2 POWER_JOBS=3 POWER_SLICE_WHOLE_RUN=slice-g1 POWER_TOP_WHOLE_RUN=top-g1`` at commit db097f2,
+  on the layouts of 88ee1f4, with the whole runs of slice-g1 and top-g1.
 - Run fault-pw1 planted the fault ``power_figure_missing`` alone, in a trial configuration under
   ``build/power``, and passed with "the command exited with 2 and printed 'has no figure
   sequential_power_mw'".
@@ -391,11 +427,12 @@ Runs
 Not checked
 -----------
 
-- Release 1.1 has no layout yet, so none of its columns is measured.
-- The estimate leaves out the clock gates and any change of the clock tree, and it takes the activity of
-  release 1.0's netlist for every other cell.
-- The top's whole-run figure was not run again in this build. The slice's was (slice-pw0).
-- The fault was not run inside a full sign-off of the top.
+- The estimate left out the clock gates and the change of the clock tree, and took the activity of
+  release 1.0's netlist for every other cell. The measured figures include them.
+- The search figure takes the in-window power of a 128-position window for a window of 1,024 positions.
+  With gated SRAM clocks the accumulator's accesses of a larger window spread over all eight banks, and
+  their sum is the same, but this was not simulated.
+- The readout and configuration loads are left out of the search.
 - The plan takes the specified SRAM power for each active macro, while the sign-off command adds it to every
   instance. We follow the sign-off command.
 - Glitch power is left out by the sign-off command's power check.
