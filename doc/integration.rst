@@ -154,79 +154,78 @@ three corners at once. The Liberty views rest on the SRAMs' typical-only models 
      - GDS
      - ``srch_slice/srch_slice.gds``
      - final stream, the SRAMs as empty cells
-     - handoff-r2, 6efaae6
+     - handoff-r4, b2dda9a
    * - ``srch_slice``
      - LEF abstract
      - ``srch_slice/srch_slice.lef``
      - signal pins on M5, supply pins on M6, M1 to M6 blocked
-     - handoff-r2, 6efaae6
+     - handoff-r4, b2dda9a
    * - ``srch_slice``
      - Liberty
      - ``srch_slice/srch_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - one corner a file, SRAM paths on their typical view (estimate)
-     - handoff-r2, 6efaae6
+     - handoff-r4, b2dda9a
    * - ``srch_slice``
      - netlist
      - ``srch_slice/srch_slice.v``
      - final netlist with the four scan chains
-     - handoff-r2, 6efaae6
+     - handoff-r4, b2dda9a
    * - ``srch_slice``
      - SPEF
      - ``srch_slice/srch_slice_nominal.spef``
      - the kit's single RC corner, read at every corner
-     - handoff-r2, 6efaae6
+     - handoff-r4, b2dda9a
    * - ``srch_slice``
      - SDC
      - ``srch_slice/srch_slice_func.sdc``, ``_shift.sdc``
      - constraints of each mode, read without the constraints file
-     - handoff-r2, 6efaae6
+     - handoff-r4, b2dda9a
    * - ``srch_slice``
      - port budgets
      - ``srch_slice/srch_slice_budgets.txt``
      - port delays of each port group and mode, and the reference register
-     - handoff-r2, 6efaae6
+     - handoff-r4, b2dda9a
    * - ``srch_top``
      - GDS
      - ``srch_top/srch_top.gds``
      - assembled stream with the eight slice instances
-     - handoff-r2, 6efaae6
+     - handoff-r4, b2dda9a
    * - ``srch_top``
      - LEF abstract
      - ``srch_top/srch_top.lef``
      - signal pins on M5 at the south edge, supply pins on the M8 and M9 straps, M1 to M7 blocked
-     - handoff-r2, 6efaae6
+     - handoff-r4, b2dda9a
    * - ``srch_top``
      - Liberty
      - ``srch_top/srch_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - one corner a file, on the slice's Liberty (estimate)
-     - handoff-r2, 6efaae6
+     - handoff-r4, b2dda9a
    * - ``srch_top``
      - netlist
      - ``srch_top/srch_top.v``
      - final netlist with the slices as ``srch_slice`` instances
-     - handoff-r2, 6efaae6
+     - handoff-r4, b2dda9a
    * - ``srch_top``
      - SPEF
      - ``srch_top/srch_top_nominal.spef``
      - top-level nets, the kit's single RC corner
-     - handoff-r2, 6efaae6
+     - handoff-r4, b2dda9a
    * - ``srch_top``
      - SDC
      - ``srch_top/srch_top_func.sdc``, ``_shift.sdc``
      - constraints of each mode, read without the constraints file
-     - handoff-r2, 6efaae6
+     - handoff-r4, b2dda9a
    * - ``srch_top``
      - crossing bounds
      - ``srch_top/srch_top_bounds.sdc``
      - bounds of the register port, the resets and ``scan_en`` on the top's ports and clocks
-     - handoff-r3, working tree of 19b55cd
+     - handoff-r4, b2dda9a
 
-Run handoff-r3 wrote every view again from the same databases, byte for byte as in handoff-r2, and added
-the bounds file. It read the views back in OpenROAD as an integrator would (``make handoff-readback``,
-``runs/handoff_readback.rst``). They give the sign-off figures within 2.5 ps at the slice and within 6.7 ps
-at the top. The top's difference is the SPEF's alone, because on sign-off's own parasitics the same session
-reads +42.4 ps of setup at slow, as sign-off does. Sign-off extracts with via resistances of its own, and
-the hand-off SPEF is the flow's extraction with the kit's.
+Run handoff-r4 wrote every view from the release 1.1 databases and read them back in OpenROAD as an
+integrator would (``make handoff-readback``, ``runs/handoff_readback.rst``). They give the sign-off figures
+within 1.0 ps at the slice and within 5.9 ps at the top. The top's difference is the SPEF's alone, because
+on sign-off's own parasitics the same session reads +40.5 ps of setup at slow, as sign-off does. Sign-off
+extracts with via resistances of its own, and the hand-off SPEF is the flow's extraction with the kit's.
 
 Crossing bounds
 ---------------
@@ -266,7 +265,7 @@ On the top's netlist the file reads as it stands. Around the Liberty view, each 
 the pin of the top's instance, and the lines that name both clocks must be limited to paths through the
 instance (with ``-through`` on its pins), so that they bound none of the chip's own crossings.
 
-Run handoff-r3 read every bound on the netlist with sign-off's parasitics and on the Liberty view, setup at
+Run handoff-r4 read every bound on the netlist with sign-off's parasitics and on the Liberty view, setup at
 slow and hold at fast. The worst setup and hold of every session were the same with the file and without
 it, and the bounds file without its reset lines was refused as a planted fault.
 
@@ -274,16 +273,16 @@ it, and the bounds file without its reset lines was refused as a planted fault.
 Bound                                   Netlist (ps)  View, without    View, with
                                                       the file (ps)    the file (ps)
 ======================================  ============  ===============  ===============
-handshake ``clk`` to ``ctl_clk``        +678.7        no arc           no arc
-handshake ``ctl_clk`` to ``clk``        +172.9        no arc           no arc
-``rst_n``                               +710.0        untimed          +1,103.3
-``ctl_rst_n``                           +810.4        untimed          +870.2
-``scan_en`` into ``clk``, hold          +21.6         +93.1            +93.1
-``scan_en`` into ``ctl_clk``, hold      cut           +135.2           cut
+handshake ``clk`` to ``ctl_clk``        +680.3        no arc           no arc
+handshake ``ctl_clk`` to ``clk``        +184.7        no arc           no arc
+``rst_n``                               +770.1        untimed          +1,206.5
+``ctl_rst_n``                           +833.5        untimed          +887.2
+``scan_en`` into ``clk``, hold          +22.8         +97.6            +97.6
+``scan_en`` into ``ctl_clk``, hold      cut           +180.2           cut
 ======================================  ============  ===============  ===============
 
 The arc of ``scan_en`` into ``ctl_clk`` is not tight on this layout. The view reads the resets with up to
-393 ps more slack than the netlist and the hold of ``scan_en`` into ``clk`` with 72 ps more. Its arcs hold
+436 ps more slack than the netlist and the hold of ``scan_en`` into ``clk`` with 75 ps more. Its arcs hold
 the top's clock tree as one insertion delay, and its port delays count from its clock pins rather than
 from the reference register, so its figures at the pins are not sign-off's. An integrator should compare
 against the netlist's figures, which are the ones that sign-off's constraints give.
@@ -317,7 +316,7 @@ Port budgets
 ------------
 
 The slice's constraints give each port group a share of the period (FOLIGNO-SRCH specification, section
-"Slice port budgets"). Run flat-c1 measured every group in flat timing of both levels, with the setup
+"Slice port budgets"). Run flat-g1 measured every group in flat timing of both levels, with the setup
 slack at SS and the hold slack at FF of the worst path through it. ``make bus-report`` writes the table.
 
 .. include:: generated/slice_budgets_routed.rst
@@ -436,10 +435,11 @@ top.
 Figures
 -------
 
-The full sign-off of the top at release 1.0, run top-c1 of commit 6efaae6 (``runs/closure.rst``), reads
-setup +42.4 ps and hold +7.7 ps on the slice's views, static IR drop 1.396% (VDD) and 1.330% (VSS), power
-542.1 mW, and flat timing of both levels +15.0 ps (SS) and +6.3 ps (FF). The top's M7 straps stand at
-5.4 um, and the slice is fed at every crossing of them with its M6 straps. The table below is of the
+The full sign-off of the top at release 1.1, run top-c3 of commit b2dda9a (``runs/release_1_1.rst``), reads
+setup +40.5 ps and hold +6.7 ps on the slice's views, static IR drop 0.786% (VDD) and 0.749% (VSS), power
+306.3 mW, and flat timing of both levels +21.2 ps (SS) and +4.2 ps (FF). Release 1.0 (run top-c1 of commit
+6efaae6) read +42.4 ps, +7.7 ps, 1.396% and 1.330%, 542.1 mW, +15.0 ps and +6.3 ps. The top's M7 straps
+stand at 5.4 um, and the slice is fed at every crossing of them with its M6 straps. The table below is of the
 earlier run top-r6 (commit 5abee73) and is kept for comparison.
 
 These are the figures of the routed top on the slice's final views and GDS. The flow's figures are the

@@ -3,12 +3,12 @@
 Hand-off read-back, run handoff-r4
 ==================================
 
-Run handoff-r4 was made from commit b2dda9a. The working tree had uncommitted changes. It read the hand-off
-views of both levels from ``build/handoff`` as an integrator reads them, in a fresh OpenROAD session for
-each level and corner. Each session read the technology and cell LEF, the Liberty of its corner, the level's
-final netlist, its SPEF and its functional SDC. The top was read with the slice's hand-off LEF and Liberty
-in place of the slice, as the chip will read it. Every loaded net was annotated in every session. The top
-was also read on its own LEF and Liberty, with and without its crossing bounds.
+Run handoff-r4 was made from commit b2dda9a, with changes to documents only in the working tree. It read the hand-off views of both
+levels from ``build/handoff`` as an integrator reads them, in a fresh OpenROAD session for each level and
+corner. Each session read the technology and cell LEF, the Liberty of its corner, the level's final netlist,
+its SPEF and its functional SDC. The top was read with the slice's hand-off LEF and Liberty in place of the
+slice, as the chip will read it. Every loaded net was annotated in every session. The top was also read on
+its own LEF and Liberty, with and without its crossing bounds.
 
 The figures beside the read-back are those of each level's last full sign-off run
 (``build/signoff/<level>/report.json``, figures ``setup_slack_func_SS_ns`` and ``hold_slack_func_FF_ns``),
