@@ -891,6 +891,94 @@ something.
      - -
      - -
      - ``power_recovery.rst``
+   * - handoff-r4
+     - b2dda9a
+     - both
+     - hand-off views of release 1.1 read back, with the crossing bounds
+     - +8.6 slice, +34.6 top
+     - -
+     - +4.2 slice, +6.5 top
+     - -
+     - -
+     - -
+     - ``handoff_readback.rst``
+   * - rebuild-10
+     - 6efaae6 (clean checkout)
+     - both
+     - ``make top-final``: both final DEFs equal release 1.0's bit for bit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``README.rst``
+   * - slice-c2
+     - db097f2 (clean checkout, make signoff)
+     - slice
+     - sign-off (full): SIGNOFF PASS
+     - +9.6 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 0
+     - 0
+     - 25,253
+     - ``release_1_1.rst``
+   * - top-c2
+     - db097f2 (clean checkout, make signoff)
+     - top
+     - sign-off (full): SIGNOFF FAIL on faults (power fault), since fixed
+     - +40.5 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0
+     - 18,015
+     - ``release_1_1.rst``
+   * - slice-c3
+     - b2dda9a (clean checkout, make signoff)
+     - slice
+     - sign-off (full): SIGNOFF PASS
+     - +9.6 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 0
+     - 0
+     - 25,253
+     - ``release_1_1.rst``
+   * - top-c3
+     - b2dda9a (clean checkout, make signoff)
+     - top
+     - sign-off (full): SIGNOFF PASS
+     - +40.5 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0
+     - 18,015
+     - ``release_1_1.rst``
+   * - slice-rel11
+     - b2dda9a
+     - slice
+     - sign-off --release: SIGNOFF PASS
+     - +9.6 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 0
+     - 0
+     - 25,253
+     - ``release_1_1.rst``
+   * - top-rel11
+     - b2dda9a
+     - top
+     - sign-off --release: TOPREL_RESULT
+     - +40.5 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0
+     - 18,015
+     - ``release_1_1.rst``
 
 (1) All of it on the feedthrough outputs, from the layout tool's reading of output-delay reference pins;
 every feedthrough is within its 110 ps budget pin to pin (87.9 ps at most).

@@ -116,3 +116,49 @@ verdict           FAIL: faults (the check above),    run without drc; FAIL: leve
 
 The top's power fault failed on its clean copy because the copy lacked the activity run's command line,
 which the fault's ``needs`` now lists. Both levels' figures went into ``runs/signoff.csv``.
+
+The runs that decide (signoff-c2, signoff-c3)
+---------------------------------------------
+
+Run signoff-c2 was one ``make signoff SIGNOFF_JOBS=12`` from a clean clone of db097f2 with an empty
+build folder. It rebuilt both levels, whose final DEFs equal those of the recording runs bit for bit. The
+slice signed off (slice-c2, SIGNOFF PASS, 30 checks), but the top's faults check failed on its clean copy
+(top-c2)::
+
+    error power_figure_missing: the command fails without the fault: make[1]: *** [Makefile:705: power-classes] Error 1
+
+The sign-off command's copy of the project left out the slice's instance table and activity command,
+though the fault listed them. The fault now runs ``make power-figures``, which reads the report alone, and
+passed in ``signoff run signoff/srch_top.toml --only faults`` (11 of 11). Every project check of
+signoff-c2 passed, and ``make signoff`` ended with exit status 2 after 3,874 s, since the top had failed.
+
+Run signoff-c3 was the same command from a clean clone of b2dda9a:
+
+- It rebuilt both levels in about five minutes. The final DEFs of both levels equal those of signoff-c2
+  and of the recording runs bit for bit.
+- srch_slice: SIGNOFF PASS, 30 checks (slice-c3). Setup +9.6 ps at SS, hold +3.6 ps at FF, IR drop 0.205%
+  VDD and 0.191% VSS, power 37.96 mW, mutants 27 of 30 and 18 of 20 (26 of 30 by the design bench
+  alone), coverage 100% of 481 lines and 196 branches.
+- srch_top: SIGNOFF PASS, 31 checks (top-c3). Setup +40.5 ps, hold +6.7 ps, IR drop 0.786% VDD and 0.749%
+  VSS, power 306.26 mW, mutants 27 of 30 and 19 of 20, coverage 100% of 895 lines and 368 branches, all
+  6,451 registers proved by the rtl check, drc with no marker outside the 17 rules that stock blocks
+  break (on 526 of the die's 2,627 windows).
+- Every project check passed: floorplan and channels (10.836 and 10.8 um), pin order and pin file, SLVT
+  10.3% (slice), 6.9% (top) and 10.0% overall, flat timing +21.2 / +4.2 ps (functional) and +166.2 /
+  +4.2 ps (shift), the SRAM clock gate proof (11 of 11), scan shift through 4 of 4 and 36 of 36 chains,
+  reset from unknown at both levels, broadcast latency 3 cycles at all eight slices, bus nets, and the IR
+  sum 0.991% VDD and 0.940% VSS.
+- ``make signoff`` ended with exit status 0 after 3,888 s.
+
+From the log::
+
+    SIGNOFF PASS srch_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS srch_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    make signoff exit status 0, 3888 s
+
+Release 1.1 (slice-rel11, top-rel11)
+------------------------------------
+
+``signoff run signoff/srch_slice.toml --release`` on the same checkout gave SIGNOFF PASS in 1,734 s
+(slice-rel11). It started once the slice's part of signoff-c3 had passed, while the top's part ran.
+TOPREL_TEXT
