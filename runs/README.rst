@@ -971,7 +971,7 @@ something.
    * - top-rel11
      - b2dda9a
      - top
-     - sign-off --release: TOPREL_RESULT
+     - sign-off --release: SIGNOFF PASS
      - +40.5 (sign-off)
      - 0
      - +6.7 (sign-off)

@@ -161,4 +161,15 @@ Release 1.1 (slice-rel11, top-rel11)
 
 ``signoff run signoff/srch_slice.toml --release`` on the same checkout gave SIGNOFF PASS in 1,734 s
 (slice-rel11). It started once the slice's part of signoff-c3 had passed, while the top's part ran.
-TOPREL_TEXT
+``signoff run signoff/srch_top.toml --release`` then gave SIGNOFF PASS in 2,683 s (top-rel11), after
+signoff-c3 had ended::
+
+    SIGNOFF PASS srch_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Not checked
+-----------
+
+- Why the gated slice's clock tree came out one level deeper was not traced.
+- The route margins of the register branch (9 ps of setup, 5 ps of hold) were kept from 1.0 and not fitted
+  again to the 1.1 layout.
+- The slice's rtl check leaves 993 of 18,201 compare points to random cycles, as in 1.0.
