@@ -103,7 +103,7 @@ First review
      - Rows 1 to 3 have a south lane 3 with no partner, so six ``res_out_ready[3]`` pins are undriven.
      - minor
      - The top ties them high.
-     - structure check of the top netlist (sign-off ``structure``, not yet run on the top)
+     - structure check of the top netlist (sign-off ``structure``, passes in run top-c3)
    * - R13
      - The platform's stock don't-use list bars ``SDF*`` and ``ICG*``.
      - minor
