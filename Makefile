@@ -115,7 +115,7 @@ $(SLICE_KEYS)/place.key: FORCE $(SLICE_KEYS)/floorplan.done
 	$(call write_key,$@,$(SLICE_KEYS)/floorplan.done flow/srch_slice/config.mk flow/srch_slice/place.mk \
 	  flow/scripts/scan_nets.tcl flow/scripts/scan_stitch.tcl flow/scripts/slice_port_cells.tcl \
 	  flow/scripts/slice_port_release.tcl flow/scripts/slice_place_repair.tcl flow/scripts/slice_checks.tcl \
-	  flow/scripts/slice_budgets.tcl \
+	  flow/scripts/slice_budgets.tcl flow/scripts/spare_cells.tcl flow/scripts/spare_fix.tcl \
 	  tools/layout_hooks.tcl,)
 
 # The placed slice must have every endpoint constrained and every constraint
@@ -270,7 +270,7 @@ $(TOP_KEYS)/place.key: FORCE $(TOP_KEYS)/floorplan.done
 	$(call write_key,$@,$(TOP_KEYS)/floorplan.done flow/srch_top/config.mk flow/srch_top/place.mk \
 	  flow/scripts/scan_nets.tcl flow/scripts/scan_stitch.tcl flow/scripts/top_port_registers.tcl \
 	  flow/scripts/top_scan_links.tcl flow/scripts/top_test_nets.tcl flow/scripts/top_place_repair.tcl \
-	  tools/layout_hooks.tcl,)
+	  flow/scripts/spare_cells.tcl flow/scripts/spare_fix.tcl tools/layout_hooks.tcl,)
 
 $(TOP_KEYS)/place.done: $(TOP_KEYS)/place.key
 	$(call begin_stage,srch_top,place)

@@ -72,3 +72,7 @@ foreach spec $::env(SCAN_CHAINS) {
 dict for {clock flops} $domains {
   error "[llength $flops] scan flops on clock '$clock' belong to no chain"
 }
+
+# SPARES
+# The spare cells come after the chains, so that no chain takes a spare flop.
+source $::env(FLOW_SCRIPTS)/spare_cells.tcl

@@ -1,5 +1,6 @@
 source $::env(LAYOUT_HOOKS)
 source $::env(FLOW_SCRIPTS)/slice_budgets.tcl
+source $::env(FLOW_SCRIPTS)/spare_fix.tcl
 
 # REPAIR
 # Setup is repaired here on placement estimates, with a margin for the wires

@@ -1,3 +1,5 @@
+source $::env(FLOW_SCRIPTS)/spare_fix.tcl
+
 # SETUP AT PLACEMENT
 # The clocks are still ideal here. Setup is repaired once on the placement, so
 # that the tree is built on a design that meets its period, and hold waits for

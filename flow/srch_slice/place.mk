@@ -23,3 +23,17 @@ export SCAN_CHAINS = clk:0:4
 # REPAIR
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_place_repair.tcl
 export PLACE_SETUP_MARGIN = 10
+
+# SPARE CELLS
+# Full groups on a 22 um grid over the core put every cell within 20 um of a
+# group (Manhattan). The hook runs at the end of the stitcher.
+export SPARE_CLOCK = clk
+export SPARE_HALO_X = $(MACRO_ROWS_HALO_X)
+export SPARE_HALO_Y = $(MACRO_ROWS_HALO_Y)
+export SPARE_FULL_AREA = core
+export SPARE_PITCH_X = 22
+export SPARE_PITCH_Y = 22
+export SPARE_ORIGIN_X = 0.25
+export SPARE_ORIGIN_Y = 0.25
+export SPARE_MERGE = 6
+export SPARE_DOUBLE_NEAR = ^u_ctrl[./](threshold|frequency_base|frequency_step)
