@@ -62,12 +62,23 @@ puts "clock tree: [llength $arrivals] registers, mean arrival [format %.1f $mean
 proc tree_taps {nets} {
   set taps {}
   foreach net $nets {
+    set loads {}
     foreach load [$net getITerms] {
-      set inst [$load getInst]
-      if {[$load isInputSignal] && ![regexp {^(sram|branch)_clock_} [$inst getName]]} {
-        set load_pin [get_pins [$inst getName]/[[$load getMTerm] getName]]
-        lappend taps [list $net {*}[center [$load getBBox]] [get_property $load_pin arrival_max_rise]]
+      if {[$load isInputSignal] && ![regexp {^(sram|branch)_clock_} [[$load getInst] getName]]} {
+        lappend loads $load
       }
+    }
+
+    # A tree net with a single load is a stretch of trunk, whose driver the
+    # builder sized for that load alone at the far end of a long wire. It gives
+    # no taps, since every buffer hung there delays all the registers behind it.
+    if {[llength $loads] < 2} {
+      continue
+    }
+    foreach load $loads {
+      set inst [$load getInst]
+      set load_pin [get_pins [$inst getName]/[[$load getMTerm] getName]]
+      lappend taps [list $net {*}[center [$load getBBox]] [get_property $load_pin arrival_max_rise]]
     }
   }
   return $taps

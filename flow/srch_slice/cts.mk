@@ -26,9 +26,11 @@ export CTS_BUF_LIST = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_
 
 # SRAM CLOCKS
 # Every SRAM is clocked through a clock gate of its own, whose delay is
-# estimated for the first round of placing its buffer.
+# estimated for the first round of placing its buffer. The buffer drives only
+# the wire on to the gate. A BUFx6f loads its tree net half as much as a
+# BUFx12f, which matters because most SRAM buffers share one net.
 export SRAM_CLOCKS = 11
-export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_SL
 export SRAM_CLOCK_LEAD = 25
 export SRAM_GATE_CELL = ICGx4_ASAP7_75t_SL
 export SRAM_GATE_DELAY = 20
