@@ -488,6 +488,23 @@ SRAM_PIN_GAP_UM := 15.0
 SLICE_CHANNEL_UM := 12.0
 SLVT_PERCENT := 35
 
+# Spare groups as the hook places them, full groups counting the doubled ones.
+# A change of pitch, origin or floorplan moves these counts. The doubled
+# groups are a floor, since the placement decides which groups are nearest
+# the configuration registers.
+SLICE_SPARE_GROUPS := 54
+SLICE_SPARE_DOUBLED := 4
+TOP_SPARE_GROUPS := 30
+TOP_SPARE_DOUBLED := 2
+TOP_SPARE_CHANNEL_GROUPS := 30
+SPARE_REACH_UM := 20
+SPARE_CHANNEL_REACH_UM := 40
+SPARE_NEAR_GATES := 32
+SLICE_SPARE_NEAR := ^u_ctrl[./](threshold|frequency_base|frequency_step)
+TOP_SPARE_NEAR := ^u_regs[./]
+SPARE_CHECK = CHECK_SPARE_REACH=$(SPARE_REACH_UM) CHECK_SPARE_CHANNEL_REACH=$(SPARE_CHANNEL_REACH_UM) \
+  CHECK_SPARE_NEAR_GATES=$(SPARE_NEAR_GATES)
+
 # $(1) level, $(2) design, $(3) script, $(4) settings
 define layout_check
 . $($(1)_VARS) && CHECKS='$(CHECKS)' CHECK_DEF=$(BUILD)/$(2)/place/$(2).def CHECK_LIMITS=signoff/$(2).limits.toml CHECK_PENDING=signoff/pending CHECK_KEY=$(2)_$(basename $(notdir $(3))) $(4) \
@@ -505,14 +522,18 @@ ci-top-floorplan: top-place
 check-slice-floorplan:
 	$(call layout_check,SLICE,srch_slice,scripts/check_floorplan.tcl,CHECK_FLOORPLAN_DEF=$(BUILD)/srch_slice/floorplan/srch_slice.def \
 	  CHECK_UTILIZATION=$(SLICE_UTILIZATION) CHECK_PIN_GAP=$(SRAM_PIN_GAP_UM) CHECK_CHAINS=4 CHECK_RTL_LIST=$(SLICE_FILE_LIST) \
-	  CHECK_INTERFACE=doc/interface.rst CHECK_INTERFACE_SECTION='Slice interface')
+	  CHECK_INTERFACE=doc/interface.rst CHECK_INTERFACE_SECTION='Slice interface' $(SPARE_CHECK) \
+	  CHECK_SPARE_GROUPS=$(SLICE_SPARE_GROUPS) CHECK_SPARE_DOUBLED=$(SLICE_SPARE_DOUBLED) CHECK_SPARE_CHANNEL_GROUPS=0 \
+	  CHECK_SPARE_NEAR='$(SLICE_SPARE_NEAR)')
 
 TOP_PIN_FILE := doc/srch_top_pins.csv
 TOP_PIN_TABLE := CHECK_PIN_TABLE=doc/integration.rst CHECK_PIN_TABLE_SECTION='Pin order' CHECK_PIN_FILE=$(TOP_PIN_FILE)
 
 check-top-floorplan:
 	$(call layout_check,TOP,srch_top,scripts/check_floorplan.tcl,CHECK_CHANNEL=$(SLICE_CHANNEL_UM) CHECK_CHAINS=36 \
-	  CHECK_RTL_LIST=$(TOP_FILE_LIST) $(TOP_PIN_TABLE))
+	  CHECK_RTL_LIST=$(TOP_FILE_LIST) $(TOP_PIN_TABLE) $(SPARE_CHECK) CHECK_SPARE_GROUPS=$(TOP_SPARE_GROUPS) \
+	  CHECK_SPARE_DOUBLED=$(TOP_SPARE_DOUBLED) CHECK_SPARE_CHANNEL_GROUPS=$(TOP_SPARE_CHANNEL_GROUPS) \
+	  CHECK_SPARE_NEAR='$(TOP_SPARE_NEAR)')
 
 # THRESHOLD SHARE
 ci-slice-vt: slice-place

@@ -167,6 +167,63 @@ proc driving_port {net} {
   return ""
 }
 
+# A net held low by tie cells alone, with no port and no other driver.
+proc tied_low {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set ties 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    if {![regexp {^TIELO} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+    incr ties
+  }
+  expr {$ties > 0}
+}
+
+# A net that reaches no input and no port beyond the given pin.
+proc unloaded {net iterm} {
+  if {$net eq "NULL"} {
+    return 1
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {$other ne $iterm && ![$other isOutputSignal]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The Manhattan distance from a point to the nearest of some boxes, and the
+# index of that box (-1 for none).
+proc nearest_box {x y boxes} {
+  set best -1
+  set found -1
+  set index 0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set distance [expr {max($x1 - $x, 0, $x - $x2) + max($y1 - $y, 0, $y - $y2)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set found $index
+    }
+    incr index
+  }
+  list $best $found
+}
+
 proc layer_number {name} {
   if {![regexp {^M([0-9]+)$} $name -> number]} {
     error "cannot read layer name '$name'"
@@ -643,7 +700,10 @@ check::run {
   # SCAN CHAINS
   # Each chain is traced from its scan input port through the netlist. Every
   # flop must be a scan flop on exactly one chain, but the synchronizers' own,
-  # and no synchronizer's first stage may be on a chain.
+  # and no synchronizer's first stage may be on a chain. A scan flop whose D,
+  # SI and SE are all tied low (a spare) holds no state and may stay off the
+  # chains. This is judged by its connections, so that a spare put to use
+  # must join a chain.
   if {[check::wanted chains]} {
     set expected_chains [check::input CHECK_CHAINS]
     set synchronizers [synchronizer_instances [check::input_file CHECK_RTL_LIST]]
@@ -715,6 +775,7 @@ check::run {
     }
 
     set plain_synchronizer 0
+    set exempt 0
     set total 0
     foreach inst $cells {
       set master [$inst getMaster]
@@ -751,13 +812,24 @@ check::run {
       if {![check::is_scan_flop $master]} {
         lappend faults "$name is a plain flop ([$master getName])"
       } elseif {![dict exists $on_chain [list $inst {}]]} {
-        lappend faults "$name is on no chain"
+        set tied 1
+        foreach pin {D SI SE} {
+          set iterm [$inst findITerm $pin]
+          if {$iterm eq "NULL" || ![tied_low [$iterm getNet]]} {
+            set tied 0
+          }
+        }
+        if {$tied} {
+          incr exempt
+        } else {
+          lappend faults "$name is on no chain"
+        }
       } elseif {[driving_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
         lappend faults "$name has its scan enable from elsewhere than scan_en"
       }
     }
     check::result chains [expr {$total > 0 && [llength $faults] == 0}] \
-      "[llength $chain_sizes] of $expected_chains chains with [join $chain_sizes {, }] flops, $total flops of which $plain_synchronizer plain in synchronizers[check::listing $faults]"
+      "[llength $chain_sizes] of $expected_chains chains with [join $chain_sizes {, }] flops, $total flops of which $plain_synchronizer plain in synchronizers and $exempt tied off the chains[check::listing $faults]"
   }
 
   # SCAN FLOPS AND CLOCK GATES
@@ -799,6 +871,343 @@ check::run {
     }
     check::result scan_cells [expr {[llength $faults] == 0}] \
       "[dict get $counts SDF] scan flops, [dict get $counts ICG] clock gates[check::listing $faults]"
+  }
+
+  # SPARE CELLS
+  # Spares are named spare_GROUP_ROLE_INDEX. A group xNNyNN is a full group,
+  # or a doubled one with two of each, and a group chN_NN or cc_NN is a
+  # channel group. Full groups are counted with the doubled ones.
+  if {[check::wanted spares]} {
+    set reach [ord::microns_to_dbu [check::input CHECK_SPARE_REACH]]
+    set channel_reach [ord::microns_to_dbu [check::input CHECK_SPARE_CHANNEL_REACH]]
+    set halo_x [ord::microns_to_dbu [check::input MACRO_ROWS_HALO_X]]
+    set halo_y [ord::microns_to_dbu [check::input MACRO_ROWS_HALO_Y]]
+    set faults {}
+
+    set full_roles {
+      tielo TIELOx1 tiehi TIEHIx1 inv INVx2 inv INVx2 buf BUFx4 buf BUFx4 nand2 NAND2x1 nand2 NAND2x1
+      nor2 NOR2x1 nor2 NOR2x1 nand3 NAND3x1 nor3 NOR3x1 aoi22 AOI22x1 oai22 OAI22x1 xor2 XOR2x1
+      xnor2 XNOR2x1 flop SDFHx1 flop SDFHx1
+    }
+    set channel_roles {tielo TIELOx1 tiehi TIEHIx1 inv INVx2 inv INVx2 buf BUFx4 buf BUFx4 nand2 NAND2x1 nor2 NOR2x1}
+    set contents {}
+    foreach {kind roles} [list full $full_roles doubled [concat $full_roles $full_roles] channel $channel_roles] {
+      dict set contents $kind [lsort [lmap {role cell} $roles {list $role ${cell}_ASAP7_75t_R}]]
+    }
+
+    # Keep-outs
+    set keepouts {}
+    foreach macro $macros {
+      set box [$macro getBBox]
+      lappend keepouts [list "the halo of [check::plain [$macro getName]]" \
+        [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+          [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]]
+    }
+    foreach blockage [$block getBlockages] {
+      if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend keepouts [list "a placement blockage" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      }
+    }
+
+    # Slice array
+    # At the top, full groups stand in the band below the slices' halos.
+    if {[llength $slices] > 0} {
+      set lowest [tcl::mathfunc::min {*}[lmap inst $slices {[$inst getBBox] yMin}]]
+      set highest [tcl::mathfunc::max {*}[lmap inst $slices {[$inst getBBox] yMax}]]
+      set left [tcl::mathfunc::min {*}[lmap inst $slices {[$inst getBBox] xMin}]]
+      set right [tcl::mathfunc::max {*}[lmap inst $slices {[$inst getBBox] xMax}]]
+      set band_top [expr {$lowest - $halo_y}]
+    }
+
+    # Members
+    set members {}
+    foreach inst $cells {
+      set name [check::plain [$inst getName]]
+      if {![string match spare_* $name]} {
+        continue
+      }
+      if {![regexp {^spare_(x[0-9]{2}y[0-9]{2}|ch[0-9]+_[0-9]{2}|cc_[0-9]{2})_([a-z0-9]+)_([0-9]+)$} $name -> group role index]} {
+        lappend faults "$name is not named spare_GROUP_ROLE_INDEX"
+        continue
+      }
+      dict lappend members $group [list $inst $role $index]
+    }
+
+    set tally {full 0 doubled 0 channel 0}
+    set kind_cells {full 0 doubled 0 channel 0}
+    set boxes {full {} any {}}
+    set box_groups {full {} any {}}
+    set spares {}
+    set gates {}
+    set by_cell {}
+    set area 0.0
+    set counts {loose 0 blocked 0 untied 0 clock 0 loaded 0}
+    set tie_nets 0
+    set fanout 0
+    set fanout_group ""
+    dict for {group list} $members {
+      set pairs {}
+      set indices {}
+      set cell {}
+      set x1 {}
+      foreach member $list {
+        lassign $member inst role index
+        set name [check::plain [$inst getName]]
+        set master [$inst getMaster]
+        dict set spares $inst $group
+        dict set cell $role.$index $inst
+        lappend pairs [list $role [$master getName]]
+        dict lappend indices $role $index
+        dict incr by_cell [regsub {_ASAP7_75t_[A-Z]+$} [$master getName] ""]
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        if {$role ni {tielo tiehi flop}} {
+          lappend gates $inst
+        }
+
+        set box [$inst getBBox]
+        if {$x1 eq ""} {
+          lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        } else {
+          set x1 [expr {min($x1, [$box xMin])}]
+          set y1 [expr {min($y1, [$box yMin])}]
+          set x2 [expr {max($x2, [$box xMax])}]
+          set y2 [expr {max($y2, [$box yMax])}]
+        }
+
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+          dict incr counts loose
+          lappend faults "$name is [$inst getPlacementStatus], not fixed"
+        }
+        foreach keepout $keepouts {
+          lassign $keepout what zone
+          if {[box_overlaps $zone $box]} {
+            dict incr counts blocked
+            lappend faults "$name lies in $what"
+          }
+        }
+      }
+
+      # Contents
+      set pairs [lsort $pairs]
+      set kind ""
+      if {[string match x* $group]} {
+        set wanted "a full or doubled"
+        foreach candidate {full doubled} {
+          if {$pairs eq [dict get $contents $candidate]} {
+            set kind $candidate
+          }
+        }
+      } else {
+        set wanted "a channel"
+        if {$pairs eq [dict get $contents channel]} {
+          set kind channel
+        }
+      }
+      if {$kind eq ""} {
+        lappend faults "group $group holds [llength $pairs] cells, not the set of $wanted group"
+      } else {
+        dict incr tally $kind
+        dict incr kind_cells $kind [llength $pairs]
+      }
+      dict for {role numbers} $indices {
+        set numbers [lsort -integer $numbers]
+        if {[lindex $numbers 0] != 0 || [lindex $numbers end] != [llength $numbers] - 1} {
+          lappend faults "group $group numbers its $role cells [join $numbers {, }]"
+        }
+      }
+      if {[string match x* $group]} {
+        dict lappend boxes full [list $x1 $y1 $x2 $y2]
+        dict lappend box_groups full $group
+        if {[llength $slices] > 0 && $y2 > $band_top} {
+          lappend faults "group $group reaches [check::um $y2] um, above the band"
+        }
+      }
+      dict lappend boxes any [list $x1 $y1 $x2 $y2]
+      dict lappend box_groups any $group
+
+      # Tie net
+      # The first TIELO drives the group's own inputs and nothing else.
+      set tie_net NULL
+      set tie_pin NULL
+      if {[dict exists $cell tielo.0]} {
+        set tie_pin [[dict get $cell tielo.0] findITerm L]
+        set tie_net [$tie_pin getNet]
+      }
+      if {$tie_net eq "NULL"} {
+        lappend faults "group $group has no tie net on spare_${group}_tielo_0"
+      } else {
+        incr tie_nets
+        set loads 0
+        foreach iterm [$tie_net getITerms] {
+          if {$iterm eq $tie_pin} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[dict exists $spares $inst] && [dict get $spares $inst] eq $group && [$iterm isInputSignal]} {
+            incr loads
+          } else {
+            lappend faults "the tie net of group $group reaches [check::plain [$inst getName]]/[[$iterm getMTerm] getName]"
+          }
+        }
+        if {[llength [$tie_net getBTerms]] > 0} {
+          lappend faults "the tie net of group $group reaches a port"
+        }
+        if {$loads > $fanout} {
+          set fanout $loads
+          set fanout_group $group
+        }
+      }
+
+      # Pins
+      foreach member $list {
+        set inst [lindex $member 0]
+        set role [lindex $member 1]
+        set name [check::plain [$inst getName]]
+        foreach iterm [$inst getITerms] {
+          set pin [[$iterm getMTerm] getName]
+          set net [$iterm getNet]
+          if {[$iterm isOutputSignal]} {
+            if {$iterm ne $tie_pin && ![unloaded $net $iterm]} {
+              dict incr counts loaded
+              lappend faults "$name/$pin drives [check::plain [$net getName]]"
+            }
+          } elseif {![$iterm isInputSignal]} {
+            continue
+          } elseif {$role eq "flop" && $pin eq "CLK"} {
+            if {$net eq "NULL" || ([llength [$net getBTerms]] == 0 && [$net getFirstOutput] eq "NULL")} {
+              dict incr counts clock
+              lappend faults "$name/CLK is on no driven net"
+            }
+          } elseif {$net eq "NULL" || $net ne $tie_net} {
+            dict incr counts untied
+            lappend faults "$name/$pin is on [expr {$net eq "NULL" ? "no net" : [check::plain [$net getName]]}], not the tie net of group $group"
+          }
+        }
+      }
+    }
+
+    # Expected counts
+    set full_groups [expr {[dict get $tally full] + [dict get $tally doubled]}]
+    set expected [list full $full_groups [check::input CHECK_SPARE_GROUPS] \
+      doubled [dict get $tally doubled] [check::input CHECK_SPARE_DOUBLED] \
+      channel [dict get $tally channel] [check::input CHECK_SPARE_CHANNEL_GROUPS]]
+    # The hook doubles the groups nearest the configuration registers after
+    # global placement, so their number follows the placement and is a floor.
+    foreach {kind found wanted} $expected {
+      if {$kind eq "doubled" ? $found < $wanted : $found != $wanted} {
+        lappend faults "$found complete $kind groups, not [expr {$kind eq "doubled" ? "at least " : ""}]$wanted"
+      }
+    }
+
+    # Reach
+    # At the top, the band below the slices takes full groups, a cell in a
+    # channel between slices may be farther from a group of any kind, and the
+    # margins along the core edges are only reported.
+    set worst {}
+    foreach zone {full channel margin} {
+      dict set worst $zone [list 0 -1 "" ""]
+    }
+    foreach inst $cells {
+      set master [$inst getMaster]
+      if {[check::is_physical $master] || [$master getType] in {CORE_TIEHIGH CORE_TIELOW} || [dict exists $spares $inst]} {
+        continue
+      }
+      lassign [centre $inst] x y
+      set zone full
+      if {[llength $slices] > 0 && $y >= $lowest} {
+        set zone [expr {$x < $left || $x > $right || $y > $highest ? "margin" : "channel"}]
+      }
+      set kind [expr {$zone eq "full" ? "full" : "any"}]
+      lassign [nearest_box $x $y [dict get $boxes $kind]] distance index
+      lassign [dict get $worst $zone] count far cell_name group
+      incr count
+      if {$index >= 0 && $distance > $far} {
+        set far $distance
+        set cell_name [check::plain [$inst getName]]
+        set group [lindex [dict get $box_groups $kind] $index]
+      }
+      dict set worst $zone [list $count $far $cell_name $group]
+    }
+    set reports {}
+    set band [expr {[llength $slices] > 0 ? "in the band " : ""}]
+    foreach {zone limit label} [list full $reach "${band}from a full group" channel $channel_reach "in the channels from any group" \
+        margin -1 "in the margins from any group"] {
+      lassign [dict get $worst $zone] count far cell_name group
+      if {$count == 0} {
+        if {[llength $slices] > 0} {
+          lappend reports "no cell [join [lrange $label 0 2]]"
+        }
+        continue
+      }
+      if {$far < 0} {
+        lappend faults "no group for the $count cells $label"
+        lappend reports "$count cells $label, no group"
+        continue
+      }
+      set text "farthest of $count cells $label: [check::um $far] um ($cell_name, group $group)"
+      if {$limit < 0} {
+        append text ", not judged"
+      } else {
+        append text ", at most [check::um $limit] um"
+        if {$far > $limit} {
+          lappend faults "$cell_name is [check::um $far] um $label"
+        }
+      }
+      lappend reports $text
+    }
+
+    # Gates near the configuration registers
+    set near [check::input CHECK_SPARE_NEAR]
+    set near_gates [check::input CHECK_SPARE_NEAR_GATES]
+    set registers {}
+    foreach inst $cells {
+      if {[check::is_flop [$inst getMaster]] && ![dict exists $spares $inst] && [regexp $near [check::plain [$inst getName]]]} {
+        set box [$inst getBBox]
+        if {[llength $registers] == 0} {
+          set registers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1]
+        } else {
+          lassign $registers x1 y1 x2 y2 number
+          set registers [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+            [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}] [incr number]]
+        }
+      }
+    }
+    set close 0
+    if {[llength $registers] == 0} {
+      lappend faults "no register matches $near"
+      set registers {0 0 0 0 0}
+    } else {
+      foreach inst $gates {
+        lassign [centre $inst] x y
+        if {[lindex [nearest_box $x $y [list [lrange $registers 0 3]]] 0] <= $reach} {
+          incr close
+        }
+      }
+    }
+    if {$close < $near_gates} {
+      lappend faults "$close spare gates near the registers of $near, fewer than $near_gates"
+    }
+
+    # Report
+    set cell_counts [lmap {name count} [lsort -stride 2 -index 0 $by_cell] {format "%s %d" $name $count}]
+    set text "[dict size $members] groups ([dict get $tally full] full, [dict get $tally doubled] doubled,\
+      [dict get $tally channel] channel), [dict size $spares] cells ([dict get $kind_cells full] in full,\
+      [dict get $kind_cells doubled] in doubled, [dict get $kind_cells channel] in channel groups),\
+      [format %.1f $area] um2, faults: [llength $faults]"
+    append text "\n  expected: [check::input CHECK_SPARE_GROUPS] full groups of which at least [check::input CHECK_SPARE_DOUBLED] doubled,\
+      [check::input CHECK_SPARE_CHANNEL_GROUPS] channel groups"
+    append text "\n  cells: [join $cell_counts {, }]"
+    foreach report $reports {
+      append text "\n  $report"
+    }
+    append text "\n  ties: $tie_nets nets, largest fan-out $fanout (group $fanout_group)"
+    append text "\n  not fixed [dict get $counts loose], over a keep-out [dict get $counts blocked], inputs not tied\
+      [dict get $counts untied], flop clocks open [dict get $counts clock], outputs loaded [dict get $counts loaded]"
+    lassign $registers x1 y1 x2 y2 number
+    append text "\n  $close spare gates within [check::um $reach] um of the $number registers of $near\
+      (a box of [check::um [expr {$x2 - $x1}]] x [check::um [expr {$y2 - $y1}]] um), at least $near_gates"
+    check::result spares [expr {[dict size $spares] > 0 && [llength $faults] == 0}] "$text[check::listing $faults]"
   }
 
   # ROUTING LAYERS

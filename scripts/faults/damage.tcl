@@ -39,6 +39,69 @@ switch $kind {
     replace_once {^(\s+- \S+ SDFHx[0-9]_ASAP7_75t_[A-Z]+ \+ PLACED \( )[0-9]+ [0-9]+( \))} \
       "\\1[expr {$x + 33250 + 270}] [expr {$y + 10800}]\\2"
   }
+  remove-spare-group {
+    # One spare group taken out whole: its cells, its tie net and its pins
+    # on other nets, with the section counts kept right.
+    set group [lindex $argv 2]
+    set start [string first "\nCOMPONENTS " $text]
+    set end [string first "\nEND COMPONENTS" $text]
+    if {$group eq "" || $start < 0 || $end < 0} {
+      puts stderr "damage $kind: a group name and a COMPONENTS section are needed"
+      exit 1
+    }
+    set section [string range $text $start $end]
+    set cells [regsub -all "\n\\s+- spare_${group}_\[a-z0-9\]+_\[0-9\]+ \[^;\]*;" $section "" section]
+    if {$cells == 0} {
+      puts stderr "damage $kind: no cell of group $group in $file"
+      exit 1
+    }
+    set text [string replace $text $start $end $section]
+    if {![regsub "\n\\s+- spare_${group}_tielo \[^;\]*;" $text "" text]} {
+      puts stderr "damage $kind: no tie net of group $group in $file"
+      exit 1
+    }
+    regsub -all " ?\\( spare_${group}_\[a-z0-9\]+_\[0-9\]+ \[A-Z0-9\]+ \\)" $text "" text
+    foreach {section removed} [list COMPONENTS $cells NETS 1] {
+      if {![regexp -line "^$section (\[0-9\]+) ;" $text -> count]} {
+        puts stderr "damage $kind: no $section count in $file"
+        exit 1
+      }
+      regsub -line "^$section $count ;" $text "$section [expr {$count - $removed}] ;" text
+    }
+  }
+  spare-in-halo {
+    # The first spare cell moved to touch the east side of the replica SRAM.
+    set pattern {^\s+- u_replica\.u_sram\.u_macro fakeram7_64x256 \+ FIXED \( ([0-9]+) ([0-9]+) \)}
+    if {![regexp -line $pattern $text -> x y]} {
+      puts stderr "damage $kind: no replica SRAM in $file"
+      exit 1
+    }
+    replace_once {^(\s+- spare_\S+ \S+ \+ FIXED \( )[0-9]+ [0-9]+( \))} \
+      "\\1[expr {$x + 33250 + 270}] [expr {$y + 10800}]\\2"
+  }
+  unfix-spare {
+    # The first spare cell left free to move.
+    replace_once {^(\s+- spare_\S+ \S+ \+ )FIXED } {\1PLACED }
+  }
+  float-spare-input {
+    # Input A of the first spare NAND2 taken off its tie net.
+    replace_once {\( spare_[a-z0-9_]+_nand2_0 A \) ?} {}
+  }
+  spare-flop-live-d {
+    # The D of the first spare flop moved from its tie net to the output of a
+    # working flop.
+    if {![regexp -indices {\( spare_[a-z0-9_]+_flop_[0-9]+ D \) ?} $text found]} {
+      puts stderr "damage $kind: no spare flop in $file"
+      exit 1
+    }
+    regexp {spare_[a-z0-9_]+_flop_[0-9]+} [string range $text {*}$found] flop
+    set text [string replace $text {*}$found]
+    if {![regexp -indices {\( (?!spare_)\S+ QN \)} $text output]} {
+      puts stderr "damage $kind: no flop output in $file"
+      exit 1
+    }
+    set text [string replace $text [lindex $output 1] [lindex $output 1] ") ( $flop D )"]
+  }
   move-pin {
     # A broadcast output pin moved one track off its input's x.
     set pattern {^(\s+\+ (?:PLACED|FIXED) \( )([0-9]+)( [0-9]+ \) [A-Z]+ ;)}
