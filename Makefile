@@ -732,6 +732,35 @@ power-figures:
 	python3 scripts/power_record.py slice $(POWER_SLICE_OPTIONS) --whole-run $(POWER_SLICE_WHOLE_RUN) --whole-only \
 	  --figures-only --table $(POWER_OUT)/srch_slice_classes.rst
 
+# SPARE CELLS
+# The spares of each final layout, one row a cell and one a group, for the
+# integration notes and the next metal-only change, and how full the global
+# route's gcells under the groups are on the layers that an edit would use.
+SPARE_OUT := $(BUILD)/spares
+SPARE_SLICE_DEF ?= $(BUILD)/srch_slice/final/srch_slice.def
+SPARE_TOP_DEF ?= $(BUILD)/srch_top/final/srch_top.def
+
+.PHONY: spare-report
+spare-report:
+	@mkdir -p $(SPARE_OUT)
+	python3 scripts/spare_table.py $(SPARE_SLICE_DEF) --cells doc/generated/srch_slice_spare_cells.csv \
+	  --groups doc/generated/srch_slice_spare_groups.csv
+	python3 scripts/spare_table.py $(SPARE_TOP_DEF) --cells doc/generated/srch_top_spare_cells.csv \
+	  --groups doc/generated/srch_top_spare_groups.csv
+	. $(SLICE_VARS) && python3 scripts/spare_gcells.py --def $(SLICE_RESULTS)/5_1_grt.def --guides $(SLICE_RESULTS)/route.guide \
+	  --lef $$PLATFORM_DIR/lef/asap7sc7p5t_28_*_1x_*.lef --layers M2 M3 M4 | tee $(SPARE_OUT)/srch_slice_gcells.txt
+	. $(TOP_VARS) && python3 scripts/spare_gcells.py --def $(TOP_RESULTS)/5_1_grt.def --guides $(TOP_RESULTS)/route.guide \
+	  --lef $$PLATFORM_DIR/lef/asap7sc7p5t_28_*_1x_*.lef --layers M2 M3 M4 M5 | tee $(SPARE_OUT)/srch_top_gcells.txt
+
+# REGISTER BRANCH WINDOW
+# Setup at SS plus hold at FF on each endpoint that a branch port starts, from
+# a sign-off run of the slice.
+BRANCH_RUN ?= $(BUILD)/signoff/srch_slice
+
+.PHONY: branch-window
+branch-window:
+	python3 scripts/branch_window.py $(BRANCH_RUN)
+
 # PIN TABLE
 # The pin file handed to the front end and the control DSP is written from the top's final database.
 # The check holds the file and the final database's own pins to the table of the integration note.
