@@ -121,8 +121,15 @@ $(SLICE_KEYS)/place.key: FORCE $(SLICE_KEYS)/floorplan.done
 # The placed slice must have every endpoint constrained and every constraint
 # matched in each mode, legal macros and every supply pin on the grid.
 # $(1) level, $(2) design, $(3) database name
+# The top's two reset inputs are asynchronous, so they have no input delay and
+# their first synchronizer stages no timed D. The crossing check of sign-off
+# judges them, and the top's placed database is checked for unclocked
+# registers, loops and clocks alone.
+TOP_CHECK_SETUP := -no_clock -multiple_clock -loops -generated_clocks
+
 define layout_checks
 $(foreach mode,flow func shift,. $($(1)_VARS) && CHECK_ODB=$($(1)_RESULTS)/$(3).odb CHECK_SDC=constraints/$(2).sdc \
+  CHECK_SETUP='$($(1)_CHECK_SETUP)' \
   $(if $(filter-out flow,$(mode)),SIGNOFF_MODE=$(mode)) $(LAYOUT_SCRIPT_CMD) flow/scripts/slice_checks.tcl \
   > $($(1)_LOGS)/$(3)_checks_$(mode).log 2>&1 || { grep -h 'CHECK\|^checks' $($(1)_LOGS)/$(3)_checks_$(mode).log; exit 1; }$(newline))
 endef
@@ -270,11 +277,12 @@ $(TOP_KEYS)/place.key: FORCE $(TOP_KEYS)/floorplan.done
 	$(call write_key,$@,$(TOP_KEYS)/floorplan.done flow/srch_top/config.mk flow/srch_top/place.mk \
 	  flow/scripts/scan_nets.tcl flow/scripts/scan_stitch.tcl flow/scripts/top_port_registers.tcl \
 	  flow/scripts/top_scan_links.tcl flow/scripts/top_test_nets.tcl flow/scripts/top_place_repair.tcl \
-	  flow/scripts/spare_cells.tcl flow/scripts/spare_fix.tcl tools/layout_hooks.tcl,)
+	  flow/scripts/spare_cells.tcl flow/scripts/spare_fix.tcl flow/scripts/slice_checks.tcl tools/layout_hooks.tcl,)
 
 $(TOP_KEYS)/place.done: $(TOP_KEYS)/place.key
 	$(call begin_stage,srch_top,place)
 	$(TOP_ORFS) do-place
+	$(call layout_checks,TOP,srch_top,3_place)
 	$(call export_layout,TOP,3_place)
 	$(call publish,TOP,srch_top,3_place.def,place/srch_top.def)
 	$(call end_stage,srch_top,place,$(addprefix $(TOP_RESULTS)/3_place,.def .sdc))

@@ -32,7 +32,13 @@ foreach query $unmatched {
 }
 
 # ENDPOINTS
-if {![check_setup -verbose]} {
+# CHECK_SETUP narrows the categories where a level has inputs that the
+# constraints leave untimed by design.
+set setup_categories {}
+if {[info exists ::env(CHECK_SETUP)]} {
+  set setup_categories $::env(CHECK_SETUP)
+}
+if {![check_setup -verbose {*}$setup_categories]} {
   lappend faults "unconstrained or unclocked endpoints, or missing port delays (listed above)"
 }
 

@@ -326,3 +326,7 @@ puts [format "spares: %d groups (%d full, %d of them doubled, %d channel), %d ce
 dict for {master count} $by_master {
   puts "spares:   $master $count"
 }
+
+# SUPPLIES
+# The supply pins of new cells join their nets only by a new global connect.
+global_connect
