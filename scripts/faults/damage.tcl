@@ -125,10 +125,16 @@ switch $kind {
     replace_once {^(\s+- [^\n]*) \( [^ ()]+ SI \)} {\1}
   }
   swap-scan-inputs {
-    # The scan inputs of the first two scan flops of a netlist swapped.
-    set found [regexp -all -inline -indices {\.SI\(([^()]+)\)} $text]
+    # The scan inputs of the first two chained scan flops of a netlist swapped.
+    # Spare flops hold SI on their group's tie net, and are passed over.
+    set found {}
+    foreach {match net} [regexp -all -inline -indices {\.SI\(([^()]+)\)} $text] {
+      if {![string match {spare_*} [string trim [string range $text {*}$net]]]} {
+        lappend found $match $net
+      }
+    }
     if {[llength $found] < 4} {
-      puts stderr "damage $kind: fewer than two scan inputs in $file"
+      puts stderr "damage $kind: fewer than two chained scan inputs in $file"
       exit 1
     }
     lassign [lindex $found 1] first_start first_end
