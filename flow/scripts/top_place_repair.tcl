@@ -10,6 +10,7 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement
+global_connect
 estimate_parasitics -placement
 report_tns
 report_wns
