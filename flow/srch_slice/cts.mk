@@ -28,10 +28,14 @@ export CTS_BUF_LIST = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_
 # Every SRAM is clocked through a clock gate of its own, whose delay is
 # estimated for the first round of placing its buffer. The buffer drives only
 # the wire on to the gate. A BUFx6f loads its tree net half as much as a
-# BUFx12f, which matters because most SRAM buffers share one net.
+# BUFx12f, which matters because most SRAM buffers share one net. Aimed 25 ps
+# before the registers' mean, six SRAMs ended 14 to 40 ps after it and their
+# inputs took 2,737 hold buffers. Aimed 50 ps before, every SRAM takes the
+# earliest tap within reach and is clocked 16 ps before to 8 ps after the
+# mean, and the hold buffers are 1,328.
 export SRAM_CLOCKS = 11
 export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_SL
-export SRAM_CLOCK_LEAD = 25
+export SRAM_CLOCK_LEAD = 50
 export SRAM_GATE_CELL = ICGx4_ASAP7_75t_SL
 export SRAM_GATE_DELAY = 20
 
