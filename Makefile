@@ -684,7 +684,7 @@ TOP_PICTURE_WIDTH := 3000
 .PHONY: pictures
 pictures: $(SLICE_KEYS)/final.done $(TOP_KEYS)/final.done
 	. $(SLICE_VARS) && python3 flow/scripts/layout_picture.py --def $(BUILD)/srch_slice/final/srch_slice.def \
-	  --lefs "$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" --width $(SLICE_PICTURE_WIDTH) --output $(PICTURE_DIR)/srch_slice.png
+	  --lefs "$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" --spares --width $(SLICE_PICTURE_WIDTH) --output $(PICTURE_DIR)/srch_slice.png
 	. $(SLICE_VARS) && slice_lefs="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" && . $(TOP_VARS) && \
 	  python3 flow/scripts/layout_picture.py --def $(BUILD)/srch_top/final/srch_top.def \
 	  --lefs "$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" --macro-def $(BUILD)/srch_slice/final/srch_slice.def \

@@ -130,6 +130,20 @@ def read_config(path):
 
 
 # CLASSES
+# Spare cells draw leakage, and the spare flops clock power on their clock
+# pins, since every other input is tied.
+def spare_classes(rows):
+    spares = [row for row in rows if row[0].startswith("spare_")]
+    if not spares:
+        fail("no spare cell in the instance table")
+    return {
+        "spare_total": sum(row[5] for row in spares) * 1e3,
+        "spare_leakage": sum(row[4] for row in spares) * 1e3,
+        "spare_flop_internal": sum(row[2] for row in spares if row[1].startswith("SDF")) * 1e3,
+        "spare_count": len(spares),
+    }
+
+
 def slice_classes(folder, macro_mw, enable_pin):
     figures = power_figures(folder)
     rows = instance_rows(folder)
@@ -184,6 +198,7 @@ def slice_classes(folder, macro_mw, enable_pin):
     classes["total"] = figures["power_mw"]
     classes["cell_leakage"] = cell_leakage
     classes["macro_count"] = len(macros)
+    classes.update(spare_classes(rows))
     if enable_pin:
         classes["gated_clock"] = gated
         classes["duties"] = duties
@@ -214,6 +229,9 @@ def top_classes(folder, block, block_classes):
         fail(f"{folder}: blocks and top cells add up to {total:.4f} mW, the report says {figures['power_mw']:.4f} mW")
     classes["total"] = figures["power_mw"]
     classes["block_count"] = count
+    classes.update(spare_classes(rows))
+    for name in ("spare_total", "spare_leakage", "spare_flop_internal"):
+        classes[f"block_{name}"] = count * block_classes[name]
     classes["macro_count"] = count * block_classes["macro_count"]
     return classes, figures
 
@@ -320,7 +338,10 @@ def check_whole(folder):
 
 
 # TABLE
+# Spare leakage is a few nanowatts a cell, so small figures keep their digits.
 def number(value):
+    if value != 0 and abs(value) < 0.01:
+        return f"{value:.5f}"
     return f"{value:,.2f}"
 
 
@@ -342,6 +363,9 @@ SLICE_ROWS = [
     ("combinational", "Combinational"),
     ("total", "Total"),
     ("cell_leakage", "Standard-cell leakage, within the three rows above"),
+    ("spare_total", "Spare cells, within the rows above"),
+    ("spare_leakage", "Spare cells, leakage"),
+    ("spare_flop_internal", "Spare flops, internal (clock pins)"),
 ]
 TOP_ROWS = [(f"block_{key}", f"Slices, {label[0].lower()}{label[1:]}") for key, label in SLICE_ROWS[:7]] + [
     ("top_clock_tree", "Top, clock tree"),
@@ -349,6 +373,10 @@ TOP_ROWS = [(f"block_{key}", f"Slices, {label[0].lower()}{label[1:]}") for key, 
     ("top_combinational", "Top, combinational"),
     ("total", "Total"),
     ("block_cell_leakage", "Slices, standard-cell leakage, within their rows above"),
+    ("block_spare_total", "Slices, spare cells, within their rows above"),
+    ("spare_total", "Top, spare cells, within the top's rows above"),
+    ("spare_leakage", "Top, spare cells, leakage"),
+    ("spare_flop_internal", "Top, spare flops, internal (clock pins)"),
 ]
 ESTIMATE_ROWS = [
     ("gated_clock", "Macro clock pins at the chip-enable rate (estimate)"),

@@ -91,12 +91,15 @@ if nets == 0:
 
 # REPORT
 # Use is the nets guided through a gcell over its tracks, with no allowance
-# for supply wires, so it reads high where straps run.
+# for supply wires, and a net with pins in a gcell counts there too, so a
+# gcell can read over 100%. The design's figure is the mean over every gcell
+# that the layer's guides touch.
 print(f"spare gcells: {len(groups)} groups, {nets} nets guided, gcells of {grid['X'][2] / units:.2f} um")
-print(f"{'layer':6} {'tracks':>7} {'design mean':>12} {'under groups':>13} {'worst gcell':>12}  worst group")
+print(f"{'layer':6} {'tracks':>7} {'design':>8} {'groups':>8} {'over 80%':>9} {'worst':>8}  worst group")
 for layer in arguments.layers:
-    total = [count / capacity[layer] for (name, column, row), count in use.items() if name == layer]
-    mean = sum(total) / (grid["X"][1] * grid["Y"][1])
+    used = [count / capacity[layer] for (name, column, row), count in use.items() if name == layer]
+    if not used:
+        fail(f"no guide on {layer}")
     under = []
     worst = (0.0, "")
     for group, (left, bottom, right, top) in sorted(groups.items()):
@@ -105,5 +108,6 @@ for layer in arguments.layers:
                 share = use.get((layer, column, row), 0) / capacity[layer]
                 under.append(share)
                 worst = max(worst, (share, group))
-    print(f"{layer:6} {capacity[layer]:7.1f} {100 * mean:11.1f}% {100 * sum(under) / len(under):12.1f}% "
-          f"{100 * worst[0]:11.1f}%  {worst[1]}")
+    full = sum(1 for share in under if share > 0.8)
+    print(f"{layer:6} {capacity[layer]:7.1f} {100 * sum(used) / len(used):7.1f}% {100 * sum(under) / len(under):7.1f}% "
+          f"{100 * full / len(under):8.1f}% {100 * worst[0]:7.1f}%  {worst[1]}")

@@ -1,5 +1,6 @@
 import argparse
 import os
+import re
 import struct
 import zlib
 
@@ -17,6 +18,7 @@ COLOURS = {
     "M7": 0xEF6597,
 }
 OUTLINE_COLOUR = 0x505052
+SPARE_COLOUR = 0xFFFF00
 ROUTING_DATATYPE = 0
 OTHER_DATATYPE = 10
 
@@ -25,6 +27,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lefs", required=True)
 parser.add_argument("--macro-def")
 parser.add_argument("--macro-lefs")
+parser.add_argument("--spares", action="store_true", help="outline the spare groups of --def")
 parser.add_argument("--width", type=int, required=True)
 parser.add_argument("--output", required=True)
 args = parser.parse_args()
@@ -71,6 +74,30 @@ if args.macro_def:
     target.clear()
     target.copy_tree(source)
 
+# SPARE GROUPS
+# Each group's outline, 0.5 um wider all round so that it shows at the
+# picture's scale, on a layer of its own.
+spare_layer = None
+if args.spares:
+    with open(args.def_file) as stream:
+        text = stream.read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    groups = {}
+    pattern = r"^\s+- spare_(\S+?)_[a-z0-9]+_\d+ (\S+) .*?\+ (?:PLACED|FIXED) \( (\d+) (\d+) \)"
+    for group, master, x, y in re.findall(pattern, text, re.M):
+        cell = layout.cell(master)
+        if cell is None:
+            raise SystemExit(f"layout picture: no cell {master} for the spares")
+        width = cell.dbbox().width()
+        box = db.DBox(int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + 0.27)
+        groups[group] = groups[group] + box if group in groups else box
+    if not groups:
+        raise SystemExit(f"layout picture: {args.def_file} holds no spare cell")
+    spare_layer = layout.layer(db.LayerInfo(1000, 0, "SPARE"))
+    for box in groups.values():
+        layout.top_cell().shapes(spare_layer).insert(box.enlarged(0.5, 0.5))
+    print(f"layout picture: {len(groups)} spare groups outlined")
+
 # LAYERS
 # The last layer of the list is drawn over the others, so M7 comes last and
 # the outlines of cells, macros and slices first.
@@ -101,6 +128,15 @@ for name in ["OUTLINE"] + sorted(name for name in drawn if name != "OUTLINE"):
             node.fill_color = COLOURS[name]
             node.dither_pattern = 0
         view.insert_layer(view.end_layers(), node)
+if spare_layer is not None:
+    node = lay.LayerPropertiesNode()
+    node.name = "SPARE"
+    node.source = "1000/0@1"
+    node.frame_color = SPARE_COLOUR
+    node.fill_color = SPARE_COLOUR
+    node.dither_pattern = 0
+    node.width = 2
+    view.insert_layer(view.end_layers(), node)
 
 # IMAGE
 view.set_config("background-color", "#000000")
