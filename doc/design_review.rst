@@ -302,3 +302,88 @@ Findings from reading release 1.0
        ``scan_en``, taken from the top's SDC, and the integration notes list them. ``make
        handoff-readback`` applies them to the netlist and to the Liberty view.
      - ``runs/handoff_readback.rst``
+
+Review of the spare cells (release 1.2)
+---------------------------------------
+
+Release 1.2 adds spare cells to both levels, so that a later change of function can be made in metal
+alone. The plan for them was reviewed before the flow hook was written. The IDs are the review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The slice's south port band is an inclusive region up to 9.18 um, where the south SRAM row's halo
+       starts, and under accumulator pairs 0 and 1 it is the only row space. A group at a grid point in
+       the band is not a member, so the legalizer pushes it out, and a band cell at x = 76.7 um is then
+       26.9 um from the nearest group.
+     - serious
+     - A group whose point lies in a placement region joins that region, and the region's room counts it.
+       Six of the slice's groups (``x02y00`` to ``x07y00``) are members of ``south_ports``.
+     - floorplan check ``spares`` on the slice: farthest cell 18.4 um from a full group, against 20 um
+   * - Q2
+     - The top places lockup latches, scan gates, clock leaves, trunk buffers and test repeaters in the
+       channels, up to 500 um from any group in the band.
+     - serious
+     - Channel groups (ties, two ``BUFx4``, two ``INVx2``, ``NAND2x1``, ``NOR2x1``) at every slice's clock
+       and scan pins and at the trunk's places, filled so that no two along a channel are over 68 um
+       apart, with a 40 um rule of their own.
+     - floorplan check ``spares`` on the top, by region: band 16.3 um, channels 9.8 um (placed) and
+       30.1 um (routed); the fault ``channel_spare_group_removed`` fails it at 54.9 um
+   * - Q3
+     - An exemption of ``spare_*`` flops by name lets a later change that uses a spare flop leave it off
+       every chain, and neither the chain check nor the shift simulation would see it.
+     - serious
+     - The chain check exempts an unchained scan flop only while its D, SI and SE are all on nets driven by
+       a ``TIELO`` alone, judged by connection. A change that uses a spare flop stitches it in the same
+       edit (specification, section "Spare cells").
+     - the faults ``spare_flop_used_off_chain`` and ``top_spare_flop_used_off_chain`` (a spare flop with D
+       on a live net) fail the chain check
+   * - Q4
+     - Spares made after global placement with their clock pins open give unclocked registers in the placed
+       checks. On ``clk`` before the stitcher they would be chained, and a flop in a channel would be
+       clocked one slice latency early.
+     - moderate
+     - The hook runs after the stitcher, puts the flops' clock pins on the clock port's net and makes no
+       flop in a channel. The top's placed database is now checked as the slice's is.
+     - ``check_setup`` on the placed database in flow, func and shift mode at both levels; the tree's sinks
+       are 5,605 in the slice (5,489 registers and 116 spare flops) and 6,435 on the top's ``clk`` (6,367
+       and 68); a spare flop with its clock pin taken off fails ``check_setup``
+   * - Q5
+     - The slice keeps its own copies of ``THRESHOLD``, ``FREQ_BASE`` and ``FREQ_STEP``, so a new reset
+       value is a change at both levels. Moving ``FREQ_STEP`` from 5 to 7.5 kHz flips 13 bits at each
+       level, beyond the gates of two groups.
+     - moderate
+     - One gate for each changed bit, up to 32 at each level, from doubled groups next to the configuration
+       registers.
+     - floorplan check ``spares``: 140 spare gates within 20 um of ``u_ctrl``'s configuration registers,
+       112 within 20 um of ``u_regs``, against at least 32
+
+Findings from reading release 1.1
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The gated slice tree of release 1.1 came out one level deeper (219 to 256 buffers, 5 to 6 levels),
+       and every register was clocked about 35 ps later at both corners. The cause was not traced.
+     - moderate
+     - The extra level is the tree builder's own choice: the sinks and the gate swap were ruled out, and
+       the level comes and goes with small changes of the clock port's drive. The 35 ps came from the
+       project's hook, which hung ten of the eleven SRAM buffers on the root's single-load trunk net. The
+       hook now takes no tap on a net with a single load, and the SRAM buffer is a ``BUFx6f``.
+     - ``runs/release_1_2.rst``: the reference register's clock, the candidate outputs' hold padding and the
+       register branch's window before and after

@@ -423,6 +423,49 @@ each strap (at the pad's centre row and 6 um to either side), not at one point p
 strap. ``make top-power-sources`` writes these points (1,365 for VDD and 1,260 for VSS) from the final
 database as a ``[power]`` table for the top's sign-off configuration.
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells in their standard-cell layers for a later change made in
+metal alone. The specification gives the group contents, the grid and the names (FOLIGNO-SRCH
+specification, section "Spare cells"). ``make spare-report`` lists every spare of the final layouts, with
+its group, role, cell, place and orientation, and every group with its kind, region and outline:
+
+- ``doc/generated/srch_slice_spare_cells.csv`` and ``srch_slice_spare_groups.csv``
+- ``doc/generated/srch_top_spare_cells.csv`` and ``srch_top_spare_groups.csv``
+
+==================  ======================================  =======================================
+Item                ``srch_slice`` (in each slice)          ``srch_top`` (top logic only)
+==================  ======================================  =======================================
+full groups         54, of them 4 doubled                   30 in the band, of them 4 doubled
+channel groups      none                                    30 (``chN_NN``, ``cc_NN``)
+cells               1,044 (116 flops)                       852 (68 flops)
+area                142.1 um2                               100.8 um2
+doubled groups      ``x04y00``, ``x04y01``, ``x04y02`` and  ``x02y00``, ``x02y01``, ``x03y00`` and
+                    ``x05y00``, by ``u_ctrl``               ``x03y01``, by ``u_regs``
+region members      ``x02y00`` to ``x07y00`` in             none
+                    ``south_ports``
+==================  ======================================  =======================================
+
+Every spare is fixed and sits in the same place in all eight slices. The combinational spares are
+dont_touch. Each group's inputs are on its own net ``spare_<group>_tielo``, driven by
+``spare_<group>_tielo_0``, and every output is open. The spare flops are clocked by ``clk`` from the clock
+tree like any register, and are on no scan chain.
+
+A change that uses spares:
+
+- takes a gate's inputs off the tie net and wires its output, in metal and via layers only, and leaves
+  every cell, fill cell and place as it is (sign-off's ``[frozen]`` table, kind ``base_layers``)
+- stitches a used spare flop into a chain in the same edit, with SE on ``scan_en`` and SI from its
+  neighbour on the chain, since the floorplan check exempts an unchained scan flop only while its D, SI
+  and SE are all tied low
+- is made at both levels for a changed reset value of ``THRESHOLD``, ``FREQ_BASE`` or ``FREQ_STEP``,
+  because the slice keeps its own copies of them, with one gate for each changed bit from the doubled
+  groups next to the configuration registers
+- uses a channel group (ties, two ``BUFx4``, two ``INVx2``, ``NAND2x1``, ``NOR2x1``) for a repair on a
+  test net or a trunk in the top's channels. The 2.16 um margins along the west, east and north edges hold
+  no group.
+
 Routing and final layout
 ------------------------
 

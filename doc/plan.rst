@@ -539,3 +539,102 @@ ends on a synchronizer's first stage, and the synchronizers' first stages are no
 
 Clock gates are ASAP7 ICG cells behind ``clock_gate``, enabled in ``test_mode`` and during reset. The
 platform's stock don't-use list bars ``SDF*`` and ``ICG*``; the project's flow lifts both entries.
+
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells in their standard-cell layers, so that a later change of
+function can be made in metal alone: every metal and via layer may change, while the cells, their places
+and the fill stay as they are. The spares come from the flow, not from the RTL.
+
+Group contents
+~~~~~~~~~~~~~~
+
+A full group is 18 RVT cells (2.45 um2), and a channel group, used only in the top's channels, is 8:
+
+=========================  ==========  =============  ============================================
+Cells                      Full group  Channel group  Use
+=========================  ==========  =============  ============================================
+``TIELOx1``, ``TIEHIx1``   1 each      1 each         every spare input is on the group's TIELO;
+                                                      TIEHI is for a changed constant
+``INVx2``                  2           2              polarity, and the inverted select of a 2:1
+``BUFx4``                  2           2              fan-out, and a timing repair on an edited net
+``NAND2x1``, ``NOR2x1``    2 each      1 each         decode terms
+``NAND3x1``, ``NOR3x1``    1 each                     wider terms
+``AOI22x1``, ``OAI22x1``   1 each                     a 2:1 selection with one inverter
+``XOR2x1``, ``XNOR2x1``    1 each                     a comparison or a parity fix
+``SDFHx1``                 2                          a new state bit
+=========================  ==========  =============  ============================================
+
+The mix is sized for the three late changes most likely in this design:
+
+- An inclusive coarse threshold in the slice (``>=`` in place of ``>`` in the three comparisons of
+  ``slice_detect``). In a carry-chain comparator this is a carry-in of 1 at the lowest bit, so each
+  comparison changes its lowest stage by an XOR or XNOR and an AOI22 or OAI22, which the group beside the
+  detector and its neighbour supply.
+- A new status bit on the register port at the top: a flop, a decode term of the address and one bit of
+  the read selection (an AOI22 with an inverter), from one group and its neighbour. The flop must be
+  stitched into a chain, with SE on ``scan_en``, in the same edit, so that scan stays full.
+- A changed reset value of a configuration field. The slice keeps its own copies of ``THRESHOLD``,
+  ``FREQ_BASE`` and ``FREQ_STEP``, reset to the register reset values, so the change is made at both
+  levels, one gate for each changed bit and up to 32 at each level. Moving ``FREQ_STEP`` from 5 to
+  7.5 kHz flips 13 bits. The groups nearest the configuration registers (``u_ctrl``'s ``threshold``,
+  ``frequency_base`` and ``frequency_step`` in the slice, ``u_regs`` at the top) are therefore doubled,
+  and the floorplan check requires at least 32 spare gates within 20 um of those registers.
+
+A channel group has no flop. The only clock in a channel is a slice's leaf, about one slice latency early,
+and a single flop cannot be a station on a broadcast or result lane, whose bits must all keep the same
+latency.
+
+Placement
+~~~~~~~~~
+
+Every standard cell must lie within 20 um (Manhattan, from the cell's centre to the group's outline) of a
+full group, and at the top every channel cell within 40 um of any group. A regular 20 um grid over the
+slice would give about 40 groups, but its points over the SRAMs fall away, and the cells in the strips
+beside them (the south band under the accumulator pairs, the channels between the pairs, the column east
+of the window SRAMs) are then up to 52 um from a group. Each square of the grid therefore takes its group
+at the free point nearest the square's centre, so that a centre over an SRAM moves to the rows along the
+SRAM's edge, where the logic beside it stands. A point within 6 um of one already taken is dropped. With a
+22 um pitch, starting a quarter pitch into the core, the slice gets 54 groups and its farthest cell is
+18.4 um from one (a 23 um pitch gave 49 groups and 20.2 um).
+
+==================  ==============  ==============  ============================
+Setting             Slice           Top band        Top channels
+==================  ==============  ==============  ============================
+grid or line pitch  22 x 22 um      24 x 15 um      at most 68 um along a channel
+groups              54 (4 doubled)  30 (4 doubled)  30
+cells               1,044           612             240
+area                142.1 um2       83.3 um2        17.5 um2
+rule                20 um           20 um           40 um, any group
+==================  ==============  ==============  ============================
+
+- At the top the full groups cover the band only, in two rows 15 um apart, with columns 24 um apart.
+- Channel groups stand at each slice's clock and scan pins in the row channel below it and at the trunk's
+  places in the central channel: the row buffers, the split between rows 1 and 2 and the branches between
+  rows 0 and 1 and rows 2 and 3. These twelve places leave gaps of up to 103 um along a row channel and
+  85 um along the central channel, so more groups fill each channel until no two neighbours are over
+  68 um apart. A cell within 5.4 um of a channel's centre line is then within 40 um of a group.
+- The 2.16 um margins along the west, east and north core edges get no group. The repairs leave a few
+  buffers in the east margin, up to 105 um from a group.
+- A group whose point lies in a placement region (the slice's south port band, the top's column-root
+  strips) joins that region, and the region's room counts it. Otherwise the legalizer would push it out,
+  and the cells under the south SRAM pairs would be 27 um from a group.
+
+The groups are created by a flow hook after global placement and after the scan stitcher, before
+detailed placement, at points found from the core, the regions and the macros. Once legal they are fixed,
+so that the tree builder and the repairs place around them. Combinational spares are dont_touch. The
+spare flops are not, since a dont_touch flop stops the tree builder. Their clock pins are on the clock
+port's net when they are created, so that the builder makes them sinks and a later change that uses one
+needs no new clock route. They are on no chain, since D, SI and SE are all on the group's TIELO, and the
+floorplan check exempts an unchained scan flop only while all three are tied low, judged by connection.
+Every output is open.
+
+Names
+~~~~~
+
+A spare is named ``spare_<group>_<role>_<index>``. The group is ``xNNyNN`` (grid column and row) for a full
+group, ``chN_NN`` for a group in the channel below row N, and ``cc_NN`` for one in the central channel. The
+roles are ``tielo``, ``tiehi``, ``inv``, ``buf``, ``nand2``, ``nor2``, ``nand3``, ``nor3``, ``aoi22``,
+``oai22``, ``xor2``, ``xnor2`` and ``flop``, numbered from 0 within the group, and the group's tie net is
+``spare_<group>_tielo``. Every spare with its place is listed in ``doc/generated`` (``make spare-report``).

@@ -469,6 +469,37 @@ which is the only slice netlist that CI builds. The planted fault ``sram_gate_on
 ``signoff/srch_slice.toml`` connects the ENA of bank 3's gate to the enable net of bank 4's gate in the
 final netlist. The check must then report a counterexample for ``u_accum.g_bank[3].u_sram.u_macro``.
 
+Spare cells
+-----------
+
+The spare cells are checked on the placed database by the floorplan check, ``make check-slice-floorplan``
+and ``make check-top-floorplan``, which read the spares by their names and judge them by connection:
+
+==============  ==========================================================================================
+Item            Fails when
+==============  ==========================================================================================
+contents        a group holds other than a full group's 18 cells, a doubled group's 36 or a channel
+                group's 8, or the full and channel groups differ in number from the layout's (54 and 0 in
+                the slice, 30 and 30 at the top), or fewer are doubled than 4 (slice) or 2 (top)
+distance        a standard cell lies over 20 um (Manhattan, centre to outline) from a full group, in the
+                slice or in the top's band, or a top channel cell over 40 um from any group
+ties            a spare input is not on its own group's tie net, a tie net drives anything but its group's
+                inputs, or a spare output is loaded
+placement       a spare is not fixed, lies in a macro's halo or on a hard placement blockage, or a top full
+                group lies outside the band
+near registers  fewer than 32 spare gates lie within 20 um of the configuration registers
+==============  ==========================================================================================
+
+The chain check exempts a scan flop that is on no chain only while its D, SI and SE are on nets that a
+``TIELO`` alone drives. Any other flop off the chains fails it, a spare flop among them. On the placed
+database, ``check_setup`` runs in each mode at both levels and fails on an unclocked register. A spare flop
+whose clock pin was taken off failed it once.
+
+Planted faults in the sign-off configurations, each seen to fail: ``spare_group_removed``,
+``spare_in_sram_halo``, ``spare_not_fixed``, ``spare_input_floating`` and ``spare_flop_used_off_chain`` in
+the slice, and ``band_spare_group_removed``, ``channel_spare_group_removed``, ``top_spare_not_fixed`` and
+``top_spare_flop_used_off_chain`` at the top.
+
 Readings of the interface note
 ------------------------------
 
