@@ -25,11 +25,11 @@ halo around each slice    1.08 um, kept free of rows
 The width is two slices, one channel and the two margins. The height is the band, four slices, three
 channels and the north margin.
 
-We sized the band from the top's own area. Synthesis gives 3,146 um2 for its 18,000 cells, the scan swap
+The band is sized from the top's own area. Synthesis gives 3,146 um2 for its 18,000 cells, the scan swap
 adds 470 um2, and the clock tree, the repairs and the hold buffers bring it to some 4,700 um2 by global
 routing (4,605 um2 measured at the final stage, taps included). The band should be at most half full, which
 leaves room for the buses that cross it and for the hold buffers in front of the port registers. That takes
-4,700 / (0.5 x 358.6) = 26.2 um of rows, plus the 1.08 um halo of row 0, so we kept 112 rows (30.24 um). At
+4,700 / (0.5 x 358.6) = 26.2 um of rows, plus the 1.08 um halo of row 0, so the band keeps 112 rows (30.24 um). At
 global routing the band's rows are 40% full. The 89% reported at the floorplan is the design area with the
 eight slices over the core. The top's own cells take 14% of the area outside the slices.
 
@@ -102,7 +102,7 @@ The x values are the centres of the pins. Each group starts on an M5 track, and 
 ports start from the middle because the scan inputs of row 3 have to reach their slices within the
 functional input budget, and the middle is nearest to both columns.
 
-We hand the pins over as ``doc/srch_top_pins.csv``, which ``make pin-table`` writes from the final
+The pins are handed over as ``doc/srch_top_pins.csv``, which ``make pin-table`` writes from the final
 database with one row a pin. The floorplan check in CI (item ``pin_order`` of ``make check-top-floorplan``)
 holds every placed pin to the table above, and ``make pin-table-check`` holds the final database and the
 file to it.

@@ -25,7 +25,7 @@ Clock          Frequency     Period       Domain
 The main clock is 144 times the sample rate, so each sample has a slot of 144 cycles. The two clocks are
 asynchronous. The only crossing is the register port handshake in ``top_ctl_cdc``.
 
-We have two modes. In ``func`` both clocks run as above and ``scan_en`` and ``test_mode`` are 0. In
+The design has two modes. In ``func`` both clocks run as above and ``scan_en`` and ``test_mode`` are 0. In
 ``shift`` both clock ports carry the 200 MHz scan clock (5.0 ns) under the same clock names, and
 ``scan_en`` and ``test_mode`` are 1. Chains never mix ``clk`` and ``ctl_clk`` flops.
 
@@ -341,7 +341,7 @@ The slice lands on its estimate, so ``LANES`` stays at 32. The lanes take 10,000
 derotator 3,200, the accumulator 2,100 and the window store 2,000. The top's estimate left out the
 specified storage: the table of 48 window sums with its read multiplexer (about 3,000 cells), the divider
 of one candidate per cycle (about 6,000), the eight link queues (1,568 flops) and the list of 16 (944 flops
-and 16 comparators). We correct the planned top size to 19,000 cells, which is inside the specification's
+and 16 comparators). The planned top size is corrected to 19,000 cells, which is inside the specification's
 limit for the level.
 
 The slice's core is sized from the netlist after the scan swap, whose standard cells take 4,190 um2 beside

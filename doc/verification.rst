@@ -337,7 +337,7 @@ pulse of ``zero_input``, so the upper accumulator banks were never checked with 
 Survivors
 ~~~~~~~~~
 
-We found no test for the survivors below. Most change no value that a zero-delay simulation can see at
+No test was found for the survivors below. Most change no value that a zero-delay simulation can see at
 the ports. The proof that would set them aside does not finish on a design of this size.
 
 ==========  ===========================================  ================================================
@@ -355,8 +355,8 @@ srch_slice  ``u_align.coarse_load`` with                 The coarse shift regist
             (all)                                        takes it only at cycles 3 mod 4, after a load at
                                                          2 mod 4 from the same replica window, so the
                                                          aligned taps do not change.
-srch_slice  ``u_align.fine_load`` with ``slot_lanes``    Extra fine loads in slots without lanes. We
-            stuck at 1 (all)                             expect their aligned taps to be reloaded before
+srch_slice  ``u_align.fine_load`` with ``slot_lanes``    Extra fine loads in slots without lanes. Their
+            stuck at 1 (all)                             aligned taps are expected to be reloaded before
                                                          the next slot with lanes uses them.
 srch_slice  ``u_mean.update_valid`` with                 The sum register loads on the cycles without a
             ``result_valid`` inverted (control)          result, from update registers that still hold
@@ -440,7 +440,7 @@ Every SRAM wrapper gates its macro's clock with a ``clock_gate`` whose enable is
 registered chip enable, the net on ``ce_in``. The gate is also open during reset and in ``test_mode``. If
 the gate were shut in a cycle in which ``ce_in`` is set, that access would be lost without a trace: a
 write-back, a readout read, a replica load or a window write. The bench does not reach every requester of
-every bank, so we prove the property on the netlist with ``make check-sram-gates``.
+every bank, so the property is proved on the netlist with ``make check-sram-gates``.
 
 The check reads the slice netlist into Yosys with the slow-corner Liberty files. By default this is
 ``build/srch_slice/final/srch_slice.v``, and ``SRAM_GATE_NETLIST`` names another. It judges four items:

@@ -53,8 +53,8 @@ The route stage had read the branch at +0.8 ps of setup and +5.0 ps of hold, abo
 5 ps, so it swapped nothing to SLVT. Sign-off read the branch 4.3 ps worse for setup and 4.3 ps better for
 hold, where on slice-s9 it had read setup 3.7 ps better. The analysis of slice-s9's 20 worst paths at each
 corner (``slice_margins.rst``) shows that every one is on the register branch and that its windows are
-9.3 ps wide or more, so a setup margin can be raised without running out of hold. We raised the setup
-margin and left hold at 5 ps.
+9.3 ps wide or more, so a setup margin can be raised without running out of hold. The setup margin
+was raised and hold left at 5 ps.
 
 =========  ===================  =====================  ===================  ==================
 Run        Setup margin (ps)    Route stage setup /    Sign-off setup at    Sign-off hold at

@@ -11,7 +11,7 @@ unknown. The testbench and its cases are locked at release 1.0, so the new run `
 positions, two periods, one listed peak for every hypothesis) stands in ``tests/extra/`` and runs in the
 same testbench as an extra bench of both sign-off configurations.
 
-We made a scratch copy of the 1.1 RTL with the read term of ``store_enable[5]`` stuck at 0 (mut5-a). The
+A scratch copy was made of the 1.1 RTL with the read term of ``store_enable[5]`` stuck at 0 (mut5-a). The
 design bench passes it in mut5-a1, and ``two_periods`` fails in mut5-a2::
 
   PASS  bench        15 of 15 items passed, 26 s

@@ -206,7 +206,7 @@ The search figure
 
 The power run's workload is the ``workload`` run of the locked bench. It has four SSB periods of 128
 positions with the strobes one window apart, so 512 of its 757 samples (68%) are in the window. A search
-is mostly out of the window. We take an SSB period of 20 ms, which is 153,600 samples at 7.68 Msps, and a
+is mostly out of the window. The search takes an SSB period of 20 ms, which is 153,600 samples at 7.68 Msps, and a
 window of 1,024 positions. The interface note allows 1 to 1,024 positions in ``WIN_LEN_M1`` (FOLIGNO-SRCH
 interface, section "Register port"), and 1,024 is both the reset value and the largest window, which gives
 the highest in-window share that a search can have.
@@ -230,7 +230,7 @@ The search figure weights the two by their share of an SSB period: 1,024 / 153,6
 window and 0.993333 out of it. A search thus gives 62.12 mW a slice and 499.5 mW over the hierarchy,
 against 67.45 and 542.1 mW over the workload.
 
-We use the in-window power of a 128-position window for a window of 1,024 positions. For release 1.0 this
+The search figure uses the in-window power of a 128-position window for a window of 1,024 positions. For release 1.0 this
 holds, because every SRAM clock runs in every cycle and each slot accesses two accumulator banks whichever
 banks hold the position. The readout and the configuration loads are left out of the search. The workload's
 readout and list phases take 0.77 us (100,414 to 101,188 ns). Eight times that for 1,024 positions, once per
@@ -434,5 +434,5 @@ Not checked
   their sum is the same, but this was not simulated.
 - The readout and configuration loads are left out of the search.
 - The plan takes the specified SRAM power for each active macro, while the sign-off command adds it to every
-  instance. We follow the sign-off command.
+  instance. This record follows the sign-off command.
 - Glitch power is left out by the sign-off command's power check.

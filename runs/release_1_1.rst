@@ -44,8 +44,8 @@ reference register's clock, SS / FF     165.2 / 107.2 ps    202.8 / 142.4 ps
 ======================================  ==================  ==================
 
 Hold into the SRAMs kept its margin, and a third of the repair buffers went. The tree came out one level
-deeper, and every register is clocked about 35 ps later at both corners. We did not trace why the builder
-took the extra level.
+deeper, and every register is clocked about 35 ps later at both corners. Why the builder
+took the extra level was not traced.
 
 Register branch (slice-t2 to slice-t4)
 --------------------------------------

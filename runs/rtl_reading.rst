@@ -8,8 +8,8 @@ With no mutant on, every run but the reset sweep failed on the design as the mut
   with no mutant on, run test=workload of srch_tb does not pass on the RTL as Yosys reads it:
   BENCH FAIL workload: list word 0 is 8000000000000000, expected 0252801bc8a09387
 
-The lists came out empty, so no candidate passed the threshold. We read each slice module alone the same
-way, simulated it inside the otherwise unchanged RTL, and found three modules that failed: ``slice_window``,
+The lists came out empty, so no candidate passed the threshold. Each slice module was then read alone the same
+way and simulated inside the otherwise unchanged RTL, and three modules failed: ``slice_window``,
 ``slice_derot`` and ``slice_accum``. A gate-level reading of the same module passed. Each of the three
 assigns to a part-select with a variable base inside a procedure (the window merge
 ``merged_word[16*slot_index[3:0] +: 16]``, the derotator result ``derotated[16*result_stream +: 16]``, and

@@ -7,7 +7,7 @@ The first tree (slice-c1), with RVT buffers from the stock list, had 280 ps of l
 on the nearest ungated leaf up to 100 um away, were clocked at 432 ps, so hold repair added 5,896 buffers
 and still missed by 65.3 ps.
 
-We made three changes for slice-c4:
+Three changes were made for slice-c4:
 
 - The tree buffers are SLVT (BUFx4f to BUFx16f), with the clock wire estimate set on M5 as the closing
   notes give: latency 172 to 184 ps after the build, 204 to 216 ps after the repairs.

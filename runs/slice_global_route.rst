@@ -13,7 +13,7 @@ The channel was 16 um wide, took the pin edges of banks 1 and 2, and was packed 
 logic (``u_detect``, ``u_mean``) that feeds the own link at the south pins, while the north channel was at
 6%. The two setup misses inside the slice (``u_detect.entry_position`` -36.5 ps, ``u_derot.increment``
 -28.9 ps) were detours around it. A partial placement blockage was ignored by the placer and broke
-legalization on the endcaps under it (DPL-0033). We moved the pairs to 60.0 and 116.5 um, which widens
+legalization on the endcaps under it (DPL-0033). The pairs moved to 60.0 and 116.5 um, which widens
 the channel to 23 um (west gap 26 um, east gap 16 um).
 
 The register branch behind ``bc_in`` is the narrowest window in the slice: the 150 ps budget bounds it

@@ -2,15 +2,15 @@ Slice timing margins by path class
 ==================================
 
 The slice meets 904 ps in sign-off run slice-s9 (commit 4ea628a, layout rebuilt from the committed
-files, SIGNOFF PASS) with setup +2.3 ps at SS and hold +1.9 ps at FF in mode func. We read the 20 worst
-setup paths at SS and the 20 worst hold paths at FF of that run, grouped every endpoint by class, and
-compared them with the route stage's timing of the same layout (``5_route_timing.rpt``, made on the DEF
+files, SIGNOFF PASS) with setup +2.3 ps at SS and hold +1.9 ps at FF in mode func. This note reads the 20 worst
+setup paths at SS and the 20 worst hold paths at FF of that run, groups every endpoint by class, and
+compares them with the route stage's timing of the same layout (``5_route_timing.rpt``, made on the DEF
 whose hash the run lists among its inputs). Mode shift was read from the same run.
 
 The run's reports list five paths per corner, and its endpoint table (``timing/func/<corner>/sta.tsv``)
-gives the worst slack of each of the 25,252 endpoints. For the stages of each path we timed the run's
-netlist (``layout/final.v``), SPEF and Liberty files with OpenSTA under ``constraints/srch_slice.sdc``, one
-thread per corner. This is an analysis of our own, kept outside the project's files. Our reading picked other
+gives the worst slack of each of the 25,252 endpoints. For the stages of each path, the run's
+netlist (``layout/final.v``), SPEF and Liberty files were timed with OpenSTA under
+``constraints/srch_slice.sdc``, one thread per corner. This analysis is kept outside the project's files. It picked other
 reference registers for the port budgets (``u_mean.sums[1][16]`` at SS and ``u_ctrl.word[59]`` at FF) and
 read +2.8 and +3.8 ps. With the registers that sign-off chose (``u_mean.sums[4][2]`` and
 ``u_replica.older_word[38]``, from its endpoint table) it gives sign-off's figures exactly, and every figure
@@ -152,7 +152,7 @@ func, because the minimum input delay is 0 in both modes.
 What limits the register branch
 -------------------------------
 
-The branch has a fixed window per endpoint. We split it for ``u_ctrl.word[37]``, the worst setup endpoint,
+The branch has a fixed window per endpoint. Split for ``u_ctrl.word[37]``, the worst setup endpoint,
 whose slacks are +2.3 ps at SS and +7.9 ps at FF:
 
 =====================================================================  =======

@@ -11,7 +11,7 @@ Outline
 
 The first core (3,075 sites, 166.05 x 157.14 um) was sized from the cell area before the scan swap and
 stood at 55.5% against 54%. After the swap the cells take 4,190 um2 beside 10,286 um2 of macros, so the
-core needs 26,807 um2. We kept the 582 rows and widened the core to 3,162 sites (170.748 um). The floor
+core needs 26,807 um2. The core kept its 582 rows and was widened to 3,162 sites (170.748 um). The floor
 plan check now reads::
 
   PASS utilization: 54.0% of a core of 26831 um2 at the floorplan, target 54% within one point
@@ -30,8 +30,8 @@ On the new tree the branch from ``bc_in_*`` to its input register missed both wa
 The input delays count from a register near the mean clock arrival, and the port registers stand on an
 ungated branch of the tree. At SS they were clocked 35 ps before the reference register, and at FF 27 ps
 after it, which narrows the window from both sides. Most registers sit behind the clock gates, which were
-LVT and RVT while the tree buffers are SLVT, so we took the gates to SLVT before the tree is built and kept
-the repairs from choosing another threshold (slice-r8). The spread stayed (38 ps early at SS, 21 ps late at
+LVT and RVT while the tree buffers are SLVT, so the gates were taken to SLVT before the tree is built and
+the repairs were kept from choosing another threshold (slice-r8). The spread stayed (38 ps early at SS, 21 ps late at
 FF) and the misses too (-5.2 ps setup, -1.5 ps hold), because the launch is an input delay with a
 reference pin and gets no reconvergence credit: OCV acts on the whole of both clock paths.
 

@@ -17,9 +17,9 @@ at arbitrary places and the output register stood 47 um from its pin::
 
   u_detect.link_data[0] QN 64.6  _29714_ INVx1 61.3  output225 13.0+40.1  -> 179.9 ps, slack -39.9
 
-We rebuilt each feedthrough in the placement hook as an input cell at its pin, one repeater halfway and an
-output cell at the other pin (BUFx12f, INVx8, INVx6, SLVT), with both runs held to M5, and held the port
-cells and port registers at their pins through global placement before releasing them to the legalizer.
+The placement hook rebuilds each feedthrough as an input cell at its pin, one repeater halfway and an
+output cell at the other pin (BUFx12f, INVx8, INVx6, SLVT), with both runs held to M5, and holds the port
+cells and port registers at their pins through global placement before it releases them to the legalizer.
 A repair stage (``repair_design``, then ``repair_timing -setup`` with a 10 ps margin and detailed
 placement) now follows detailed placement. A second repeater was slower (slack +17.7 against +21 ps).
 
