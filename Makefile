@@ -383,13 +383,18 @@ define flat_run
 @grep '^flat timing' $(FLAT)/$(1)_$(2).log || tail -20 $(FLAT)/$(1)_$(2).log
 endef
 
-# Every mode and corner runs, and the target fails after them if one failed.
-.PHONY: flat-timing
-flat-timing:
+# The flat netlists and parasitics of both levels, which flat timing and the bus
+# report read.
+.PHONY: flat-export
+flat-export: $(SLICE_KEYS)/final.done $(TOP_KEYS)/final.done
 	@mkdir -p $(FLAT)
-	@rm -f $(FLAT)/failed
 	$(call flat_export,TOP,srch_top)
 	$(call flat_export,SLICE,srch_slice)
+
+# Every mode and corner runs, and the target fails after them if one failed.
+.PHONY: flat-timing
+flat-timing: flat-export
+	@rm -f $(FLAT)/failed
 	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_run,$(mode),$(corner))$(newline)))
 	@! test -e $(FLAT)/failed || { echo "flat timing failed: $$(cat $(FLAT)/failed)"; exit 1; }
 
@@ -977,7 +982,7 @@ endef
 # segments are timed in the layout tool, as flat timing is. The report keeps to two threads.
 .PHONY: bus-report
 bus-report: NUM_CORES = 2
-bus-report:
+bus-report: flat-export
 	@mkdir -p $(BUS_OUT)
 	$(call bus_layout,TOP,top,$(BUS_TOP_DEF))
 	$(call bus_layout,SLICE,slice,$(BUS_SLICE_DEF))
