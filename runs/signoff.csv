@@ -5,34 +5,34 @@ srch_slice,bench_cycles,114387
 srch_slice,bench_main_release_first_edge_test_mode_0,3
 srch_slice,bench_main_release_first_edge_test_mode_1,1
 srch_slice,bench_msps,7.682
-srch_slice,cell_area_um2,4661.68
+srch_slice,cell_area_um2,4796.54
 srch_slice,core_area_um2,26831.3
 srch_slice,die_area_um2,27475.4
 srch_slice,excepted_endpoints,0
 srch_slice,exceptions,4
-srch_slice,hold_slack_ns,0.003613
+srch_slice,hold_slack_ns,0.004334
 srch_slice,period_ns,0.904
-srch_slice,power_mw,37.9606
-srch_slice,setup_slack_ns,0.009612
+srch_slice,power_mw,38.1284
+srch_slice,setup_slack_ns,0.01324
 srch_slice,synth_cells,25253
 srch_slice,timed_endpoints,25274
-srch_slice,wire_length_um,319857
+srch_slice,wire_length_um,315473
 srch_top,bench_ctl_release_ack_edges_test_mode_0,8
 srch_top,bench_ctl_release_ack_edges_test_mode_1,6
 srch_top,bench_cycles,114387
 srch_top,bench_main_release_first_edge_test_mode_0,3
 srch_top,bench_main_release_first_edge_test_mode_1,1
 srch_top,bench_msps,7.682
-srch_top,cell_area_um2,4135.21
+srch_top,cell_area_um2,4360.64
 srch_top,core_area_um2,252771
 srch_top,die_area_um2,254765
 srch_top,excepted_endpoints,1818
 srch_top,exceptions,12
-srch_top,hold_slack_ns,0.006716
+srch_top,hold_slack_ns,0.006862
 srch_top,max_delays_ns,0.904
 srch_top,period_ns,0.904
-srch_top,power_mw,306.259
-srch_top,setup_slack_ns,0.040466
-srch_top,synth_cells,18015
+srch_top,power_mw,307.804
+srch_top,setup_slack_ns,0.095255
+srch_top,synth_cells,18018
 srch_top,timed_endpoints,27388
-srch_top,wire_length_um,234509
+srch_top,wire_length_um,236907
