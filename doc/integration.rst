@@ -29,9 +29,9 @@ The band is sized from the top's own area. Synthesis gives 3,146 um2 for its 18,
 adds 470 um2, and the clock tree, the repairs and the hold buffers bring it to some 4,700 um2 by global
 routing (4,605 um2 measured at the final stage, taps included). The band should be at most half full, which
 leaves room for the buses that cross it and for the hold buffers in front of the port registers. That takes
-4,700 / (0.5 x 358.6) = 26.2 um of rows, plus the 1.08 um halo of row 0, so the band keeps 112 rows (30.24 um). At
-global routing the band's rows are 40% full. The 89% reported at the floorplan is the design area with the
-eight slices over the core. The top's own cells take 14% of the area outside the slices.
+4,700 / (0.5 x 358.6) = 26.2 um of rows, plus the 1.08 um halo of row 0, so the band keeps 112 rows (30.24
+um). At global routing the band's rows are 40% full. The 89% reported at the floorplan is the design area
+with the eight slices over the core. The top's own cells take 14% of the area outside the slices.
 
 The channels and the margins carry soft placement blockages. They are kept for the clock trunk and the test
 repeaters, which are placed there by script, and without them global placement spills the band's logic up
@@ -154,77 +154,79 @@ three corners at once. The Liberty views rest on the SRAMs' typical-only models 
      - GDS
      - ``srch_slice/srch_slice.gds``
      - final stream, the SRAMs as empty cells
-     - handoff-r4, b2dda9a
+     - handoff-r6, 8f0479c
    * - ``srch_slice``
      - LEF abstract
      - ``srch_slice/srch_slice.lef``
      - signal pins on M5, supply pins on M6, M1 to M6 blocked
-     - handoff-r4, b2dda9a
+     - handoff-r6, 8f0479c
    * - ``srch_slice``
      - Liberty
      - ``srch_slice/srch_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - one corner a file, SRAM paths on their typical view (estimate)
-     - handoff-r4, b2dda9a
+     - handoff-r6, 8f0479c
    * - ``srch_slice``
      - netlist
      - ``srch_slice/srch_slice.v``
      - final netlist with the four scan chains
-     - handoff-r4, b2dda9a
+     - handoff-r6, 8f0479c
    * - ``srch_slice``
      - SPEF
      - ``srch_slice/srch_slice_nominal.spef``
      - the kit's single RC corner, read at every corner
-     - handoff-r4, b2dda9a
+     - handoff-r6, 8f0479c
    * - ``srch_slice``
      - SDC
      - ``srch_slice/srch_slice_func.sdc``, ``_shift.sdc``
      - constraints of each mode, read without the constraints file
-     - handoff-r4, b2dda9a
+     - handoff-r6, 8f0479c
    * - ``srch_slice``
      - port budgets
      - ``srch_slice/srch_slice_budgets.txt``
      - port delays of each port group and mode, and the reference register
-     - handoff-r4, b2dda9a
+     - handoff-r6, 8f0479c
    * - ``srch_top``
      - GDS
      - ``srch_top/srch_top.gds``
      - assembled stream with the eight slice instances
-     - handoff-r4, b2dda9a
+     - handoff-r6, 8f0479c
    * - ``srch_top``
      - LEF abstract
      - ``srch_top/srch_top.lef``
      - signal pins on M5 at the south edge, supply pins on the M8 and M9 straps, M1 to M7 blocked
-     - handoff-r4, b2dda9a
+     - handoff-r6, 8f0479c
    * - ``srch_top``
      - Liberty
      - ``srch_top/srch_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - one corner a file, on the slice's Liberty (estimate)
-     - handoff-r4, b2dda9a
+     - handoff-r6, 8f0479c
    * - ``srch_top``
      - netlist
      - ``srch_top/srch_top.v``
      - final netlist with the slices as ``srch_slice`` instances
-     - handoff-r4, b2dda9a
+     - handoff-r6, 8f0479c
    * - ``srch_top``
      - SPEF
      - ``srch_top/srch_top_nominal.spef``
      - top-level nets, the kit's single RC corner
-     - handoff-r4, b2dda9a
+     - handoff-r6, 8f0479c
    * - ``srch_top``
      - SDC
      - ``srch_top/srch_top_func.sdc``, ``_shift.sdc``
      - constraints of each mode, read without the constraints file
-     - handoff-r4, b2dda9a
+     - handoff-r6, 8f0479c
    * - ``srch_top``
      - crossing bounds
      - ``srch_top/srch_top_bounds.sdc``
      - bounds of the register port, the resets and ``scan_en`` on the top's ports and clocks
-     - handoff-r4, b2dda9a
+     - handoff-r6, 8f0479c
 
-Run handoff-r4 wrote every view from the release 1.1 databases and read them back in OpenROAD as an
-integrator would (``make handoff-readback``, ``runs/handoff_readback.rst``). They give the sign-off figures
-within 1.0 ps at the slice and within 5.9 ps at the top. The top's difference is the SPEF's alone, because
-on sign-off's own parasitics the same session reads +40.5 ps of setup at slow, as sign-off does. Sign-off
+Run handoff-r6 wrote every view from the release 1.2 databases, in the clean checkout of commit 8f0479c
+that run signoff-c12 had built, and read them back in OpenROAD as an integrator would (``make
+handoff-readback``, ``runs/handoff_readback.rst``). They give the sign-off figures within 2.7 ps at the
+slice (hold at fast, +7.0 against +4.3 ps) and within 6.2 ps at the top. The top's difference is the SPEF's
+alone, because on sign-off's own parasitics the same session reads +95.3 ps of setup at slow and +6.9 ps
+of hold at fast, as sign-off does. Sign-off
 extracts with via resistances of its own, and the hand-off SPEF is the flow's extraction with the kit's.
 
 Crossing bounds
@@ -265,7 +267,7 @@ On the top's netlist the file reads as it stands. Around the Liberty view, each 
 the pin of the top's instance, and the lines that name both clocks must be limited to paths through the
 instance (with ``-through`` on its pins), so that they bound none of the chip's own crossings.
 
-Run handoff-r4 read every bound on the netlist with sign-off's parasitics and on the Liberty view, setup at
+Run handoff-r6 read every bound on the netlist with sign-off's parasitics and on the Liberty view, setup at
 slow and hold at fast. The worst setup and hold of every session were the same with the file and without
 it, and the bounds file without its reset lines was refused as a planted fault.
 
@@ -273,16 +275,16 @@ it, and the bounds file without its reset lines was refused as a planted fault.
 Bound                                   Netlist (ps)  View, without    View, with
                                                       the file (ps)    the file (ps)
 ======================================  ============  ===============  ===============
-handshake ``clk`` to ``ctl_clk``        +680.3        no arc           no arc
-handshake ``ctl_clk`` to ``clk``        +184.7        no arc           no arc
-``rst_n``                               +770.1        untimed          +1,206.5
-``ctl_rst_n``                           +833.5        untimed          +887.2
-``scan_en`` into ``clk``, hold          +22.8         +97.6            +97.6
-``scan_en`` into ``ctl_clk``, hold      cut           +180.2           cut
+handshake ``clk`` to ``ctl_clk``        +675.1        no arc           no arc
+handshake ``ctl_clk`` to ``clk``        +219.4        no arc           no arc
+``rst_n``                               +760.0        untimed          +1,150.5
+``ctl_rst_n``                           +744.5        untimed          +813.1
+``scan_en`` into ``clk``, hold          +28.0         +101.1           +101.1
+``scan_en`` into ``ctl_clk``, hold      cut           +358.6           cut
 ======================================  ============  ===============  ===============
 
 The arc of ``scan_en`` into ``ctl_clk`` is not tight on this layout. The view reads the resets with up to
-436 ps more slack than the netlist and the hold of ``scan_en`` into ``clk`` with 75 ps more. Its arcs hold
+391 ps more slack than the netlist and the hold of ``scan_en`` into ``clk`` with 73 ps more. Its arcs hold
 the top's clock tree as one insertion delay, and its port delays count from its clock pins rather than
 from the reference register, so its figures at the pins are not sign-off's. An integrator should compare
 against the netlist's figures, which are the ones that sign-off's constraints give.
@@ -478,9 +480,11 @@ top.
 Figures
 -------
 
-The full sign-off of the top at release 1.1, run top-c3 of commit b2dda9a (``runs/release_1_1.rst``), reads
-setup +40.5 ps and hold +6.7 ps on the slice's views, static IR drop 0.786% (VDD) and 0.749% (VSS), power
-306.3 mW, and flat timing of both levels +21.2 ps (SS) and +4.2 ps (FF). Release 1.0 (run top-c1 of commit
+The full sign-off of the top at release 1.2, run top-c12 of commit 8f0479c (``runs/release_1_2.rst``), reads
+setup +95.3 ps and hold +6.9 ps on the slice's views, static IR drop 0.789% (VDD) and 0.752% (VSS), power
+307.8 mW, and flat timing of both levels +19.3 ps (SS) and +5.9 ps (FF). Release 1.1 (run top-c3 of commit b2dda9a) read
+setup +40.5 ps and hold +6.7 ps, static IR drop 0.786% and 0.749%, power 306.3 mW, and flat timing +21.2
+ps (SS) and +4.2 ps (FF). Release 1.0 (run top-c1 of commit
 6efaae6) read +42.4 ps, +7.7 ps, 1.396% and 1.330%, 542.1 mW, +15.0 ps and +6.3 ps. The top's M7 straps
 stand at 5.4 um, and the slice is fed at every crossing of them with its M6 straps. The table below is of the
 earlier run top-r6 (commit 5abee73) and is kept for comparison.

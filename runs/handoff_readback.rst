@@ -1,9 +1,9 @@
 .. Written by scripts/handoff_record.py (make handoff-readback) from build/handoff/readback.
 
-Hand-off read-back, run handoff-r4
+Hand-off read-back, run handoff-r6
 ==================================
 
-Run handoff-r4 was made from commit b2dda9a, with changes to documents only in the working tree. It read the hand-off views of both
+Run handoff-r6 was made from commit 8f0479c. The working tree was clean. It read the hand-off views of both
 levels from ``build/handoff`` as an integrator reads them, in a fresh OpenROAD session for each level and
 corner. Each session read the technology and cell LEF, the Liberty of its corner, the level's final netlist,
 its SPEF and its functional SDC. The top was read with the slice's hand-off LEF and Liberty in place of the
@@ -30,37 +30,37 @@ sign-off's, and the endpoint is that of the read-back on the hand-off SPEF.
    * - ``srch_slice``
      - slow
      - setup
-     - +8.6
-     - +9.9
-     - +9.6
-     - -1.0
-     - ``u_ctrl.word[0]$_DFF_P_/D``
+     - +12.6
+     - +13.5
+     - +13.2
+     - -0.6
+     - ``u_ctrl.word[47]$_DFF_P_/D``
    * - ``srch_slice``
      - fast
      - hold
-     - +4.2
-     - +3.6
-     - +3.6
-     - +0.6
-     - ``u_detect.link_data[33]$_DFFE_PP_/SI``
+     - +7.0
+     - +5.9
+     - +4.3
+     - +2.7
+     - ``u_ctrl.word[31]$_DFF_P_/D``
    * - ``srch_top``
      - slow
      - setup
-     - +34.6
-     - +40.5
-     - +40.5
-     - -5.9
-     - ``u_norm.g_step[7].g_radix4.g_carry.remainder[27]$_DFF_P_/D``
+     - +89.1
+     - +95.2
+     - +95.3
+     - -6.2
+     - ``u_norm.g_step[10].digits[0]$_DFF_P_/D``
    * - ``srch_top``
      - fast
      - hold
-     - +6.5
-     - +6.7
-     - +6.7
-     - -0.2
-     - ``u_ctl_cdc.held_write_data[29]$_DFFE_PP_/D``
+     - +5.9
+     - +6.9
+     - +6.9
+     - -1.0
+     - ``u_rank.g_entry[15].stored[48]$_DFF_P_/SI``
 
-The largest difference is 5.9 ps. The views cannot match sign-off to the picosecond, for
+The largest difference is 6.2 ps. The views cannot match sign-off to the picosecond, for
 reasons that they carry by design:
 
 - The SPEF is the flow's extraction of the final database with the kit's rules. Sign-off extracts the
@@ -102,39 +102,39 @@ pins, because the reference register lies inside the view.
    * - netlist, hand-off SPEF
      - slow
      - setup
-     - +34.6
-     - +34.6
-     - ``u_norm.g_step[7].g_radix4.g_carry.remainder[27]$_DFF_P_/D``
+     - +89.1
+     - +89.1
+     - ``u_norm.g_step[10].digits[0]$_DFF_P_/D``
    * - netlist, sign-off parasitics
      - slow
      - setup
-     - +40.5
-     - +40.5
-     - ``u_norm.g_step[7].g_radix4.g_carry.remainder[27]$_DFF_P_/D``
+     - +95.2
+     - +95.2
+     - ``u_norm.g_step[10].digits[0]$_DFF_P_/D``
    * - Liberty and LEF
      - slow
      - setup
-     - +151.0
-     - +151.0
-     - ``scan_out[34]``
+     - +206.6
+     - +206.6
+     - ``cand_valid``
    * - netlist, hand-off SPEF
      - fast
      - hold
-     - +6.5
-     - +6.5
-     - ``u_ctl_cdc.held_write_data[29]$_DFFE_PP_/D``
+     - +5.9
+     - +5.9
+     - ``u_rank.g_entry[15].stored[48]$_DFF_P_/SI``
    * - netlist, sign-off parasitics
      - fast
      - hold
-     - +6.7
-     - +6.7
-     - ``u_ctl_cdc.held_write_data[29]$_DFFE_PP_/D``
+     - +6.9
+     - +6.9
+     - ``u_links.g_link[1].ready$_DFF_P_/SI``
    * - Liberty and LEF
      - fast
      - hold
-     - +13.7
-     - +13.7
-     - ``u_srch_top/ctl_wdata[29]``
+     - +16.4
+     - +16.4
+     - ``u_srch_top/ctl_wdata[25]``
 
 Each bound's worst slack follows, setup at slow and hold at fast. A cut bound must leave no path once the
 file is read, and every other bound must time a path in the netlist, and in the view wherever the view has
@@ -151,43 +151,43 @@ an arc for it. The register port's crossing lies inside the view, which has no a
      - Liberty, with bounds (ps)
    * - register port, ``clk`` to ``ctl_clk``
      - setup (max delay)
-     - +678.8
-     - +680.3
+     - +671.1
+     - +675.1
      - no path
      - no path
    * - register port, ``ctl_clk`` to ``clk``
      - setup (max delay)
-     - +172.0
-     - +184.7
+     - +216.4
+     - +219.4
      - no path
      - no path
    * - ``rst_n``
      - setup (max delay)
-     - +768.1
-     - +770.1
+     - +753.2
+     - +760.0
      - no path
-     - +1,206.5
+     - +1,150.5
    * - ``ctl_rst_n``
      - setup (max delay)
-     - +831.2
-     - +833.5
+     - +743.5
+     - +744.5
      - no path
-     - +887.2
+     - +813.1
    * - ``scan_en`` into ``clk``
      - hold
-     - +24.4
-     - +22.8
-     - +97.6
-     - +97.6
+     - +30.5
+     - +28.0
+     - +101.1
+     - +101.1
    * - ``scan_en`` into ``ctl_clk``
      - hold (cut)
      - no path
      - no path
-     - +180.2
+     - +358.6
      - no path
 
 Without the file the view leaves ``rst_n`` and ``ctl_rst_n`` untimed. It times the arc of ``scan_en`` into
-``ctl_clk`` as an ordinary crossing, which sign-off cuts, at +180.2 ps. Where the view and the netlist
+``ctl_clk`` as an ordinary crossing, which sign-off cuts, at +358.6 ps. Where the view and the netlist
 differ on a bound, the view's arc holds the top's clock tree as one insertion delay, and the view counts
 port delays from its clock pin, while a reset bound ignores clock latency. The netlist's figures are the
 ones that sign-off's constraints give.
@@ -209,7 +209,7 @@ Views
    * - ``srch_slice``
      - GDS
      - ``srch_slice.gds``
-     - 45,713,240
+     - 45,947,626
    * - ``srch_slice``
      - LEF abstract
      - ``srch_slice.lef``
@@ -217,23 +217,23 @@ Views
    * - ``srch_slice``
      - Liberty, slow
      - ``srch_slice_slow.lib``
-     - 1,529,466
+     - 1,538,021
    * - ``srch_slice``
      - Liberty, typical
      - ``srch_slice_typical.lib``
-     - 1,531,212
+     - 1,542,093
    * - ``srch_slice``
      - Liberty, fast
      - ``srch_slice_fast.lib``
-     - 1,488,060
+     - 1,518,630
    * - ``srch_slice``
      - netlist
      - ``srch_slice.v``
-     - 3,594,886
+     - 3,706,046
    * - ``srch_slice``
      - SPEF, nominal RC
      - ``srch_slice_nominal.spef``
-     - 47,802,514
+     - 47,481,756
    * - ``srch_slice``
      - SDC, func
      - ``srch_slice_func.sdc``
@@ -249,7 +249,7 @@ Views
    * - ``srch_top``
      - GDS
      - ``srch_top.gds``
-     - 95,434,990
+     - 96,960,624
    * - ``srch_top``
      - LEF abstract
      - ``srch_top.lef``
@@ -257,31 +257,31 @@ Views
    * - ``srch_top``
      - Liberty, slow
      - ``srch_top_slow.lib``
-     - 632,124
+     - 649,216
    * - ``srch_top``
      - Liberty, typical
      - ``srch_top_typical.lib``
-     - 620,496
+     - 621,340
    * - ``srch_top``
      - Liberty, fast
      - ``srch_top_fast.lib``
-     - 609,508
+     - 605,396
    * - ``srch_top``
      - netlist
      - ``srch_top.v``
-     - 3,092,899
+     - 3,196,960
    * - ``srch_top``
      - SPEF, nominal RC
      - ``srch_top_nominal.spef``
-     - 33,591,271
+     - 33,742,608
    * - ``srch_top``
      - SDC, func
      - ``srch_top_func.sdc``
-     - 126,095
+     - 124,973
    * - ``srch_top``
      - SDC, shift
      - ``srch_top_shift.sdc``
-     - 124,900
+     - 123,778
    * - ``srch_top``
      - SDC, crossing bounds
      - ``srch_top_bounds.sdc``
