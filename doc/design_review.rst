@@ -334,8 +334,9 @@ alone. The plan for them was reviewed before the flow hook was written. The IDs 
      - Channel groups (ties, two ``BUFx4``, two ``INVx2``, ``NAND2x1``, ``NOR2x1``) at every slice's clock
        and scan pins and at the trunk's places, filled so that no two along a channel are over 68 um
        apart, with a 40 um rule of their own.
-     - floorplan check ``spares`` on the top, by region: band 16.3 um, channels 9.8 um (placed) and
-       30.1 um (routed); the fault ``channel_spare_group_removed`` fails it at 54.9 um
+     - floorplan check ``spares`` on the top, by region: band 16.3 um, channels 9.8 um (placed database)
+       and 21.7 um (the same check on the final DEF of release 1.2); the fault
+       ``channel_spare_group_removed`` fails it at 54.9 um
    * - Q3
      - An exemption of ``spare_*`` flops by name lets a later change that uses a spare flop leave it off
        every chain, and neither the chain check nor the shift simulation would see it.

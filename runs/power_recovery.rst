@@ -205,11 +205,11 @@ The search figure
 -----------------
 
 The power run's workload is the ``workload`` run of the locked bench. It has four SSB periods of 128
-positions with the strobes one window apart, so 512 of its 757 samples (68%) are in the window. A search
-is mostly out of the window. The search takes an SSB period of 20 ms, which is 153,600 samples at 7.68 Msps, and a
-window of 1,024 positions. The interface note allows 1 to 1,024 positions in ``WIN_LEN_M1`` (FOLIGNO-SRCH
-interface, section "Register port"), and 1,024 is both the reset value and the largest window, which gives
-the highest in-window share that a search can have.
+positions with the strobes one window apart, so 512 of its 757 samples (68%) are in the window. A search is
+mostly out of the window. The search takes an SSB period of 20 ms, which is 153,600 samples at 7.68 Msps,
+and a window of 1,024 positions. The interface note allows 1 to 1,024 positions in ``WIN_LEN_M1``
+(FOLIGNO-SRCH interface, section "Register port"), and 1,024 is both the reset value and the largest window,
+which gives the highest in-window share that a search can have.
 
 The whole-run figure is kept as an upper bound. The search figure is built from the power of two stretches
 of ``workload``:
@@ -230,11 +230,11 @@ The search figure weights the two by their share of an SSB period: 1,024 / 153,6
 window and 0.993333 out of it. A search thus gives 62.12 mW a slice and 499.5 mW over the hierarchy,
 against 67.45 and 542.1 mW over the workload.
 
-The search figure uses the in-window power of a 128-position window for a window of 1,024 positions. For release 1.0 this
-holds, because every SRAM clock runs in every cycle and each slot accesses two accumulator banks whichever
-banks hold the position. The readout and the configuration loads are left out of the search. The workload's
-readout and list phases take 0.77 us (100,414 to 101,188 ns). Eight times that for 1,024 positions, once per
-search, adds less than 0.01 mW a slice averaged over one period.
+The search figure uses the in-window power of a 128-position window for a window of 1,024 positions. For
+release 1.0 this holds, because every SRAM clock runs in every cycle and each slot accesses two accumulator
+banks whichever banks hold the position. The readout and the configuration loads are left out of the search.
+The workload's readout and list phases take 0.77 us (100,414 to 101,188 ns). Eight times that for 1,024
+positions, once per search, adds less than 0.01 mW a slice averaged over one period.
 
 Running the windows
 -------------------
@@ -403,6 +403,28 @@ sum      1.615% VDD, 1.582% VSS  0.991% VDD, 0.940% VSS
 =======  ======================  ======================
 
 Timing moves that the gates caused, and their fixes, are recorded in ``release_1_1.rst``.
+
+Release 1.2: spare cells
+------------------------
+
+Release 1.2 adds spare cells at both levels (``release_1_2.rst``). Their inputs are tied, so only the
+spare flops' clock pins switch, since the flops are sinks of the clock tree. The power check of the
+recording runs slice-s12c and top-s12d gives, over the whole workload at TT (``make power-classes`` and
+``scripts/power_record.py`` with ``--whole-only``):
+
+=====================================  ==============  ==============  ==============
+Figure                                 1.1             1.2             of it spares
+=====================================  ==============  ==============  ==============
+slice, whole workload                  37.96 mW        38.13 mW        0.16 mW
+top's own cells                        2.58 mW         2.78 mW         0.09 mW
+hierarchy, whole workload              306.26 mW       307.80 mW       1.33 mW
+=====================================  ==============  ==============  ==============
+
+The top's own figure is the hierarchy's less eight slices. The spares' leakage is 0.00014 mW a slice and
+0.00011 mW at the top; the rest is the spare flops' clock pins. Beside the spares, the slice's tree of 231
+buffers (256 in 1.1) and the top's new layout move the figures. The search figure was not measured again for
+1.2. The static IR drop of 1.2 is 0.145% VDD and 0.241% VSS at the slice and 0.789% VDD and 0.752% VSS at
+the top (slice-c12, top-c12), summed 0.934% and 0.993% (``make ir-sum`` in signoff-c12).
 
 Runs
 ----
