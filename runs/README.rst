@@ -979,6 +979,215 @@ something.
      - 0
      - 18,015
      - ``release_1_1.rst``
+   * - slice-sp1
+     - f7a0d49
+     - slice
+     - sign-off --only slack, electrical, clocks: spares in, before the tree fix
+     - +9.2 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - -
+     - -
+     - 25,253
+     - ``release_1_2.rst``
+   * - top-sp1
+     - f7a0d49
+     - top
+     - sign-off --only slack, electrical, clocks: spares in, before the tree fix
+     - +68.1 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - -
+     - -
+     - -
+     - ``release_1_2.rst``
+   * - slice-s12a
+     - 2765ad2
+     - slice
+     - sign-off (full): FAIL on record and on one fault (scan inputs swapped), since fixed
+     - +8.3 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 0
+     - 25,253
+     - ``release_1_2.rst``
+   * - top-s12a
+     - 2765ad2
+     - top
+     - sign-off (full), stopped after its mutants once the SRAM clock aim changed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_1_2.rst``
+   * - slice-lead50
+     - 704790c (working tree before it)
+     - slice
+     - sign-off --only slack, clocks, electrical: SRAM clock aim 50 ps
+     - +13.2 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - -
+     - -
+     - 25,253
+     - ``release_1_2.rst``
+   * - top-pad25
+     - 704790c, candidate padding 25 ps in the working tree
+     - top
+     - sign-off --only slack: trial padding, not kept
+     - +40.5 (sign-off)
+     - 0
+     - +3.2 (sign-off)
+     - -
+     - -
+     - -
+     - ``release_1_2.rst``
+   * - slice-s12b
+     - 704790c
+     - slice
+     - sign-off (full) --record: SIGNOFF PASS
+     - +13.2 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0
+     - 25,253
+     - ``release_1_2.rst``
+   * - top-s12b
+     - 704790c
+     - top
+     - sign-off (full) --record, cut off with the machine after its mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_1_2.rst``
+   * - slice-s12c
+     - c5d7c53 (layouts of 704790c, bit for bit)
+     - slice
+     - sign-off (full) --record: SIGNOFF PASS
+     - +13.2 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0
+     - 25,253
+     - ``release_1_2.rst``
+   * - top-s12c
+     - c5d7c53 (layouts of 704790c, bit for bit)
+     - top
+     - sign-off (full) --record: FAIL on levels, since it ran beside the slice's run
+     - +95.3 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 18,018
+     - ``release_1_2.rst``
+   * - top-s12d
+     - ae1a8cd (same layouts)
+     - top
+     - sign-off --only power, levels --record: 307.80 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 18,018
+     - ``release_1_2.rst``
+   * - flat-b2
+     - 45fb14b (same layouts)
+     - both
+     - bus report, and a scratch flat hold of ``cand_*`` at FF (+28.8)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``doc/generated``
+   * - signoff-c12: slice-c12
+     - 8f0479c (clean checkout, make signoff)
+     - slice
+     - sign-off (full): SIGNOFF PASS, 30 checks
+     - +13.2 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0
+     - 25,253
+     - ``release_1_2.rst``
+   * - signoff-c12: top-c12
+     - 8f0479c (clean checkout, make signoff)
+     - top
+     - sign-off (full): SIGNOFF PASS, 31 checks; every project check passed; make exit status 0 in 3,578 s
+     - +95.3 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 18,018
+     - ``release_1_2.rst``
+   * - slice-rel12
+     - 8f0479c
+     - slice
+     - sign-off --release: SIGNOFF PASS (2,080 s)
+     - +13.2 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0
+     - 25,253
+     - ``release_1_2.rst``
+   * - top-rel12
+     - 8f0479c
+     - top
+     - sign-off --release: SIGNOFF PASS (2,865 s)
+     - +95.3 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 18,018
+     - ``release_1_2.rst``
+   * - rebuild-11
+     - b2dda9a (clean checkout)
+     - both
+     - ``make top-final``: cell area and wire length of both levels equal release 1.1's record
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``README.rst``
+   * - rebuild-10b
+     - 6efaae6 (clean checkout)
+     - both
+     - ``make top-final``: cell area and wire length of both levels equal release 1.0's record
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``README.rst``
+   * - handoff-r6
+     - 8f0479c (clean checkout)
+     - both
+     - hand-off views of release 1.2 read back, with the crossing bounds
+     - +12.6 slice, +89.1 top
+     - -
+     - +7.0 slice, +5.9 top
+     - -
+     - -
+     - -
+     - ``handoff_readback.rst``
 
 (1) All of it on the feedthrough outputs, from the layout tool's reading of output-delay reference pins;
 every feedthrough is within its 110 ps budget pin to pin (87.9 ps at most).
