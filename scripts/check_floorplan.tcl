@@ -701,15 +701,17 @@ check::run {
   # Each chain is traced from its scan input port through the netlist. Every
   # flop must be a scan flop on exactly one chain, but the synchronizers' own,
   # and no synchronizer's first stage may be on a chain. A scan flop whose D,
-  # SI and SE are all tied low (a spare) holds no state and may stay off the
-  # chains. This is judged by its connections, so that a spare put to use
-  # must join a chain.
+  # SI and SE are all tied low (an unused spare) holds no state and may stay
+  # off the chains. This is judged by its connections, so that a spare put to
+  # use must join a chain, with its SE on scan_en like any other flop.
   if {[check::wanted chains]} {
     set expected_chains [check::input CHECK_CHAINS]
     set synchronizers [synchronizer_instances [check::input_file CHECK_RTL_LIST]]
     set faults {}
     set on_chain {}
     set chain_sizes {}
+    set preceding {}
+    set following {}
     for {set chain 0} {$chain < $expected_chains} {incr chain} {
       set port [$block findBTerm scan_in\[$chain\]]
       if {$port eq "NULL"} {
@@ -720,6 +722,7 @@ check::run {
       set flops 0
       set slices_passed {}
       set ended ""
+      set last [list "" scan_in\[$chain\]]
       for {set step 0} {$step < 1000000} {incr step} {
         set next [chain_successors $net]
         if {[llength $next] != 1} {
@@ -729,6 +732,7 @@ check::run {
         lassign [lindex $next 0] kind object index
         if {$kind eq "port"} {
           set ended $object
+          dict set following [lindex $last 0] $object
           break
         }
         set key [list $object $index]
@@ -737,6 +741,12 @@ check::run {
           break
         }
         dict set on_chain $key $chain
+
+        # Chain neighbours
+        set label [check::plain [$object getName]][expr {$kind eq "block" ? ":$index" : ""}]
+        dict set preceding $key [lindex $last 1]
+        dict set following [lindex $last 0] $label
+        set last [list $key $label]
         switch $kind {
           flop {
             incr flops
@@ -777,6 +787,7 @@ check::run {
     set plain_synchronizer 0
     set exempt 0
     set total 0
+    set stitched {}
     foreach inst $cells {
       set master [$inst getMaster]
       if {![check::is_flop $master]} {
@@ -812,24 +823,41 @@ check::run {
       if {![check::is_scan_flop $master]} {
         lappend faults "$name is a plain flop ([$master getName])"
       } elseif {![dict exists $on_chain [list $inst {}]]} {
-        set tied 1
+        set live {}
         foreach pin {D SI SE} {
           set iterm [$inst findITerm $pin]
           if {$iterm eq "NULL" || ![tied_low [$iterm getNet]]} {
-            set tied 0
+            lappend live $pin
           }
         }
-        if {$tied} {
+        if {[llength $live] == 0} {
           incr exempt
+        } elseif {[string match spare_* $name]} {
+          lappend faults "used spare flop $name is on no chain ([join $live {, }] not tied low)"
         } else {
           lappend faults "$name is on no chain"
         }
-      } elseif {[driving_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
-        lappend faults "$name has its scan enable from elsewhere than scan_en"
+      } else {
+        set key [list $inst {}]
+        set chain [dict get $on_chain $key]
+        set enable [[$inst findITerm SE] getNet]
+        if {[tied_low $enable]} {
+          lappend faults "$name is on chain $chain with its SE tied low"
+        } elseif {[driving_port $enable] ne "scan_en"} {
+          lappend faults "$name has its scan enable from elsewhere than scan_en"
+        }
+        if {[string match spare_* $name]} {
+          set next [expr {[dict exists $following $key] ? [dict get $following $key] : "nothing"}]
+          lappend stitched "$name on chain $chain, after [dict get $preceding $key] and before $next"
+        }
       }
     }
-    check::result chains [expr {$total > 0 && [llength $faults] == 0}] \
-      "[llength $chain_sizes] of $expected_chains chains with [join $chain_sizes {, }] flops, $total flops of which $plain_synchronizer plain in synchronizers and $exempt tied off the chains[check::listing $faults]"
+    set text "[llength $chain_sizes] of $expected_chains chains with [join $chain_sizes {, }] flops, $total flops of which\
+      $plain_synchronizer plain in synchronizers and $exempt tied off the chains, spare flops on chains: [llength $stitched]"
+    foreach line $stitched {
+      append text "\n  $line"
+    }
+    check::result chains [expr {$total > 0 && [llength $faults] == 0}] "$text[check::listing $faults]"
   }
 
   # SCAN FLOPS AND CLOCK GATES
@@ -877,6 +905,12 @@ check::run {
   # Spares are named spare_GROUP_ROLE_INDEX. A group xNNyNN is a full group,
   # or a doubled one with two of each, and a group chN_NN or cc_NN is a
   # channel group. Full groups are counted with the doubled ones.
+  # A spare is used once an input other than a flop's clock is on a net other
+  # than its group's tie net, or an output drives a load. Used cells still
+  # belong to their group for the contents, the group counts, the distances
+  # and the gates near the registers, since a metal-only change moves no cell.
+  # The tie rules judge the unused cells. CHECK_SPARE_USED gives the number of
+  # used cells (none when unset), so that a spare joined by accident fails.
   if {[check::wanted spares]} {
     set reach [ord::microns_to_dbu [check::input CHECK_SPARE_REACH]]
     set channel_reach [ord::microns_to_dbu [check::input CHECK_SPARE_CHANNEL_REACH]]
@@ -942,7 +976,11 @@ check::run {
     set gates {}
     set by_cell {}
     set area 0.0
-    set counts {loose 0 blocked 0 untied 0 clock 0 loaded 0}
+    set counts {loose 0 blocked 0 open 0 clock 0}
+    set used {}
+    set used_by_cell {}
+    set used_by_group {}
+    set used_insts {}
     set tie_nets 0
     set fanout 0
     set fanout_group ""
@@ -1064,27 +1102,50 @@ check::run {
         set inst [lindex $member 0]
         set role [lindex $member 1]
         set name [check::plain [$inst getName]]
+        set master [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] ""]
+        set joined {}
+        set live 0
         foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+            continue
+          }
           set pin [[$iterm getMTerm] getName]
           set net [$iterm getNet]
+          lappend joined "$pin [expr {$net eq "NULL" ? "open" : [check::plain [$net getName]]}]"
           if {[$iterm isOutputSignal]} {
             if {$iterm ne $tie_pin && ![unloaded $net $iterm]} {
-              dict incr counts loaded
-              lappend faults "$name/$pin drives [check::plain [$net getName]]"
+              set live 1
             }
-          } elseif {![$iterm isInputSignal]} {
-            continue
           } elseif {$role eq "flop" && $pin eq "CLK"} {
             if {$net eq "NULL" || ([llength [$net getBTerms]] == 0 && [$net getFirstOutput] eq "NULL")} {
               dict incr counts clock
               lappend faults "$name/CLK is on no driven net"
             }
-          } elseif {$net eq "NULL" || $net ne $tie_net} {
-            dict incr counts untied
-            lappend faults "$name/$pin is on [expr {$net eq "NULL" ? "no net" : [check::plain [$net getName]]}], not the tie net of group $group"
+          } elseif {$net eq "NULL"} {
+            dict incr counts open
+            lappend faults "$name/$pin is on no net"
+          } elseif {$net ne $tie_net} {
+            set live 1
           }
         }
+        if {$live} {
+          lappend used "$name ($master): [join $joined {, }]"
+          dict incr used_by_cell $master
+          dict incr used_by_group $group
+          dict set used_insts $inst 1
+        }
       }
+    }
+    set expected_used 0
+    if {[info exists ::env(CHECK_SPARE_USED)] && $::env(CHECK_SPARE_USED) ne ""} {
+      set expected_used $::env(CHECK_SPARE_USED)
+    }
+    if {![string is integer -strict $expected_used] || $expected_used < 0} {
+      error "CHECK_SPARE_USED is '$expected_used', not a count of cells"
+    }
+    if {[llength $used] != $expected_used} {
+      lappend faults "[llength $used] [expr {[llength $used] == 1 ? "spare cell is" : "spare cells are"}] used,\
+        CHECK_SPARE_USED gives $expected_used"
     }
 
     # Expected counts
@@ -1174,6 +1235,7 @@ check::run {
       }
     }
     set close 0
+    set close_used 0
     if {[llength $registers] == 0} {
       lappend faults "no register matches $near"
       set registers {0 0 0 0 0}
@@ -1182,6 +1244,9 @@ check::run {
         lassign [centre $inst] x y
         if {[lindex [nearest_box $x $y [list [lrange $registers 0 3]]] 0] <= $reach} {
           incr close
+          if {[dict exists $used_insts $inst]} {
+            incr close_used
+          }
         }
       }
     }
@@ -1191,6 +1256,14 @@ check::run {
 
     # Report
     set cell_counts [lmap {name count} [lsort -stride 2 -index 0 $by_cell] {format "%s %d" $name $count}]
+    set unused_counts {}
+    foreach {name count} [lsort -stride 2 -index 0 $by_cell] {
+      set taken [expr {[dict exists $used_by_cell $name] ? [dict get $used_by_cell $name] : 0}]
+      lappend unused_counts "$name [expr {$count - $taken}]"
+    }
+    set used_counts [lmap {name count} [lsort -stride 2 -index 0 $used_by_cell] {format "%s %d" $name $count}]
+    set used_groups [lmap {name count} [lsort -stride 2 -index 0 $used_by_group] \
+      {format "%s (%d of its %d)" $name $count [llength [dict get $members $name]]}]
     set text "[dict size $members] groups ([dict get $tally full] full, [dict get $tally doubled] doubled,\
       [dict get $tally channel] channel), [dict size $spares] cells ([dict get $kind_cells full] in full,\
       [dict get $kind_cells doubled] in doubled, [dict get $kind_cells channel] in channel groups),\
@@ -1198,15 +1271,27 @@ check::run {
     append text "\n  expected: [check::input CHECK_SPARE_GROUPS] full groups of which at least [check::input CHECK_SPARE_DOUBLED] doubled,\
       [check::input CHECK_SPARE_CHANNEL_GROUPS] channel groups"
     append text "\n  cells: [join $cell_counts {, }]"
+    append text "\n  used: [llength $used] of [dict size $spares] cells, $expected_used expected"
+    if {[llength $used] > 0} {
+      append text ", in [expr {[llength $used_groups] == 1 ? "group" : "groups"}] [join $used_groups {, }]"
+      append text "\n  used cells: [join $used_counts {, }]"
+    }
+    append text "\n  unused: [expr {[dict size $spares] - [llength $used]}] cells, [join $unused_counts {, }]"
+    append text "\n  used cells count in the contents, group counts, distances and gates near the registers,\
+      and the tie rules judge the unused cells alone"
     foreach report $reports {
       append text "\n  $report"
     }
     append text "\n  ties: $tie_nets nets, largest fan-out $fanout (group $fanout_group)"
-    append text "\n  not fixed [dict get $counts loose], over a keep-out [dict get $counts blocked], inputs not tied\
-      [dict get $counts untied], flop clocks open [dict get $counts clock], outputs loaded [dict get $counts loaded]"
+    append text "\n  not fixed [dict get $counts loose], over a keep-out [dict get $counts blocked], inputs open\
+      [dict get $counts open], flop clocks open [dict get $counts clock]"
     lassign $registers x1 y1 x2 y2 number
     append text "\n  $close spare gates within [check::um $reach] um of the $number registers of $near\
-      (a box of [check::um [expr {$x2 - $x1}]] x [check::um [expr {$y2 - $y1}]] um), at least $near_gates"
+      (a box of [check::um [expr {$x2 - $x1}]] x [check::um [expr {$y2 - $y1}]] um), at least $near_gates,\
+      $close_used of them used"
+    foreach line $used {
+      append text "\n  used $line"
+    }
     check::result spares [expr {[dict size $spares] > 0 && [llength $faults] == 0}] "$text[check::listing $faults]"
   }
 

@@ -15,6 +15,70 @@ proc replace_once {pattern replacement} {
   }
 }
 
+# NETS SECTION OF A DEF
+proc quote {name} {
+  regsub -all {[][\\$.^*+?(){}|]} $name {\\&}
+}
+
+proc nets_start {} {
+  set at [string first "\nNETS " $::text]
+  if {$at < 0} {
+    puts stderr "damage $::kind: no NETS section in $::file"
+    exit 1
+  }
+  return $at
+}
+
+# The net that holds a pin, and the text of its pin list.
+proc pin_net {inst pin} {
+  set at [string first "( $inst $pin )" $::text [nets_start]]
+  if {$at < 0} {
+    puts stderr "damage $::kind: $inst $pin is on no net in $::file"
+    exit 1
+  }
+  set start $at
+  while {![regexp {^\n\s*- (\S+) } [string range $::text $start $at] -> net]} {
+    set start [string last "\n" $::text [expr {$start - 1}]]
+    if {$start < 0} {
+      puts stderr "damage $::kind: cannot find the net of $inst $pin in $::file"
+      exit 1
+    }
+  }
+  regexp -start $start {\n\s*- \S+ ([^+;]*)} $::text -> pins
+  list $net $pins
+}
+
+proc move_pin {inst pin net} {
+  set token "( $inst $pin )"
+  set at [string first $token $::text [nets_start]]
+  if {$at < 0} {
+    puts stderr "damage $::kind: $inst $pin is on no net in $::file"
+    exit 1
+  }
+  set end [expr {$at + [string length $token] - 1}]
+  if {[string index $::text $end+1] eq " "} {
+    incr end
+  }
+  set ::text [string replace $::text $at $end]
+  if {![regexp -indices -start [nets_start] "\n\\s*- [quote $net] " $::text found]} {
+    puts stderr "damage $::kind: no net $net in $::file"
+    exit 1
+  }
+  set ::text [string replace $::text [lindex $found 1] [lindex $found 1] " $token "]
+}
+
+# The first spare flop whose SI has left its group's tie net, and its group.
+proc stitched_spare_flop {} {
+  set pattern {\( (spare_(x[0-9]{2}y[0-9]{2}|ch[0-9]+_[0-9]{2}|cc_[0-9]{2})_flop_[0-9]+) SI \)}
+  foreach {match flop group} [regexp -all -inline -start [nets_start] $pattern $::text] {
+    if {[lindex [pin_net $flop SI] 0] ne "spare_${group}_tielo"} {
+      return [list $flop $group]
+    }
+  }
+  puts stderr "damage $::kind: no spare flop on a chain in $::file"
+  exit 1
+}
+
 switch $kind {
   flip-sram {
     # A window SRAM turned about its own axis, so its pins face the die edge.
@@ -101,6 +165,26 @@ switch $kind {
       exit 1
     }
     set text [string replace $text [lindex $output 1] [lindex $output 1] ") ( $flop D )"]
+  }
+  unstitch-spare-flop {
+    # A spare flop put on a chain taken off it again, its D left live: the next
+    # flop's SI goes back to the net of the spare's SI, and the spare's SI and
+    # SE to its group's tie net.
+    lassign [stitched_spare_flop] flop group
+    set chain_net [lindex [pin_net $flop SI] 0]
+    lassign [pin_net $flop QN] output pins
+    if {![regexp {\( (\S+) SI \)} $pins -> next]} {
+      puts stderr "damage $kind: $flop QN drives no scan input on $output"
+      exit 1
+    }
+    move_pin $next SI $chain_net
+    move_pin $flop SI spare_${group}_tielo
+    move_pin $flop SE spare_${group}_tielo
+  }
+  tie-spare-flop-enable {
+    # The SE of a spare flop put on a chain moved to its group's tie net.
+    lassign [stitched_spare_flop] flop group
+    move_pin $flop SE spare_${group}_tielo
   }
   move-pin {
     # A broadcast output pin moved one track off its input's x.
