@@ -994,3 +994,145 @@ bus-report: flat-export
 	  BUS_PLAN_FRAGMENT=$(BUS_PLAN_FRAGMENT) BUS_BUDGET_FRAGMENT=$(BUS_BUDGET_FRAGMENT) \
 	  $(OPENROAD) -no_init -threads 1 -exit scripts/bus_report.tcl > $(BUS_OUT)/write.log 2>&1 || { tail -20 $(BUS_OUT)/write.log; exit 1; }
 	@grep '^bus report' $(BUS_OUT)/write.log
+
+# RELEASE 1.3 SOURCES
+# The status bit of release 1.3 is a patch on the base's RTL, testbench and cases, applied to a copy
+# in the build folder, so that rtl/, tb/ and tests/ stay those of release 1.2. Changed or new cases
+# in eco/cases replace or join the base's.
+ECO := $(BUILD)/srch_top_eco
+ECO_SRC := $(ECO)/src
+ECO_KEYS := $(ECO)/keys
+ECO_PATCHES := $(wildcard eco/*.patch)
+
+$(ECO_KEYS)/source.key: FORCE
+	$(call write_key,$@,$(ECO_PATCHES) $(wildcard eco/cases/*.case) rtl/*.sv rtl/*.f tb/*.sv tb/*.f \
+	  tests/cases/*.case tests/extra/*,)
+
+$(ECO_KEYS)/source.done: $(ECO_KEYS)/source.key
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb $(ECO_SRC)/
+	cp -r tests/cases tests/extra $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	$(if $(wildcard eco/cases/*.case),cp eco/cases/*.case $(ECO_SRC)/tests/cases/)
+	sed 's,^rtl/,$(ECO_SRC)/rtl/,' $(ECO_SRC)/rtl/top.f > $(ECO_SRC)/top.f
+	@sha256sum $$(find $(ECO_SRC) -type f | sort) > $@
+
+.PHONY: eco-source
+eco-source: $(ECO_KEYS)/source.done
+
+# RELEASE 1.3 SYNTHESIS
+# The patched RTL goes through the base's synthesis script and settings. Its netlist is the reference of
+# the ECO's equivalence proofs and never enters the layout.
+ECOSYN_RESULTS := $(ECO)/synthesis/results/asap7/srch_top/base
+ECOSYN_REPORTS := $(ECO)/synthesis/reports/asap7/srch_top/base
+ECOSYN_LOGS := $(ECO)/synthesis/logs/asap7/srch_top/base
+ECOSYN_VARS := $(ECO)/synthesis/objects/asap7/srch_top/base/vars.sh
+ECOSYN_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/srch_top/config.mk WORK_HOME=$(CURDIR)/$(ECO)/synthesis \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(LAYOUT_TOOL_VARS) RTL_FILE_LIST=$(CURDIR)/$(ECO_SRC)/top.f
+ECO_STAGES := $(CURDIR)/$(ECO)/stages
+
+$(ECO_KEYS)/synth.key: FORCE $(ECO_KEYS)/source.done $(SLICE_KEYS)/abstract.done
+	$(call write_key,$@,$(ECO_KEYS)/source.done $(SLICE_KEYS)/abstract.done constraints/srch_top.sdc tools/synth.tcl \
+	  flow/srch_top/config.mk,$(DONT_USE))
+
+$(ECO_KEYS)/synth.done: export SYNTH_STAGES_DIR = $(ECO_STAGES)
+$(ECO_KEYS)/synth.done: $(ECO_KEYS)/synth.key
+	$(call begin_stage,srch_top_eco,synth)
+	$(call synthesize,ECOSYN,srch_top)
+	@mkdir -p $(ECO)/synth
+	cp $(ECOSYN_RESULTS)/1_2_yosys.v $(ECO)/synth/srch_top.v
+	$(call end_stage,srch_top_eco,synth,$(ECOSYN_RESULTS)/1_2_yosys.v)
+
+.PHONY: eco-synth
+eco-synth: $(ECO_KEYS)/synth.done
+
+# RELEASE 1.3 LAYOUT
+# The edit runs on the base's final database and its own extraction, once for each mode so that the
+# new scan links' hold is known in both before the edit is written (the shift run writes it). The
+# edited nets are then routed in a scratch copy, spliced into the edited DEF and finished by the
+# stock flow's final report and stream, in a flow folder of the ECO's own.
+ECO_FLOW := $(ECO)/flow
+ECO_RESULTS := $(ECO_FLOW)/results/asap7/srch_top/base
+ECO_REPORTS := $(ECO_FLOW)/reports/asap7/srch_top/base
+ECO_LOGS := $(ECO_FLOW)/logs/asap7/srch_top/base
+ECO_VARS := $(ECO_FLOW)/objects/asap7/srch_top/base/vars.sh
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/srch_top/config.mk WORK_HOME=$(CURDIR)/$(ECO_FLOW) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(LAYOUT_TOOL_VARS)
+ECO_EDIT := $(ECO)/edit
+ECO_BOTTOM_LAYER := M2
+ECO_TOP_LAYER := M5
+ECO_SCRIPTS := flow/scripts/eco_query.tcl flow/scripts/eco_status_bit.tcl flow/scripts/eco_route.tcl \
+  flow/scripts/eco_splice.py flow/scripts/eco_load.tcl
+
+# $(1) mode, $(2) DEF to write or nothing, $(3) record
+define eco_edit
+. $(TOP_VARS) && FLOW_SCRIPTS=flow/scripts ECO_BASE_ODB=$(TOP_RESULTS)/6_final.odb ECO_HOLD_MODE=$(1) \
+  ECO_LIB_FILES="$$FAST_LIB_FILES" ECO_SDC=constraints/srch_top.sdc ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+  ECO_EDIT_DEF=$(2) ECO_EDIT_RECORD=$(3) $(LAYOUT_SCRIPT_CMD) flow/scripts/eco_status_bit.tcl \
+  > $(ECO_EDIT)/edit_$(1).log 2>&1 || { grep -h 'ECO STOP\|ERROR' $(ECO_EDIT)/edit_$(1).log; exit 1; }
+@grep -h '^eco:' $(ECO_EDIT)/edit_$(1).log
+endef
+
+$(ECO_KEYS)/edit.key: FORCE $(TOP_KEYS)/final.done
+	$(call write_key,$@,$(TOP_KEYS)/final.done $(ECO_SCRIPTS) constraints/srch_top.sdc,$(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER))
+
+$(ECO_KEYS)/edit.done: $(ECO_KEYS)/edit.key
+	$(call begin_stage,srch_top_eco,edit)
+	rm -rf $(ECO_EDIT)
+	mkdir -p $(ECO_EDIT)
+	$(call eco_edit,func,,$(ECO_EDIT)/edit_func.tsv)
+	$(call eco_edit,shift,$(ECO_EDIT)/edit.def,$(ECO_EDIT)/edit_shift.tsv)
+	{ cat $(ECO_EDIT)/edit_shift.tsv; grep '^hold' $(ECO_EDIT)/edit_func.tsv; } > $(ECO_EDIT)/edit.tsv
+	. $(TOP_VARS) && ECO_EDIT_DEF=$(ECO_EDIT)/edit.def ECO_EDIT_RECORD=$(ECO_EDIT)/edit.tsv \
+	  ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_ROUTE_DRC=$(ECO_EDIT)/route_drc.rpt \
+	  ECO_ROUTED_DEF=$(ECO_EDIT)/routed.def $(LAYOUT_SCRIPT_CMD) flow/scripts/eco_route.tcl \
+	  > $(ECO_EDIT)/route.log 2>&1 || { grep -h 'ECO ROUTE\|ERROR' $(ECO_EDIT)/route.log; exit 1; }
+	@grep -h '^eco route: [0-9]\|^Total wire length =' $(ECO_EDIT)/route.log
+	python3 flow/scripts/eco_splice.py --edit $(ECO_EDIT)/edit.def --routed $(ECO_EDIT)/routed.def \
+	  --record $(ECO_EDIT)/edit.tsv --out $(ECO_EDIT)/eco.def
+	$(call end_stage,srch_top_eco,edit,$(ECO_EDIT)/eco.def $(ECO_EDIT)/edit.tsv)
+
+# FINAL
+# The spliced DEF becomes the flow's filled database, so that the stock final report extracts and
+# writes the netlist and the stream finds its LEFs from the DEF's own folder.
+$(ECO_KEYS)/final.key: FORCE $(ECO_KEYS)/edit.done
+	@test -f $(SLICE_GDS) || { echo "$(SLICE_GDS) is missing"; exit 1; }
+	$(call write_key,$@,$(ECO_KEYS)/edit.done $(SLICE_GDS) flow/srch_top/config.mk flow/srch_top/final.mk \
+	  flow/scripts/top_layer_rc.tcl flow/scripts/top_picture.tcl,)
+
+$(ECO_KEYS)/final.done: $(ECO_KEYS)/final.key
+	$(call begin_stage,srch_top_eco,final)
+	$(ECO_ORFS) vars > /dev/null
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	. $(ECO_VARS) && ECO_DEF=$(ECO_EDIT)/eco.def ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	  $(LAYOUT_SCRIPT_CMD) flow/scripts/eco_load.tcl > $(ECO_LOGS)/eco_load.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/eco_load.log; exit 1; }
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	$(ECO_ORFS) do-6_final.sdc do-6_report
+	$(ECO_ORFS) do-gds
+	. $(ECO_VARS) && DEF_FILE=$(ECO_RESULTS)/6_final.def IMAGE_FILE=$(ECO_REPORTS)/6_final.png IMAGE_WIDTH=1200 \
+	  $(PICTURE_CMD) flow/scripts/top_picture.tcl > $(ECO_LOGS)/6_final_picture.log 2>&1
+	@mkdir -p $(ECO)/final
+	$(foreach suffix,odb def v sdc gds spef,cp $(ECO_RESULTS)/6_final.$(suffix) $(ECO)/final/srch_top_eco.$(suffix)$(newline))
+	$(call end_stage,srch_top_eco,final,$(addprefix $(ECO_RESULTS)/6_final,.def .v .sdc .gds))
+
+.PHONY: eco-edit eco-final
+eco-edit: $(ECO_KEYS)/edit.done
+eco-final: $(ECO_KEYS)/final.done
+
+# RELEASE 1.3 FLOORPLAN AND SCAN
+# The ECO's final layout against the top's rules. ECO_SPARES_USED is the number of spare cells that the
+# ECO connects. CHECK_DEF and CHECK_LIMITS come after the macro's own, which name the ECO's folder, and
+# replace them.
+ECO_SPARES_USED := 8
+
+.PHONY: check-eco-floorplan
+check-eco-floorplan:
+	$(call layout_check,TOP,srch_top_eco,scripts/check_floorplan.tcl,CHECK_DEF=$(ECO)/final/srch_top_eco.def \
+	  CHECK_LIMITS=signoff/srch_top.limits.toml CHECK_CHANNEL=$(SLICE_CHANNEL_UM) CHECK_CHAINS=36 \
+	  CHECK_RTL_LIST=$(ECO_SRC)/top.f $(TOP_PIN_TABLE) $(SPARE_CHECK) CHECK_SPARE_GROUPS=$(TOP_SPARE_GROUPS) \
+	  CHECK_SPARE_DOUBLED=$(TOP_SPARE_DOUBLED) CHECK_SPARE_CHANNEL_GROUPS=$(TOP_SPARE_CHANNEL_GROUPS) \
+	  CHECK_SPARE_NEAR='$(TOP_SPARE_NEAR)' CHECK_SPARE_USED=$(ECO_SPARES_USED))
