@@ -428,7 +428,7 @@ include tools/equivalence.mk
 CI_JOBS ?= 6
 CI_LOGS := $(BUILD)/ci
 CI_SUMMARY := $(CI_LOGS)/summary.txt
-CI_FUNCTION_PARTS := ci-slice-function ci-top-function
+CI_FUNCTION_PARTS := ci-slice-function ci-top-function ci-eco-function
 CI_LAYOUT_PARTS := ci-flow ci-sram-gates top-place slice-equivalence ci-slice-early ci-top-early \
   ci-slice-floorplan ci-top-floorplan ci-slice-vt ci-top-vt
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
@@ -473,6 +473,11 @@ ci-slice-function:
 
 ci-top-function:
 	signoff run signoff/srch_top.toml -j $(CI_JOBS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_top
+
+# Release 1.3's patched RTL and bench, from the sources that make lays out in the build folder.
+ci-eco-function:
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/srch_top_eco.toml -j $(CI_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_eco
 
 # EQUIVALENCE
 # Synthesis keeps its intermediate stages, which guide the proof.
@@ -661,21 +666,24 @@ fault-fixtures:
 	  '$(DRC_RULES_IN_BOXES)' $(FAULT_FIXTURE_MARKERS) tests/faults
 
 # SIGN-OFF
-# Both levels to GDS, the sign-off command on each (slice first, since the top's levels check reads
-# its verdict), then the project's own checks. Every part runs; the target fails if any failed.
+# Both levels and the ECO's top to GDS, the sign-off command on each (slice first, since the tops'
+# levels check reads its verdict), then the project's own checks on both tops. Every part runs; the
+# target fails if any failed.
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff
-signoff: slice-final top-final
+signoff: slice-final top-final eco-final
 	@status=0; \
 	signoff run signoff/srch_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/srch_slice || status=1; \
 	signoff run signoff/srch_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/srch_top || status=1; \
+	signoff run signoff/srch_top_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/srch_top_eco || status=1; \
 	$(MAKE) --no-print-directory check-slice-floorplan check-top-floorplan check-slice-vt check-top-vt || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	for check in check-sram-gates scan-shift-slice scan-shift-top reset-x-slice reset-x-top broadcast-latency \
 	  bus-nets ir-sum; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # PICTURES
@@ -1136,3 +1144,106 @@ check-eco-floorplan:
 	  CHECK_RTL_LIST=$(ECO_SRC)/top.f $(TOP_PIN_TABLE) $(SPARE_CHECK) CHECK_SPARE_GROUPS=$(TOP_SPARE_GROUPS) \
 	  CHECK_SPARE_DOUBLED=$(TOP_SPARE_DOUBLED) CHECK_SPARE_CHANNEL_GROUPS=$(TOP_SPARE_CHANNEL_GROUPS) \
 	  CHECK_SPARE_NEAR='$(TOP_SPARE_NEAR)' CHECK_SPARE_USED=$(ECO_SPARES_USED))
+
+# RELEASE 1.3 CHECKS
+# The base's own checks, run again on the ECO's final layout, netlist and sign-off report. Each is
+# the base's target with the top's paths pointing into the ECO's folder.
+ECO_SIGNOFF := $(BUILD)/signoff/srch_top_eco
+ECO_TOP_PATHS = TOP_RESULTS=$(CURDIR)/$(ECO_RESULTS) TOP_NETLIST=$(ECO)/final/srch_top_eco.v
+
+.PHONY: eco-compare eco-flat-timing eco-scan-shift eco-reset-x eco-broadcast-latency eco-bus-nets eco-ir-sum \
+  check-eco-vt eco-checks
+
+# Every net whose pins or wiring differ from the base's must be one that the ECO script edited,
+# loaded nets must keep their base wiring, and no wiring above M5 may change.
+eco-compare: $(ECO_KEYS)/final.done
+	python3 scripts/eco_compare.py --base $(BUILD)/srch_top/final/srch_top.def \
+	  --eco $(ECO)/final/srch_top_eco.def --record $(ECO_EDIT)/edit.tsv --top-layer $(patsubst M%,%,$(ECO_TOP_LAYER)) \
+	  --out $(ECO)/compare.tsv
+
+eco-flat-timing: $(ECO_KEYS)/final.done
+	$(MAKE) --no-print-directory flat-timing $(ECO_TOP_PATHS) FLAT=$(ECO)/flat
+
+# The tracer reads the design's final DEF by the design's name.
+eco-scan-shift: $(ECO_KEYS)/final.done
+	@mkdir -p $(SCAN_SHIFT)
+	$(call scan_shift_trace,SLICE,srch_slice,$(SCAN_SHIFT_SLICE_CHAINS),) || { cat $(SCAN_SHIFT)/srch_slice_chains.log; exit 1; }
+	$(call scan_shift_run,TOP,srch_top_eco,$(SCAN_SHIFT_TOP_CHAINS),$(ECO)/final/srch_top_eco.v \
+	  $(BUILD)/srch_slice/final/srch_slice.v,--block srch_slice=$(SCAN_SHIFT)/srch_slice.chains)
+
+eco-reset-x: $(ECO_KEYS)/final.done
+	$(MAKE) --no-print-directory reset-x-top $(ECO_TOP_PATHS) NETSIM=$(ECO)/netsim
+
+eco-broadcast-latency: $(ECO_KEYS)/final.done
+	$(MAKE) --no-print-directory broadcast-latency $(ECO_TOP_PATHS) NETSIM=$(ECO)/netsim
+
+eco-bus-nets: $(ECO_KEYS)/final.done
+	$(MAKE) --no-print-directory bus-nets BUS_NETS_DEF=$(ECO)/final/srch_top_eco.def
+
+eco-ir-sum:
+	$(MAKE) --no-print-directory ir-sum IR_TOP_REPORT=$(ECO_SIGNOFF)/report.json
+
+check-eco-vt:
+	$(call layout_check,TOP,srch_top_eco,scripts/check_vt_share.tcl,CHECK_DEF=$(ECO)/final/srch_top_eco.def \
+	  CHECK_LIMITS=signoff/srch_top.limits.toml CHECK_SLVT_PERCENT=$(SLVT_PERCENT) \
+	  CHECK_BLOCK_DEF=$(BUILD)/srch_slice/place/srch_slice.def CHECK_BLOCK_LEFS="$$(. $(SLICE_VARS) && echo $$ADDITIONAL_LEFS)")
+
+# Every part runs, and the target fails after them if one failed.
+eco-checks: $(ECO_KEYS)/final.done
+	@status=0; \
+	for check in eco-compare check-eco-floorplan check-eco-vt eco-flat-timing eco-scan-shift eco-reset-x \
+	  eco-broadcast-latency eco-bus-nets eco-ir-sum; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# RELEASE 1.3 HAND-OFF
+# The ECO's top is handed off as the base's is, from the ECO's own final database, and keeps the
+# module name srch_top. The slice's views are those of release 1.2.
+ECO_HANDOFF := $(ECO)/handoff
+ECOTOP_VARS = $(ECO_VARS)
+ECOTOP_RESULTS = $(ECO_RESULTS)
+ECOTOP_HANDOFF_LIBS_slow = $(TOP_HANDOFF_LIBS_slow)
+ECOTOP_HANDOFF_LIBS_typical = $(TOP_HANDOFF_LIBS_typical)
+ECOTOP_HANDOFF_LIBS_fast = $(TOP_HANDOFF_LIBS_fast)
+
+$(ECO_KEYS)/handoff.key: FORCE $(ECO_KEYS)/final.done $(SLICE_KEYS)/abstract.done
+	$(call write_key,$@,$(ECO_KEYS)/final.done $(SLICE_KEYS)/abstract.done constraints/srch_top.sdc \
+	  flow/scripts/handoff_views.tcl flow/scripts/block_abstract.tcl scripts/check_handoff_lef.tcl,$(HANDOFF_RC_CORNER) \
+	  $(HANDOFF_SUPPLY_LAYERS) $(HANDOFF_TOP_BLOCKED_LAYER) $(HANDOFF_TOP_PINS))
+
+$(ECO_KEYS)/handoff.done: HANDOFF = $(ECO_HANDOFF)
+$(ECO_KEYS)/handoff.done: HANDOFF_LOGS = $(ECO_HANDOFF)/logs
+$(ECO_KEYS)/handoff.done: $(ECO_KEYS)/handoff.key
+	$(call begin_stage,srch_top_eco,handoff)
+	@rm -rf $(ECO_HANDOFF)/srch_top
+	@mkdir -p $(ECO_HANDOFF)/srch_top $(ECO_HANDOFF)/logs
+	cp $(ECO)/final/srch_top_eco.gds $(ECO_HANDOFF)/srch_top/srch_top.gds
+	cp $(ECO)/final/srch_top_eco.v $(ECO_HANDOFF)/srch_top/srch_top.v
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_HANDOFF)/srch_top/srch_top_$(HANDOFF_RC_CORNER).spef
+	$(foreach corner,$(VIEW_CORNERS),$(call handoff_liberty,ECOTOP,srch_top,$(corner))$(newline))
+	$(call handoff_session,ECOTOP,srch_top,shift,)
+	$(call handoff_session,ECOTOP,srch_top,func,HANDOFF_LEF=$(ECO_HANDOFF)/srch_top/srch_top.lef \
+	  HANDOFF_SUPPLY_LAYERS="$(HANDOFF_SUPPLY_LAYERS)" HANDOFF_TOP_BLOCKED_LAYER=$(HANDOFF_TOP_BLOCKED_LAYER) \
+	  HANDOFF_BOUNDS=$(ECO_HANDOFF)/srch_top/srch_top_bounds.sdc \
+	  HANDOFF_BOUND_SDCS="func $(ECO_HANDOFF)/srch_top/srch_top_func.sdc shift $(ECO_HANDOFF)/srch_top/srch_top_shift.sdc")
+	CHECK_LEF=$(ECO_HANDOFF)/srch_top/srch_top.lef CHECK_SUPPLIES='VDD VSS' CHECK_SUPPLY_LAYERS='$(HANDOFF_SUPPLY_LAYERS)' \
+	  CHECK_TOP_BLOCKED_LAYER=$(HANDOFF_TOP_BLOCKED_LAYER) CHECK_PIN_LAYER=M5 CHECK_SIGNAL_PINS=$(HANDOFF_TOP_PINS) \
+	  tclsh scripts/check_handoff_lef.tcl
+	$(call end_stage,srch_top_eco,handoff,$(ECO_HANDOFF)/srch_top/*)
+
+.PHONY: eco-handoff
+eco-handoff: $(ECO_KEYS)/handoff.done
+
+# RELEASE 1.3 PICTURES
+# The edited nets in white over the ECO's top: the whole edit, and the band beside u_regs.
+ECO_REGS_WINDOW := 50 2 80 20
+
+.PHONY: eco-pictures
+eco-pictures: eco-compare
+	. $(TOP_VARS) && $(PYTHON_EXE) flow/scripts/layout_picture.py --def $(ECO)/final/srch_top_eco.def \
+	  --lefs "$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" --spares --highlight $(ECO)/compare.tsv --width 2400 \
+	  --output $(PICTURE_DIR)/srch_top_eco_edit.png
+	. $(TOP_VARS) && $(PYTHON_EXE) flow/scripts/layout_picture.py --def $(ECO)/final/srch_top_eco.def \
+	  --lefs "$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" --spares --highlight $(ECO)/compare.tsv \
+	  --window $(ECO_REGS_WINDOW) --width 1600 --output $(PICTURE_DIR)/srch_top_eco_regs.png

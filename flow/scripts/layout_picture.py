@@ -19,6 +19,8 @@ COLOURS = {
 }
 OUTLINE_COLOUR = 0x505052
 SPARE_COLOUR = 0xFFFF00
+HIGHLIGHT_COLOUR = 0xFFFFFF
+NET_PROPERTY = "NET"
 ROUTING_DATATYPE = 0
 OTHER_DATATYPE = 10
 
@@ -28,6 +30,9 @@ parser.add_argument("--lefs", required=True)
 parser.add_argument("--macro-def")
 parser.add_argument("--macro-lefs")
 parser.add_argument("--spares", action="store_true", help="outline the spare groups of --def")
+parser.add_argument("--highlight", help="a file whose first column names nets to draw over the rest")
+parser.add_argument("--margin", type=float, default=8.0, help="um around the highlighted nets")
+parser.add_argument("--window", type=float, nargs=4, help="x1 y1 x2 y2 in um, in place of the nets' own window")
 parser.add_argument("--width", type=int, required=True)
 parser.add_argument("--output", required=True)
 args = parser.parse_args()
@@ -54,6 +59,7 @@ def read_def(path, lefs):
     config.produce_labels = False
     config.produce_lef_labels = False
     config.produce_cell_outlines = True
+    config.net_property_name = NET_PROPERTY
     options = db.LoadLayoutOptions()
     options.lefdef_config = config
     layout = db.Layout()
@@ -98,6 +104,41 @@ if args.spares:
         layout.top_cell().shapes(spare_layer).insert(box.enlarged(0.5, 0.5))
     print(f"layout picture: {len(groups)} spare groups outlined")
 
+# HIGHLIGHTED NETS
+# The wires of the named nets are copied to a layer of their own, drawn last in white, and the
+# picture shows only the window around them, with every other layer dimmed.
+highlight_layer = None
+window = None
+if args.highlight:
+    with open(args.highlight) as stream:
+        names = {line.split()[0] for line in stream if line.strip() and not line.startswith("net\t")}
+    highlight_layer = layout.layer(db.LayerInfo(1001, 0, "HIGHLIGHT"))
+    top = layout.top_cell()
+    found = set()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.datatype != ROUTING_DATATYPE or info.name.split(".")[0] not in COLOURS:
+            continue
+        for shape in top.shapes(index).each():
+            net = shape.property(NET_PROPERTY)
+            if net in names:
+                top.shapes(highlight_layer).insert(shape.dbbox())
+                found.add(net)
+                window = shape.dbbox() if window is None else window + shape.dbbox()
+    if window is None:
+        raise SystemExit(f"layout picture: no wire of the nets in {args.highlight}")
+    window = window.enlarged(args.margin, args.margin)
+if args.window:
+    window = db.DBox(*args.window)
+    print(f"layout picture: {len(found)} of {len(names)} nets highlighted")
+
+
+def dimmed(colour):
+    if highlight_layer is None:
+        return colour
+    return sum(((colour >> shift) & 0xFF) * 2 // 5 << shift for shift in (0, 8, 16))
+
+
 # LAYERS
 # The last layer of the list is drawn over the others, so M7 comes last and
 # the outlines of cells, macros and slices first.
@@ -124,8 +165,8 @@ for name in ["OUTLINE"] + sorted(name for name in drawn if name != "OUTLINE"):
             node.fill_color = OUTLINE_COLOUR
             node.dither_pattern = 1
         else:
-            node.frame_color = COLOURS[name]
-            node.fill_color = COLOURS[name]
+            node.frame_color = dimmed(COLOURS[name])
+            node.fill_color = dimmed(COLOURS[name])
             node.dither_pattern = 0
         view.insert_layer(view.end_layers(), node)
 if spare_layer is not None:
@@ -138,12 +179,21 @@ if spare_layer is not None:
     node.width = 2
     view.insert_layer(view.end_layers(), node)
 
+if highlight_layer is not None:
+    node = lay.LayerPropertiesNode()
+    node.name = "HIGHLIGHT"
+    node.source = "1001/0@1"
+    node.frame_color = HIGHLIGHT_COLOUR
+    node.fill_color = HIGHLIGHT_COLOUR
+    node.dither_pattern = 0
+    view.insert_layer(view.end_layers(), node)
+
 # IMAGE
 view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.max_hier()
-box = layout.top_cell().dbbox()
+box = window or layout.top_cell().dbbox()
 height = round(args.width * box.height() / box.width())
 view.save_image_with_options(args.output, args.width, height, 0, 0, 0, box, False)
 
