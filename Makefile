@@ -1171,6 +1171,12 @@ eco-scan-shift: $(ECO_KEYS)/final.done
 	$(call scan_shift_run,TOP,srch_top_eco,$(SCAN_SHIFT_TOP_CHAINS),$(ECO)/final/srch_top_eco.v \
 	  $(BUILD)/srch_slice/final/srch_slice.v,--block srch_slice=$(SCAN_SHIFT)/srch_slice.chains)
 
+# The netlist simulations keep a folder of their own, cell models included.
+.PRECIOUS: $(BUILD)/netsim/cells/asap7_%.v
+$(ECO)/netsim/cells/asap7_%.v: $(BUILD)/netsim/cells/asap7_%.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
 eco-reset-x: $(ECO_KEYS)/final.done
 	$(MAKE) --no-print-directory reset-x-top $(ECO_TOP_PATHS) NETSIM=$(ECO)/netsim
 
@@ -1247,3 +1253,21 @@ eco-pictures: eco-compare
 	. $(TOP_VARS) && $(PYTHON_EXE) flow/scripts/layout_picture.py --def $(ECO)/final/srch_top_eco.def \
 	  --lefs "$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" --spares --highlight $(ECO)/compare.tsv \
 	  --window $(ECO_REGS_WINDOW) --width 1600 --output $(PICTURE_DIR)/srch_top_eco_regs.png
+
+# RELEASE 1.3 NEW PATHS
+# Setup at SS and hold at FF of the register's D, the read selection and both scan links, in both
+# modes, on the parasitics of ECO_PATHS_SPEFS (the sign-off run's by default, the flow's own
+# extraction with ECO_PATHS_SPEFS=flow).
+ECO_PATHS_SPEFS ?= signoff
+eco_paths_spef = $(if $(filter flow,$(ECO_PATHS_SPEFS)),$(ECO_RESULTS)/6_final.spef,$(ECO_SIGNOFF)/parasitics/$(1).spef)
+
+.PHONY: eco-paths
+eco-paths: $(ECO_KEYS)/final.done
+	@rm -f $(ECO)/paths.tsv
+	$(foreach mode,func shift,$(foreach corner,SS FF,. $(TOP_VARS) && \
+	  PATHS_LIB_FILES="$$$(if $(filter SS,$(corner)),SLOW,FAST)_LIB_FILES" PATHS_ODB=$(ECO_RESULTS)/6_final.odb \
+	  PATHS_MODE=$(mode) PATHS_CORNER=$(corner) PATHS_SDC=constraints/srch_top.sdc PATHS_SPEF=$(call eco_paths_spef,$(corner)) \
+	  PATHS_RECORD=$(ECO_EDIT)/edit.tsv PATHS_OUT=$(ECO)/paths.tsv $(LAYOUT_SCRIPT_CMD) scripts/eco_paths.tcl \
+	  > $(ECO)/paths_$(mode)_$(corner).log 2>&1 || { tail -5 $(ECO)/paths_$(mode)_$(corner).log; exit 1; }$(newline)))
+	@grep -h '^eco paths' $(ECO)/paths_*.log
+	@! grep -q 'untimed\|\t-[0-9]' $(ECO)/paths.tsv || { echo "FAIL eco paths: a new path is untimed or fails"; exit 1; }
