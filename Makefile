@@ -1271,3 +1271,14 @@ eco-paths: $(ECO_KEYS)/final.done
 	  > $(ECO)/paths_$(mode)_$(corner).log 2>&1 || { tail -5 $(ECO)/paths_$(mode)_$(corner).log; exit 1; }$(newline)))
 	@grep -h '^eco paths' $(ECO)/paths_*.log
 	@! grep -q 'untimed\|\t-[0-9]' $(ECO)/paths.tsv || { echo "FAIL eco paths: a new path is untimed or fails"; exit 1; }
+
+# RELEASE 1.3 RECORD
+# The spares used, the nets edited with their layers, the scan link and the new paths' slacks, as a
+# fragment of the release record. ECO_RUN names the run that made the figures.
+ECO_RUN ?= eco-1
+ECO_RECORD_FRAGMENT := doc/generated/srch_top_eco_edit.rst
+
+.PHONY: eco-record
+eco-record: eco-compare eco-paths
+	python3 scripts/eco_record.py --edit $(ECO_EDIT)/edit.tsv --compare $(ECO)/compare.tsv --paths $(ECO)/paths.tsv \
+	  --run $(ECO_RUN) --commit $$(git rev-parse --short HEAD) --out $(ECO_RECORD_FRAGMENT)

@@ -117,6 +117,10 @@ def level(name):
     return int(match.group(1)) if match else 99
 
 
+def layer_order(name):
+    return (level(name), name.startswith("V"))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True)
@@ -160,8 +164,8 @@ def main():
         top = max([level(layer) for layer in layers(after)] or [0])
         if top > args.top_layer:
             faults.append(f"{name} has wiring on M{top}")
-        rows.append((name, kind or "-", ",".join(sorted(layers(before), key=level)) or "-",
-                     ",".join(sorted(layers(after), key=level)) or "-"))
+        rows.append((name, kind or "-", ",".join(sorted(layers(before), key=layer_order)) or "-",
+                     ",".join(sorted(layers(after), key=layer_order)) or "-"))
     for name in kinds:
         if name not in eco and name in base and kinds[name] != "cut":
             faults.append(f"edited net {name} is missing from the ECO DEF")
@@ -175,7 +179,7 @@ def main():
             handle.write("\t".join(row) + "\n")
     print(f"eco compare: {len(rows)} nets differ, {len(rerouted)} with changed wiring, "
           f"{len(kinds)} edited by the ECO script, layers changed: "
-          f"{', '.join(sorted(changed_layers, key=level)) or 'none'}")
+          f"{', '.join(sorted(changed_layers, key=layer_order)) or 'none'}")
     if faults:
         print("FAIL eco_compare:\n" + "\n".join(f"  {fault}" for fault in faults))
         return 1

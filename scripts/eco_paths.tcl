@@ -43,6 +43,7 @@ proc worst {label delay args} {
 
 set delay [expr {$::env(PATHS_CORNER) eq "FF" ? "min" : "max"}]
 worst register $delay -to [get_pins $flop/D]
+worst offer $delay -through [get_nets eco_truncate]
 worst read $delay -through [get_nets eco_read_data_14]
 worst link_in $delay -from [get_pins $link_a/CLK] -to [get_pins $flop/SI]
 worst link_out $delay -from [get_pins $flop/CLK] -to [get_pins $link_b/SI]
