@@ -679,8 +679,8 @@ signoff: slice-final top-final eco-final
 	signoff run signoff/srch_top_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/srch_top_eco || status=1; \
 	$(MAKE) --no-print-directory check-slice-floorplan check-top-floorplan check-slice-vt check-top-vt || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
-	for check in check-sram-gates scan-shift-slice scan-shift-top reset-x-slice reset-x-top broadcast-latency \
-	  bus-nets ir-sum; do \
+	for check in check-sram-gates top-equivalence scan-shift-slice scan-shift-top reset-x-slice reset-x-top \
+	  broadcast-latency bus-nets ir-sum; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
@@ -1195,10 +1195,10 @@ check-eco-vt:
 	  CHECK_BLOCK_DEF=$(BUILD)/srch_slice/place/srch_slice.def CHECK_BLOCK_LEFS="$$(. $(SLICE_VARS) && echo $$ADDITIONAL_LEFS)")
 
 # Every part runs, and the target fails after them if one failed.
-eco-checks: $(ECO_KEYS)/final.done
+eco-checks: $(ECO_KEYS)/final.done $(ECO_KEYS)/synth.done
 	@status=0; \
-	for check in eco-compare check-eco-floorplan check-eco-vt eco-flat-timing eco-scan-shift eco-reset-x \
-	  eco-broadcast-latency eco-bus-nets eco-ir-sum; do \
+	for check in eco-compare check-eco-floorplan check-eco-vt eco-equivalence eco-flat-timing eco-scan-shift \
+	  eco-reset-x eco-broadcast-latency eco-bus-nets eco-ir-sum eco-paths; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
