@@ -13,7 +13,11 @@ NUM_CORES := 6
 # settings, so it goes on the flow's command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-.PHONY: FORCE
+# Both levels of the base and the ECO's top, to their final layouts.
+.DEFAULT_GOAL := all
+.PHONY: all FORCE
+all: slice-final top-final eco-final
+
 FORCE:
 
 define newline
