@@ -131,23 +131,49 @@ rounded to 0x002AAAAB).
 more after that sample. ``PHASE`` is 1 from an accepted start until the last in-window sample of the
 last period has been broadcast, 2 until the eighth end word has reached the list, and 3 until the status
 word moves; ``BUSY`` and ``PHASE`` fall one cycle after that transfer. ``SATURATED`` and ``LIST_COUNT`` are
-written when the status word moves.
+written when the status word moves. ``LIST_TRUNCATED`` follows its own rule, given below the table.
 
 ``STATUS``:
 
-=======  =================  ======  ===================================================================
-Bits     Name               Access  Meaning
-=======  =================  ======  ===================================================================
-0        ``BUSY``           R       a search is running (from an accepted start until its status word moves)
-2:1      ``PHASE``          R       0 idle, 1 accumulate, 2 readout, 3 list
-4        ``START_REFUSED``  W1C     a start was written while busy
-5        ``CFG_REFUSED``    W1C     a configuration write was refused because a search was busy
-6        ``SAMPLE_OVERRUN`` W1C     a sample came too early and was dropped
-7        ``STROBE_IGNORED`` W1C     a strobe in the accumulate phase did not start a period
-8        ``SATURATED``      R       an accumulator saturated in the last completed search
-13:9     ``LIST_COUNT``     R       entries in the last completed list
-21:16    ``PERIOD``         R       index of the current or last period of the search
-=======  =================  ======  ===================================================================
+=======  ==================  ======  ========================================================================
+Bits     Name                Access  Meaning
+=======  ==================  ======  ========================================================================
+0        ``BUSY``            R       a search is running (from an accepted start until its status word moves)
+2:1      ``PHASE``           R       0 idle, 1 accumulate, 2 readout, 3 list
+4        ``START_REFUSED``   W1C     a start was written while busy
+5        ``CFG_REFUSED``     W1C     a configuration write was refused because a search was busy
+6        ``SAMPLE_OVERRUN``  W1C     a sample came too early and was dropped
+7        ``STROBE_IGNORED``  W1C     a strobe in the accumulate phase did not start a period
+8        ``SATURATED``       R       an accumulator saturated in the last completed search
+13:9     ``LIST_COUNT``      R       entries in the last completed list
+14       ``LIST_TRUNCATED``  R       a candidate was offered to the full list since the last accepted start
+21:16    ``PERIOD``          R       index of the current or last period of the search
+=======  ==================  ======  ========================================================================
+
+``LIST_TRUNCATED`` was added in release 1.3. Release 1.2 reads 0 in bit 14.
+
+The list holds 16 entries. Every position above ``THRESHOLD`` is offered to it in the readout phase, and
+``LIST_TRUNCATED`` is set by an offer made while the list already holds 16 entries, whether or not the
+candidate then ranks into the list. The bit stays set until the next accepted start or main reset, which
+clear it. A search with exactly 16 positions above ``THRESHOLD`` leaves it clear and one with 17 sets it,
+so a list that ends with the bit clear holds every position above the threshold. A refused start leaves
+the bit as it is, and writes to it are ignored.
+
+An offer cannot come in the cycle of an accepted start. Offers are made only in the readout phase, and a
+start is refused while ``BUSY`` is 1, which it is from the readout until the status word has moved.
+
+``STATUS`` shows an offer to the full list to every read whose request reaches the pins 0 ``clk`` cycles or
+more after the offer, that is in the cycle of the offer or later. The bit is set at the rising edge of
+``clk`` that ends the cycle of the offer. The register port takes a request at a ``ctl_clk`` edge, the
+request passes the two stages of the main domain's synchronizer, and the access loads ``STATUS`` into the
+held read data at the next ``clk`` edge. That load comes at the third ``clk`` edge after the request reaches
+the pins or later, so a request made in the cycle of the offer is loaded two edges or more after the bit
+is set, one edge later than it needs.
+
+In the readout of a search with more than 16 candidates a read may show either value, because the cycle
+of the 17th offer is not fixed at the ports. Every offer is made before the eighth end word reaches the
+list, so a read that shows ``PHASE`` 3, and every read after the status word, shows the value of the whole
+search.
 
 Replica taps
 ~~~~~~~~~~~~
@@ -170,8 +196,9 @@ Collisions and order
   set ``CFG_REFUSED`` and are acknowledged. A search therefore always runs with the settings and replicas
   that stood when it started.
 - A start while ``BUSY`` is 1 is refused and sets ``START_REFUSED``. A start while idle clears the list,
-  ``SATURATED``, ``LIST_COUNT`` and ``PERIOD``, and sets ``BUSY``. It applies to every sample that reaches
-  the pins after its ``ctl_ack``; a sample that arrives while the start is crossing may or may not see it.
+  ``SATURATED``, ``LIST_COUNT``, ``LIST_TRUNCATED`` and ``PERIOD``, and sets ``BUSY``. It applies to every
+  sample that reaches the pins after its ``ctl_ack``; a sample that arrives while the start is crossing may
+  or may not see it.
 - Writes to ``ID``, and writes to ``CTRL`` with bit 0 clear, change nothing and set no flag, busy or not.
 - A write of 1 to a W1C bit in the same cycle as the event that sets it leaves it set.
 - Writes reach the slices as broadcast words in the order they were acknowledged. A write to

@@ -500,6 +500,144 @@ Planted faults in the sign-off configurations, each seen to fail: ``spare_group_
 the slice, and ``band_spare_group_removed``, ``channel_spare_group_removed``, ``top_spare_not_fixed`` and
 ``top_spare_flop_used_off_chain`` at the top.
 
+Release 1.3
+-----------
+
+Release 1.3 adds ``LIST_TRUNCATED`` (``STATUS`` bit 14) at the top, and the slice is unchanged. The
+locked ``rtl/``, ``tb/`` and ``tests/cases/`` stay those of release 1.2. ``make eco-source`` copies them and
+``tests/extra/`` to ``build/srch_top_eco/src/``, applies ``eco/rtl.patch`` and ``eco/tb.patch``, and copies
+``eco/cases/*.case`` over the copied cases. ``designs/srch_top_eco.json`` and ``signoff/srch_top_eco.toml``
+name the copy. The sign-off command starts every run in the project's root, where the locked testbench
+would open the cases of release 1.2, so the testbench copy opens
+``build/srch_top_eco/src/tests/cases/NAME.case``.
+
+Model and cases
+~~~~~~~~~~~~~~~
+
+``SrchModel(release)`` takes ``"1.2"``, the default, or ``"1.3"``. In release 1.3 ``status()`` shows
+``LIST_TRUNCATED`` from the end of a search with more than 16 candidates until the next accepted start or
+main reset. In the readout of such a search the bit is left out of the mask, because the cycle of the 17th
+offer is not fixed at the ports. It is checked again once the scenario has polled ``PHASE`` 3, which the
+scenario reports with ``readout_done()``.
+
+``python3 model/make_cases.py --release 1.3`` writes into ``eco/cases/`` every case that differs from its
+release 1.2 file, with the option in its first line, and deletes those that do not. Without the option the
+script writes ``tests/cases/`` and ``tests/extra/`` again byte for byte. Every case that reads ``STATUS``
+after a search with more than 16 candidates changes, which is eleven of the twelve cases of the design
+bench and ``two_periods``. ``reset_sweep`` runs no search. In ``registers`` the read in the readout leaves
+bit 14 open. The release 1.3 ``two_periods`` stands with the other cases of the copy, so its extra bench
+runs it as ``+test=two_periods``.
+
+The sign-off command takes at most twelve runs of the design bench, so the new steps extend ``limits``
+instead of making a run of their own. In release 1.3 the run continues after its release 1.2 steps:
+
+===================================================  ===================================================
+Step                                                 ``LIST_TRUNCATED`` read
+===================================================  ===================================================
+search with exactly 16 candidates, ``cand_ready``    0 in the readout, 0 after the status word
+low until the readout has been seen                  (``LIST_COUNT`` 16)
+search with exactly 17 candidates                    1 in the list phase, 1 after the status word
+accepted start of a search over 64 positions at      0 in the accumulate phase
+``THRESHOLD`` 0 (3,066 candidates)
+16 back-to-back reads in the readout                 open
+start written in the readout                         open, with ``START_REFUSED`` set
+end of that search                                   1 in the list phase, 1 after the status word and
+                                                     after a write of 1 to bits 14 and 7:4
+main reset                                           0
+===================================================  ===================================================
+
+For the first two searches the threshold lies between the 16th and 17th largest accumulator values, or the
+17th and 18th. The generator fails unless the search has exactly that many candidates.
+
+Offer and read checks
+~~~~~~~~~~~~~~~~~~~~~
+
+The extra bench ``list_truncated_tb`` (``tests/extra/list_truncated_tb.sv`` in the copy, added by
+``eco/tb.patch``) holds the testbench as ``bench`` and binds two monitors into the design. The design bench
+may not reach inside the design, so these checks stand in an extra bench. They are:
+
+- no cycle has an offer to the list (``u_rank.insert``) together with its clear (``u_rank.clear``, an
+  accepted start). This is finding R4 of the release 1.3 review (design review, section "Review of the
+  status bit in metal only (release 1.3)"). The interface note states that the two never meet.
+- every ``STATUS`` read whose request reaches the pins in the cycle of the first offer to the full list or
+  later shows ``LIST_TRUNCATED``, until the next clear (the interface note's rule, count 0).
+
+The monitor on the list is bound to ``top_rank`` and the one on the register port to ``top_ctl_cdc``. A
+mutant run flattens the top and keeps only cells and macros, so there the monitors bind to nothing and the
+runs check what the testbench checks. The extra bench runs ``limits``, ``registers`` and ``backpressure``.
+
+The testbench prints every read within 64 cycles of an offer, with the cycles from its request to the load
+of ``STATUS`` into the held read data. It raises each request at a falling edge of ``ctl_clk``, so it sees
+loads 4 to 9 cycles after the request, never the two-cycle minimum from which the interface note derives
+its count. The closest reads in the three runs agree with that derivation:
+
+=================================  =========================  ===========
+Request after the offer (cycles)   Load after the request     Bit read
+=================================  =========================  ===========
+-7                                 4                          0
+-2                                 4                          1
+15                                 9                          1
+16                                 4                          1
+=================================  =========================  ===========
+
+Both checks were seen to fail on a copy of the patched RTL with a planted fault, and to pass without it.
+The faults are ``eco/faults/*.patch``, applied with ``patch -p1`` to a copy of ``build/srch_top_eco/src``
+(``make eco-source`` applies only ``eco/*.patch``).
+
+==========================================  ==================================================================
+Fault                                       ``limits`` in ``list_truncated_tb``
+==========================================  ==================================================================
+``start_while_busy``, a start taken while   fails at cycle 108,741, at the start written in the readout:
+busy                                        "an offer reached the list in the cycle of its clear". The
+                                            four-state simulator stops there too.
+``truncated_at_list_end``, the bit loaded   fails at cycle 95,312, in the poll of the list phase after the
+into ``STATUS`` when the status word        search with 17 candidates: "read of STATUS requested 16 cycles
+moves, as ``SATURATED`` is                  after an offer to the full list shows LIST_TRUNCATED clear"
+==========================================  ==================================================================
+
+Runs
+~~~~
+
+The figures come from ``signoff run signoff/srch_top_eco.toml -j 4 --only lock,design,bench`` and ``--only
+mutants,coverage``, and from ``signoff run signoff/srch_top.toml --only bench`` on release 1.2. The reports
+are in ``build/eco_function/bench``, ``build/eco_function/mutants`` and ``build/eco_function/base_bench``.
+
+==========================  ===========================================================================
+Check                       Result
+==========================  ===========================================================================
+lock, design                pass, twelve runs in the design bench
+bench, release 1.3          12 of 12 runs pass, 1,245,225 cycles (``limits`` 120,295), 21.3 s of
+                            simulation
+bench, release 1.2          12 of 12 runs pass, with the cycles of section "Runs" (``limits`` 81,618)
+lines covered               100%, 900 of 900 (895 in release 1.2)
+branches covered            100%, 371 of 371 (368 in release 1.2)
+mutants, all                27 of 30 caught, bar 26
+mutants, control            19 of 20 caught and 2 more proved equivalent, bar 14
+==========================  ===========================================================================
+
+The coverage and mutant figures are those of the design bench alone, which binds at a release. The draw
+holds no mutant of the new logic, and its four survivors are those of release 1.2 (section "Survivors").
+The mutants of the new logic below were made by hand in copies of the patched RTL and run with
+``list_truncated_tb`` on every case of the design bench and ``two_periods``.
+
+======================================================  ====================================================
+Mutant                                                  Caught by
+======================================================  ====================================================
+``list_truncated`` never set                            12 of 13 runs (all but ``reset_sweep``)
+set by any offer (``entry_valid[15]`` stuck at 1)       ``limits`` (search with 16 candidates) and
+                                                        ``long_window`` (list of 9 entries)
+set by a full list without an offer (``insert`` at 1)   ``limits`` (search with 16 candidates)
+set by an offer to 15 entries (``entry_valid[14]``)     ``limits`` (search with 16 candidates)
+clear by a start lost                                   ``freq_rule``, ``limits`` and ``resets``
+clear by the main reset lost                            ``limits`` and ``resets``
+bit 14 of ``STATUS`` inverted                           13 of 13 runs
+set before clear (priority swapped)                     survives every run
+======================================================  ====================================================
+
+The swapped priority changes the flop only in a cycle with both an offer to the full list and a clear,
+which no input can make (review finding R4 of release 1.3). The monitor on the list checks in every cycle
+of the RTL runs that such a cycle never comes.
+
 Readings of the interface note
 ------------------------------
 

@@ -49,6 +49,7 @@ STROBE_IGNORED = 1 << 7
 SATURATED = 1 << 8
 LIST_COUNT_SHIFT = 9
 LIST_COUNT_MASK = 0x1F << LIST_COUNT_SHIFT
+LIST_TRUNCATED = 1 << 14
 PERIOD_SHIFT = 16
 PERIOD_MASK = 0x3F << PERIOD_SHIFT
 STICKY = START_REFUSED | CFG_REFUSED | SAMPLE_OVERRUN | STROBE_IGNORED
@@ -66,6 +67,10 @@ TAPS = 256
 ACCUM_MAX = (1 << 21) - 1
 FREQ_SETTLE = 255
 LIST_LENGTH = 16
+
+# RELEASES
+# STATUS bit 14 is LIST_TRUNCATED from release 1.3 on and reads 0 in release 1.2.
+RELEASES = ("1.2", "1.3")
 
 QUARTER_SINE = (
     0, 3, 6, 9, 12, 16, 19, 22, 25, 28, 31, 34, 37, 40, 43, 46, 49, 51, 54, 57, 60, 63, 65, 68, 71, 73,
@@ -130,7 +135,10 @@ class SrchModel:
     of their acknowledges. The design times the end of a search, so the caller reports the transfer of
     the status word with list_taken()."""
 
-    def __init__(self):
+    def __init__(self, release="1.2"):
+        if release not in RELEASES:
+            raise ValueError(f"release {release} is not one of {', '.join(RELEASES)}")
+        self.release = release
         self.replica_i = np.zeros((ROOTS, TAPS), dtype=np.int64)
         self.replica_q = np.zeros((ROOTS, TAPS), dtype=np.int64)
         self.replica_written = np.zeros((ROOTS, TAPS), dtype=bool)
@@ -142,6 +150,8 @@ class SrchModel:
         self.sticky = 0
         self.saturated_last = False
         self.list_count_last = 0
+        self.list_truncated = False
+        self.offers_done = False
         self.period = 0
         self.state = "idle"
         self.pending_words = None
@@ -194,6 +204,8 @@ class SrchModel:
     def status(self):
         value = self.sticky | (int(self.saturated_last) << 8) | (self.list_count_last << LIST_COUNT_SHIFT)
         value |= self.period << PERIOD_SHIFT
+        if self.list_truncated and self.release != "1.2":
+            value |= LIST_TRUNCATED
         mask = 0xFFFFFFFF
         if self.busy:
             value |= BUSY | (PHASE_ACCUMULATE << PHASE_SHIFT)
@@ -204,6 +216,9 @@ class SrchModel:
                 mask &= ~PERIOD_MASK
             if self.state == "ending":
                 mask &= ~(PHASE_MASK | SATURATED)
+            # The bit rises in the readout, at an offer whose cycle the model does not know.
+            if self.state == "ending" and self.list_truncated and not self.offers_done and self.release != "1.2":
+                mask &= ~LIST_TRUNCATED
         return value, mask
 
     def _start(self):
@@ -215,6 +230,8 @@ class SrchModel:
         self.period = 0
         self.saturated_last = False
         self.search_saturated = False
+        self.list_truncated = False
+        self.offers_done = False
         self.length = self.regs[WIN_LEN_M1] + 1
         self.offset = self.regs[WIN_OFFSET]
         self.periods = self.regs[PERIODS_M1] + 1
@@ -323,12 +340,19 @@ class SrchModel:
         return found
 
     def _rank(self):
-        ranked = sorted(self.candidates(), key=lambda c: (-c[0], c[1], c[2], c[3]))[:LIST_LENGTH]
+        found = self.candidates()
+        self.list_truncated = len(found) > LIST_LENGTH
+        ranked = sorted(found, key=lambda c: (-c[0], c[1], c[2], c[3]))[:LIST_LENGTH]
         words = [entry_word(h, r, p, metric, power) for metric, h, r, p, power in ranked]
         words.append(status_word(self.search_saturated, len(ranked)))
         return words
 
     # END OF SEARCH
+    def readout_done(self):
+        """PHASE has shown the list phase, so every candidate of the search has been offered to the list."""
+        if self.state == "ending":
+            self.offers_done = True
+
     def list_taken(self):
         """The status word has moved: returns the words of the list, best first, status word last."""
         if self.state != "ending":
