@@ -223,17 +223,17 @@ moves. A strobe while idle, in readout or in the list phase has no effect.
 Resets
 ------
 
-============  =============================  ===================================================================
-Reset         Minimum length                 What it does
-============  =============================  ===================================================================
-``rst_n``     32 ``clk`` cycles, clk running  resets the main domain: registers to their reset values, the search
-                                             and the list are dropped, every slice's window store reads as zero
-                                             history, the NCOs restart at phase 0. The replica store keeps its
-                                             contents. ``cand_valid`` is low after the first edge that samples
-                                             ``rst_n`` low.
-``ctl_rst_n`` 8 ``ctl_clk`` cycles,           resets the control side of the register port only. The search
-              ctl_clk running                and every register are unaffected.
-============  =============================  ===================================================================
+=============  ==============================  ===================================================================
+Reset          Minimum length                  What it does
+=============  ==============================  ===================================================================
+``rst_n``      32 ``clk`` cycles, clk running  resets the main domain: registers to their reset values, the search
+                                               and the list are dropped, every slice's window store reads as zero
+                                               history, the NCOs restart at phase 0. The replica store keeps its
+                                               contents. ``cand_valid`` is low after the first edge that samples
+                                               ``rst_n`` low.
+``ctl_rst_n``  8 ``ctl_clk`` cycles,           resets the control side of the register port only. The search
+               ctl_clk running                 and every register are unaffected.
+=============  ==============================  ===================================================================
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer and a reset
 register. Let E0 be the first rising edge of ``clk`` at which ``rst_n`` is sampled high. The main domain

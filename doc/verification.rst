@@ -472,8 +472,22 @@ final netlist. The check must then report a counterexample for ``u_accum.g_bank[
 Spare cells
 -----------
 
-The spare cells are checked on the placed database by the floorplan check, ``make check-slice-floorplan``
-and ``make check-top-floorplan``, which read the spares by their names and judge them by connection:
+The spare cells are checked by the floorplan check, ``scripts/check_floorplan.tcl``, which reads the
+layout from the DEF that ``CHECK_DEF`` names. ``make check-slice-floorplan`` and ``make
+check-top-floorplan`` give it the placed DEF of each level. The check of release 1.3 gives it the ECO's
+final DEF, ``build/srch_top_eco/final/srch_top_eco.def``, whose module is still ``srch_top``. The spares
+are found by their names and judged by their connections.
+
+A spare is used when an input other than a flop's clock is on a net other than its group's tie net, or
+when an output drives a load. Every other spare is unused. The check counts used and unused cells by
+group and by cell type, and lists every used cell with the net on each of its pins. ``CHECK_SPARE_USED``
+gives the number of used cells that the layout must have. It is 0 when unset, so a spare that the flow
+joins to a net by accident still fails the release layouts.
+
+A metal-only change moves no cell, so used cells remain members of their groups. They count towards the
+contents, the group counts, the distances and the gates near the registers, and a group with used cells
+is present. The tie rules judge the unused cells, and a used cell may keep inputs on its own group's tie
+net (such as an unused input pair of an ``OAI22``).
 
 ==============  ==========================================================================================
 Item            Fails when
@@ -483,22 +497,67 @@ contents        a group holds other than a full group's 18 cells, a doubled grou
                 the slice, 30 and 30 at the top), or fewer are doubled than 4 (slice) or 2 (top)
 distance        a standard cell lies over 20 um (Manhattan, centre to outline) from a full group, in the
                 slice or in the top's band, or a top channel cell over 40 um from any group
-ties            a spare input is not on its own group's tie net, a tie net drives anything but its group's
-                inputs, or a spare output is loaded
+ties            a spare input is on no net, or a tie net drives anything but its own group's inputs
+use             the number of used cells differs from ``CHECK_SPARE_USED``
 placement       a spare is not fixed, lies in a macro's halo or on a hard placement blockage, or a top full
                 group lies outside the band
 near registers  fewer than 32 spare gates lie within 20 um of the configuration registers
 ==============  ==========================================================================================
 
 The chain check exempts a scan flop that is on no chain only while its D, SI and SE are on nets that a
-``TIELO`` alone drives. Any other flop off the chains fails it, a spare flop among them. On the placed
-database, ``check_setup`` runs in each mode at both levels and fails on an unclocked register. A spare flop
-whose clock pin was taken off failed it once.
+``TIELO`` alone drives. Any other flop off the chains fails it. A used spare flop must be stitched into a
+chain with its SE driven from ``scan_en``, as every other flop is. The check fails on a used spare flop
+that is on no chain, and on one that is stitched with its SE still on the tie net. Every spare flop on a
+chain is printed with the elements before and after it. On the placed database, ``check_setup`` runs in
+each mode at both levels and fails on an unclocked register. A spare flop whose clock pin was taken off
+failed it once.
+
+The ECO's check takes the settings of ``make check-top-floorplan`` with these changes:
+
+====================  ==================================================================================
+Variable              Value
+====================  ==================================================================================
+``CHECK_DEF``         ``build/srch_top_eco/final/srch_top_eco.def``
+``CHECK_LIMITS``      ``signoff/srch_top.limits.toml``, since the ECO keeps the top's limits
+``CHECK_RTL_LIST``    ``build/srch_top_eco/src/top.f``, the patched RTL, for the synchronizer names
+``CHECK_SPARE_USED``  the number of spare cells that the ECO connects
+``CHECK_KEY``         ``srch_top_eco_check_floorplan``, the prefix of the ECO's entries in the pending list
+====================  ==================================================================================
 
 Planted faults in the sign-off configurations, each seen to fail: ``spare_group_removed``,
 ``spare_in_sram_halo``, ``spare_not_fixed``, ``spare_input_floating`` and ``spare_flop_used_off_chain`` in
 the slice, and ``band_spare_group_removed``, ``channel_spare_group_removed``, ``top_spare_not_fixed`` and
-``top_spare_flop_used_off_chain`` at the top.
+``top_spare_flop_used_off_chain`` at the top. Two modes of ``scripts/faults/damage.tcl`` damage a layout
+that has a stitched spare flop. ``unstitch-spare-flop`` takes the first one off its chain again, with the
+next flop's SI back on the net of the spare's SI and the spare's SI and SE on its tie net, and leaves its
+D live. ``tie-spare-flop-enable`` moves its SE to the tie net. Both must fail the chain check.
+
+Before the ECO's layout existed, the rules were tried on a test layout made from the final database of
+release 1.2. In it ``spare_x02y00_flop_0`` (clock ``clknet_leaf_30_clk``) is stitched between
+``u_ctl_cdc.held_read_data[6]`` and ``u_ctl_cdc.held_read_data[14]``, with its SE on the enable net of
+the latter, and its D is driven through ``spare_x02y00_nand2_1`` and ``spare_x02y00_inv_2`` from live
+nets.
+
+==============================  ========  =========================================================
+Layout                          Result    Figures
+==============================  ========  =========================================================
+top, placed DEF of 1.2          pass      chains 32 to 35 of 2121, 2121, 2121 and 80 flops, 68
+                                          flops tied off, 0 of 852 spares used
+slice, placed DEF of 1.2        pass      chains of 1372, 1372, 1372 and 1373 flops, 116 tied off,
+                                          0 of 1044 spares used
+top, final DEF of 1.2           pass      chains and spare counts as the placed DEF
+test layout, 3 used             pass      chain 32 of 2122 flops, 67 tied off, 3 of 852 used in
+                                          group ``x02y00``, 2 of the 112 gates near the registers
+test layout, none declared      fail      ``3 spare cells are used, CHECK_SPARE_USED gives 0``
+``unstitch-spare-flop``         fail      ``used spare flop spare_x02y00_flop_0 is on no chain (D
+                                          not tied low)``, chain 32 back to 2121
+``tie-spare-flop-enable``       fail      ``spare_x02y00_flop_0 is on chain 32 with its SE tied low``
+==============================  ========  =========================================================
+
+The other figures of the release layouts (distances, ties, fan-out and the gates near the registers) are
+unchanged from release 1.2. ``scripts/scan_chains.py``, which traces the chains for ``make scan-shift-top``,
+needed no change. It traces the test layout's chain 32 with 2122 flops and not inverted, because the spare
+flop's QN adds one inversion, and the shift testbench takes each chain's inversion from the trace.
 
 Release 1.3
 -----------
