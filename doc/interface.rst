@@ -261,27 +261,27 @@ Slice interface
 ``srch_slice`` is hardened once and placed eight times. Its ports, and what passes between the top and
 the slices, are part of this interface because integration and the slice's budgets depend on them.
 
-================  =====  ======  ======  ================================================================
-Port              Dir    Width   Edge    Function
-================  =====  ======  ======  ================================================================
-``clk``           in     1       south   main clock
-``rst_n``         in     1       south   synchronous reset, active low, from the top's reset register
-``slice_id``      in     3       south   slice index s, tied in the top; the slice handles hypotheses 2s and 2s+1
-``bc_in_valid``   in     1       south   broadcast word valid
-``bc_in_data``    in     64      south   broadcast word
-``bc_out_valid``  out    1       north   buffered copy of ``bc_in_valid``
-``bc_out_data``   out    64      north   buffered copy of ``bc_in_data``, each bit above its input
-``res_out_valid`` out    4       south   result lanes: lane 0 is the own link, lane k+1 is ``res_in`` lane k
-``res_out_data``  out    256     south   lane k in bits 64k+63 to 64k
-``res_out_ready`` in     4       south   ready of each south lane
-``res_in_valid``  in     3       north   result lanes from the slice above
-``res_in_data``   in     192     north   lane k in bits 64k+63 to 64k
-``res_in_ready``  out    3       north   buffered copy of ``res_out_ready[k+1]``
-``scan_en``       in     1       south   scan shift enable
-``test_mode``     in     1       south   test mode
-``scan_in``       in     4       south   scan chain inputs
-``scan_out``      out    4       south   scan chain outputs
-================  =====  ======  ======  ================================================================
+==================  =====  ======  ======  ================================================================
+Port                Dir    Width   Edge    Function
+==================  =====  ======  ======  ================================================================
+``clk``             in     1       south   main clock
+``rst_n``           in     1       south   synchronous reset, active low, from the top's reset register
+``slice_id``        in     3       south   slice index s, tied in the top; the slice handles hypotheses 2s and 2s+1
+``bc_in_valid``     in     1       south   broadcast word valid
+``bc_in_data``      in     64      south   broadcast word
+``bc_out_valid``    out    1       north   buffered copy of ``bc_in_valid``
+``bc_out_data``     out    64      north   buffered copy of ``bc_in_data``, each bit above its input
+``res_out_valid``   out    4       south   result lanes: lane 0 is the own link, lane k+1 is ``res_in`` lane k
+``res_out_data``    out    256     south   lane k in bits 64k+63 to 64k
+``res_out_ready``   in     4       south   ready of each south lane
+``res_in_valid``    in     3       north   result lanes from the slice above
+``res_in_data``     in     192     north   lane k in bits 64k+63 to 64k
+``res_in_ready``    out    3       north   buffered copy of ``res_out_ready[k+1]``
+``scan_en``         in     1       south   scan shift enable
+``test_mode``       in     1       south   test mode
+``scan_in``         in     4       south   scan chain inputs
+``scan_out``        out    4       south   scan chain outputs
+==================  =====  ======  ======  ================================================================
 
 Broadcast words
 ~~~~~~~~~~~~~~~
