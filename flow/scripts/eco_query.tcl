@@ -342,18 +342,6 @@ proc eco::nearest_group {point needs} {
   return $best
 }
 
-proc eco::take {group role point} {
-  variable used
-  set best ""
-  foreach inst [eco::free_spares $group $role] {
-    set distance [eco::distance [eco::centre $inst] $point]
-    if {$best eq "" || $distance < $best_distance} { set best $inst; set best_distance $distance }
-  }
-  if {$best eq ""} { eco::fail "group $group has no free $role" }
-  lappend used $best
-  return $best
-}
-
 # EDITS
 proc eco::note_net {net kind} {
   variable nets
@@ -439,24 +427,20 @@ proc eco::new_names {} {
   return $names
 }
 
-# A gate takes the free spare of its kind nearest the drivers of its inputs.
-proc eco::gate {role output group pins} {
-  set xs {}
-  set ys {}
-  foreach {pin net} $pins {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [eco::centre [$iterm getInst]] x y
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-  }
-  set point [eco::group_centre $group]
-  if {[llength $xs] > 0} {
-    set point [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
-  }
-  set inst [eco::take $group $role $point]
+# The spare that a gate names must be free and in the group that the query found.
+proc eco::spare {name group} {
+  variable used
+  set inst [eco::inst $name]
+  set parts [eco::spare_parts $inst]
+  if {$parts eq "" || [lindex $parts 0] ne $group} { eco::fail "$name is not a spare of group $group" }
+  if {![eco::is_free $inst $group]} { eco::fail "$name is not free" }
+  lappend used $inst
+  return $inst
+}
+
+# A gate is a named spare of the group, its output a new net.
+proc eco::gate {name output group pins} {
+  set inst [eco::spare $name $group]
   set net [eco::new_net $output]
   set outputs {}
   foreach iterm [$inst getITerms] {

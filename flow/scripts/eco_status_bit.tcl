@@ -40,12 +40,16 @@ set result_end_n [eco::pin_net [eco::inst {u_norm.g_step[10].last$_DFF_P_}] QN]
 set last_valid_n [eco::pin_net [eco::inst {u_rank.g_entry[15].stored_valid$_DFF_P_}] QN]
 
 # SPARES
-# The register and the read selection take the doubled groups beside u_regs, next to the read data
-# register, and the offer term takes the full group nearest the list's last entry.
+# The register and the read selection take the doubled group beside u_regs that is nearest the read
+# data register, and the offer term the full group nearest the list's last entry. The query must find
+# the groups that the gates below name.
 set sink_group [eco::nearest_group [eco::centre $read_mux] {flop 1 oai22 1 nor3 1 nand3 1 nand2 1}]
 set source_group [eco::nearest_group [eco::centre [eco::inst {u_rank.g_entry[15].stored_valid$_DFF_P_}]] \
   {inv 1 nor3 1 buf 1}]
-set flop [eco::take $sink_group flop [eco::centre $read_mux]]
+if {$sink_group ne "x02y00" || $source_group ne "x10y00"} {
+  eco::fail "the query found groups $sink_group and $source_group, the edit names x02y00 and x10y00"
+}
+set flop [eco::spare spare_x02y00_flop_2 $sink_group]
 
 # SCAN LINK
 # The spare is clocked by an ungated leaf, so the link must join two plain flops on that same leaf.
@@ -58,20 +62,24 @@ set scan_enable [eco::pin_net $link_b SE]
 eco::link_hold_before $flop $link_a $link_b
 
 # EDIT
-# New nets carry eco_ names. Each gate lists its spare, and every input pin named here leaves the
-# group's TIELO.
-set end_true [eco::gate inv eco_result_end $source_group [list A $result_end_n]]
-set offer_raw [eco::gate nor3 eco_truncate_raw $source_group [list A $result_valid_n B $end_true C $last_valid_n]]
-set offer [eco::gate buf eco_truncate $source_group [list A $offer_raw]]
+# Each new gate names its spare and the nets it joins. New nets carry eco_ names, and every input pin
+# named here leaves the group's TIELO.
+set end_true [eco::gate spare_x10y00_inv_1 eco_result_end $source_group [list A $result_end_n]]
+set offer_raw [eco::gate spare_x10y00_nor3_0 eco_truncate_raw $source_group \
+  [list A $result_valid_n B $end_true C $last_valid_n]]
+set offer [eco::gate spare_x10y00_buf_1 eco_truncate $source_group [list A $offer_raw]]
 
 set truncated_net [eco::new_net eco_list_truncated]
-set next_n [eco::gate oai22 eco_list_truncated_next_n $sink_group [list A1 $truncated_net A2 $offer B1 $keep]]
+set next_n [eco::gate spare_x02y00_oai22_0 eco_list_truncated_next_n $sink_group \
+  [list A1 $truncated_net A2 $offer B1 $keep]]
 eco::use_flop $flop [list D $next_n SI $link_net SE $scan_enable QN $truncated_net]
 eco::move_pin $link_b SI $truncated_net
 
-set status_low [eco::gate nor3 eco_status_address_low $sink_group [list A $address_high B $address_2_or_3 C $address_0]]
-set status_bit_n [eco::gate nand3 eco_status_list_truncated_n $sink_group [list A $status_low B $address_1 C $truncated_net]]
-set read_new [eco::gate nand2 eco_read_data_14 $sink_group [list A $read_old_n B $status_bit_n]]
+set status_low [eco::gate spare_x02y00_nor3_0 eco_status_address_low $sink_group \
+  [list A $address_high B $address_2_or_3 C $address_0]]
+set status_bit_n [eco::gate spare_x02y00_nand3_0 eco_status_list_truncated_n $sink_group \
+  [list A $status_low B $address_1 C $truncated_net]]
+set read_new [eco::gate spare_x02y00_nand2_3 eco_read_data_14 $sink_group [list A $read_old_n B $status_bit_n]]
 eco::move_pin $read_mux [eco::pin_of $read_mux $read_old] $read_new
 
 # RESULT
