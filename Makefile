@@ -1151,7 +1151,7 @@ check-eco-floorplan:
 
 # RELEASE 1.3 CHECKS
 # The base's own checks, run again on the ECO's final layout, netlist and sign-off report. Each is
-# the base's target with the top's paths pointing into the ECO's folder.
+# the base's target with the top's paths pointing into the ECO's folder, and none rebuilds a stage.
 ECO_SIGNOFF := $(BUILD)/signoff/srch_top_eco
 ECO_TOP_PATHS = TOP_RESULTS=$(CURDIR)/$(ECO_RESULTS) TOP_NETLIST=$(ECO)/final/srch_top_eco.v
 
@@ -1160,16 +1160,24 @@ ECO_TOP_PATHS = TOP_RESULTS=$(CURDIR)/$(ECO_RESULTS) TOP_NETLIST=$(ECO)/final/sr
 
 # Every net whose pins or wiring differ from the base's must be one that the ECO script edited,
 # loaded nets must keep their base wiring, and no wiring above M5 may change.
-eco-compare: $(ECO_KEYS)/final.done
+eco-compare:
 	python3 scripts/eco_compare.py --base $(BUILD)/srch_top/final/srch_top.def \
 	  --eco $(ECO)/final/srch_top_eco.def --record $(ECO_EDIT)/edit.tsv --top-layer $(patsubst M%,%,$(ECO_TOP_LAYER)) \
 	  --out $(ECO)/compare.tsv
 
-eco-flat-timing: $(ECO_KEYS)/final.done
-	$(MAKE) --no-print-directory flat-timing $(ECO_TOP_PATHS) FLAT=$(ECO)/flat
+# The ECO's top and the base's slice, exported from their final databases.
+eco-flat-timing: TOP_RESULTS = $(ECO_RESULTS)
+eco-flat-timing: FLAT = $(ECO)/flat
+eco-flat-timing:
+	@mkdir -p $(FLAT)
+	@rm -f $(FLAT)/failed
+	$(call flat_export,TOP,srch_top)
+	$(call flat_export,SLICE,srch_slice)
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_run,$(mode),$(corner))$(newline)))
+	@! test -e $(FLAT)/failed || { echo "flat timing failed: $$(cat $(FLAT)/failed)"; exit 1; }
 
 # The tracer reads the design's final DEF by the design's name.
-eco-scan-shift: $(ECO_KEYS)/final.done
+eco-scan-shift:
 	@mkdir -p $(SCAN_SHIFT)
 	$(call scan_shift_trace,SLICE,srch_slice,$(SCAN_SHIFT_SLICE_CHAINS),) || { cat $(SCAN_SHIFT)/srch_slice_chains.log; exit 1; }
 	$(call scan_shift_run,TOP,srch_top_eco,$(SCAN_SHIFT_TOP_CHAINS),$(ECO)/final/srch_top_eco.v \
@@ -1181,13 +1189,13 @@ $(ECO)/netsim/cells/asap7_%.v: $(BUILD)/netsim/cells/asap7_%.v
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-eco-reset-x: $(ECO_KEYS)/final.done
+eco-reset-x:
 	$(MAKE) --no-print-directory reset-x-top $(ECO_TOP_PATHS) NETSIM=$(ECO)/netsim
 
-eco-broadcast-latency: $(ECO_KEYS)/final.done
+eco-broadcast-latency:
 	$(MAKE) --no-print-directory broadcast-latency $(ECO_TOP_PATHS) NETSIM=$(ECO)/netsim
 
-eco-bus-nets: $(ECO_KEYS)/final.done
+eco-bus-nets:
 	$(MAKE) --no-print-directory bus-nets BUS_NETS_DEF=$(ECO)/final/srch_top_eco.def
 
 eco-ir-sum:
@@ -1266,7 +1274,7 @@ ECO_PATHS_SPEFS ?= signoff
 eco_paths_spef = $(if $(filter flow,$(ECO_PATHS_SPEFS)),$(ECO_RESULTS)/6_final.spef,$(ECO_SIGNOFF)/parasitics/$(1).spef)
 
 .PHONY: eco-paths
-eco-paths: $(ECO_KEYS)/final.done
+eco-paths:
 	@rm -f $(ECO)/paths.tsv
 	$(foreach mode,func shift,$(foreach corner,SS FF,. $(TOP_VARS) && \
 	  PATHS_LIB_FILES="$$$(if $(filter SS,$(corner)),SLOW,FAST)_LIB_FILES" PATHS_ODB=$(ECO_RESULTS)/6_final.odb \
