@@ -388,3 +388,63 @@ Findings from reading release 1.1
        hook now takes no tap on a net with a single load, and the SRAM buffer is a ``BUFx6f``.
      - ``runs/release_1_2.rst``: the reference register's clock, the candidate outputs' hold padding and the
        register branch's window before and after
+
+Review of the status bit in metal only (release 1.3)
+----------------------------------------------------
+
+Release 1.3 adds ``STATUS[14]`` ``LIST_TRUNCATED`` to the release 1.2 top from its spare cells, with no
+new mask for the standard-cell layers. The plan for it was reviewed against the requirements, the sign-off
+command's help on ``[frozen]`` and ECOs, the limits, the modes and the budgets. The rows below give each
+finding with the run or test that covers it. The figures are those of ``runs/release_1_3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Incremental routing on the routed top moves neighbouring nets and clock trunks on M6 and M7 whatever
+       their wire type, and the base's top layer cannot be lowered on a routed database, so ``[frozen]``
+       layers from M6 up and the ``nets_rerouted`` goal would fail, and moved clock wires would shift hold
+       at FF.
+     - high
+     - The edited nets are routed on M2 to M5 in a scratch copy read from the edited DEF, in which every
+       other net is special and holds its shapes as special wires, and their wiring is spliced into the
+       edited DEF (``flow/scripts/eco_route.tcl``, ``eco_splice.py``). The stock flow streams the result
+       from a flow folder of its own, with a layer file whose LEF paths hold from the DEF's folder.
+     - ``[frozen]`` with every layer from M6 up and the goal ``nets_rerouted`` at most 44 in the ECO's
+       sign-off; ``make eco-compare``, which fails on a net changed that the ECO script did not edit, and
+       on a planted M7 detour of a held net (fault ``held_net_rerouted``)
+   * - R2
+     - A net that the edit loads may have base wiring on M6, and routing it whole changes M6 even with the
+       fix of R1.
+     - high
+     - A loaded net keeps its base wiring: it stays a routed net of its own in the scratch copy, so that the
+       router adds only the branch, and the splice takes only the statements that add metal to the base's.
+       The ECO script lists the layers of every net it touches and taps a buffered copy of a net that runs
+       above M5.
+     - the edited nets with their layers before and after in ``doc/generated/srch_top_eco_edit.rst``;
+       ``make eco-compare`` checks that every loaded net's base wiring lies inside its new wiring
+   * - R3
+     - Stitching the spare flop between two flops of the same clock allows a link into registers behind a
+       clock gate, whose arrival differs from the spare's ungated leaf, and at FF in shift the new link can
+       miss hold with no new buffer allowed.
+     - medium to high
+     - The ECO script picks the link by query: consecutive plain flops on chain 32, 33 or 34, on the spare's
+       own clock leaf. It times both new links at FF in both modes on the base's extraction before it
+       writes the edit, keeps any hold buffers of the old link on the link into the spare, and stops if a
+       link misses hold.
+     - sign-off's hold at FF in shift on the ECO's layout; the two links' slack before the edit and on the
+       ECO's sign-off parasitics (``make eco-paths``)
+   * - R4
+     - An offer in the same cycle as a clear cannot occur, since a start is accepted only after the list has
+       been sent, so its stated outcome cannot be tested and a mutant that swaps the priority survives.
+     - low
+     - The specification states that the two never meet and why, the RTL keeps the clear first, and the
+       patched testbench asserts that no cycle has both.
+     - the assertion in the patched testbench, seen to fail on a planted start while busy; the survivor
+       recorded with this reason

@@ -468,6 +468,29 @@ A change that uses spares:
   test net or a trunk in the top's channels. The 2.16 um margins along the west, east and north edges hold
   no group.
 
+Release 1.3 metal edit
+----------------------
+
+Release 1.3 adds the read-only status bit ``STATUS[14]`` ``LIST_TRUNCATED`` (FOLIGNO-SRCH interface,
+section "Registers") to the release 1.2 top, in metal and via layers alone. The slice and its views are
+those of release 1.2, and so are the top's cells, places, fill, clock tree, pins and outline. The module
+keeps the name ``srch_top``. ``make eco-handoff`` writes the top's views of release 1.3 into
+``build/srch_top_eco/handoff/srch_top`` under the same file names as release 1.2's.
+
+- Layers: the edit changes M2 to M5 and the vias V1 to V4. M1 and every layer from M6 up, the supply grid
+  included, are those of release 1.2, which sign-off's ``[frozen]`` check holds.
+- Spares used: 8 of the top's 852. The register is the spare flop ``spare_x02y00_flop_2`` in the doubled
+  group beside ``u_regs``, with an ``OAI22x1`` for its next state and a ``NOR3x1``, a ``NAND3x1`` and a
+  ``NAND2x1`` for the read selection from the same group. An ``INVx2``, a ``NOR3x1`` and a ``BUFx4`` of the
+  group ``x10y00`` beside ``u_rank`` make the offer term, which crosses the band to the register. The
+  generated record lists each spare with its place and nets (``doc/generated/srch_top_eco_edit.rst``).
+- Spares left: 844, in all 60 groups. Group ``x02y00`` has 31 of its 36 cells free and ``x10y00`` 15 of
+  its 18. Of the 112 spare gates within 20 um of the registers of ``u_regs``, 4 are now used.
+- Scan: the new register is on chain 32, between ``u_ctl_cdc.held_read_data[17]`` and
+  ``u_ctl_cdc.held_read_data[9]``, with SE on the scan enable and the same clock leaf as both. Chain 32
+  grows from 2,121 to 2,122 flops, and its end-to-end inversion changes, since every SDFHx1 link inverts.
+  The other 35 chains are unchanged. A tester pattern for chain 32 must take one more shift cycle.
+
 Routing and final layout
 ------------------------
 
