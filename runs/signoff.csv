@@ -36,3 +36,22 @@ srch_top,setup_slack_ns,0.095255
 srch_top,synth_cells,18018
 srch_top,timed_endpoints,27388
 srch_top,wire_length_um,236907
+srch_top_eco,bench_ctl_release_ack_edges_test_mode_0,8
+srch_top_eco,bench_ctl_release_ack_edges_test_mode_1,6
+srch_top_eco,bench_cycles,114387
+srch_top_eco,bench_main_release_first_edge_test_mode_0,3
+srch_top_eco,bench_main_release_first_edge_test_mode_1,1
+srch_top_eco,bench_msps,7.682
+srch_top_eco,cell_area_um2,4360.64
+srch_top_eco,core_area_um2,252771
+srch_top_eco,die_area_um2,254765
+srch_top_eco,excepted_endpoints,1824
+srch_top_eco,exceptions,12
+srch_top_eco,hold_slack_ns,0.006862
+srch_top_eco,max_delays_ns,0.904
+srch_top_eco,period_ns,0.904
+srch_top_eco,power_mw,307.804
+srch_top_eco,setup_slack_ns,0.095243
+srch_top_eco,synth_cells,17999
+srch_top_eco,timed_endpoints,27392
+srch_top_eco,wire_length_um,237183
