@@ -1294,3 +1294,9 @@ ECO_RECORD_FRAGMENT := doc/generated/srch_top_eco_edit.rst
 eco-record: eco-compare eco-paths
 	python3 scripts/eco_record.py --edit $(ECO_EDIT)/edit.tsv --compare $(ECO)/compare.tsv --paths $(ECO)/paths.tsv \
 	  --run $(ECO_RUN) --commit $$(git rev-parse --short HEAD) --out $(ECO_RECORD_FRAGMENT)
+
+# How much of the edited wiring the sign-off run's deck windows hold.
+.PHONY: eco-drc-cover
+eco-drc-cover:
+	$(PYTHON_EXE) scripts/eco_drc_cover.py --eco $(ECO)/final/srch_top_eco.def --compare $(ECO)/compare.tsv \
+	  --drc $(ECO_SIGNOFF)/drc
