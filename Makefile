@@ -13,10 +13,11 @@ NUM_CORES := 6
 # settings, so it goes on the flow's command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-# Both levels of the base and the ECO's top, to their final layouts.
+# Both levels of the base and the ECO's top to their final layouts, and the patched sources and their
+# synthesis, which the ECO's sign-off reads.
 .DEFAULT_GOAL := all
 .PHONY: all FORCE
-all: slice-final top-final eco-final
+all: slice-final top-final eco-final eco-synth
 
 FORCE:
 
@@ -676,7 +677,7 @@ fault-fixtures:
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff
-signoff: slice-final top-final eco-final
+signoff: slice-final top-final eco-final $(ECO_KEYS)/synth.done
 	@status=0; \
 	signoff run signoff/srch_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/srch_slice || status=1; \
 	signoff run signoff/srch_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/srch_top || status=1; \
