@@ -677,7 +677,7 @@ fault-fixtures:
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff
-signoff: slice-final top-final eco-final $(ECO_KEYS)/synth.done
+signoff: slice-final top-final eco-final eco-synth
 	@status=0; \
 	signoff run signoff/srch_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/srch_slice || status=1; \
 	signoff run signoff/srch_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/srch_top || status=1; \
