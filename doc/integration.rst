@@ -127,7 +127,9 @@ Hand-off views
 --------------
 
 Chip integration receives both levels as the files below, which ``make handoff`` writes from the final
-databases into ``build/handoff/srch_slice`` and ``build/handoff/srch_top``. The slice's LEF and Liberty are
+databases into ``build/handoff/srch_slice`` and ``build/handoff/srch_top``. The top of release 1.3 comes
+from ``make eco-handoff`` as the same files in ``build/srch_top_eco/handoff/srch_top`` (section "Release
+1.3 metal edit"). The slice's LEF and Liberty are
 copies of the slice views above, on which the top was built and signed off. The top's Liberty is written
 the same way, in one session a corner from an SDC without driving cells.
 
@@ -503,6 +505,10 @@ top.
 Figures
 -------
 
+The ECO's top of release 1.3 (run eco-f1, ``runs/release_1_3.rst``) reads setup +95.2 ps and hold +6.9 ps
+on the slice's views, static IR drop 0.789% (VDD) and 0.752% (VSS), power 307.8 mW, and flat timing of
+both levels +19.3 ps (SS) and +5.9 ps (FF), +207.2 ps and +5.9 ps in shift. The new paths keep at least
++23.4 ps of hold at FF (the scan link into the spare flop) and +344.7 ps of setup at SS (the read data bit).
 The full sign-off of the top at release 1.2, run top-c12 of commit 8f0479c (``runs/release_1_2.rst``), reads
 setup +95.3 ps and hold +6.9 ps on the slice's views, static IR drop 0.789% (VDD) and 0.752% (VSS), power
 307.8 mW, and flat timing of both levels +19.3 ps (SS) and +5.9 ps (FF). Release 1.1 (run top-c3 of commit b2dda9a) read
