@@ -1188,6 +1188,215 @@ something.
      - -
      - -
      - ``handoff_readback.rst``
+   * - eco-q1
+     - 3fcac64, a first splice
+     - top (ECO)
+     - sign-off --only frozen, goals, placement, routing: frozen passed; routing FAIL on 3 V1 and 2 V2 cut shorts and 4 M2 end-of-line markers where branches met their pins
+     - -
+     - -
+     - -
+     - -
+     - 9
+     - 23,980
+     - ``release_1_3.rst``
+   * - eco-q2
+     - 3fcac64
+     - top (ECO)
+     - sign-off --only frozen, routing, antenna: both passed, 22 nets rerouted
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 23,980
+     - ``release_1_3.rst``
+   * - eco-t1
+     - 3fcac64
+     - top (ECO)
+     - sign-off --only slack, electrical, parasitics: passed
+     - +95.2 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - -
+     - -
+     - 23,980
+     - ``release_1_3.rst``
+   * - eco-d1
+     - 3fcac64
+     - top (ECO)
+     - sign-off --only drc, lvs, grid, macros, placement: passed (drc 3,075 s)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 23,980
+     - ``release_1_3.rst``
+   * - eco-f1
+     - the patches of 227e64a, before its bench faults (layout of 3fcac64)
+     - top (ECO)
+     - sign-off (full): 31 checks passed, FAIL on record (no row yet)
+     - +95.2 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - -
+     - 0
+     - 23,980
+     - ``release_1_3.rst``
+   * - eco-fa1
+     - 64ccbc9
+     - top (ECO)
+     - sign-off --only faults: 13 of 14; the period cut rebuilt the base in the copy
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_1_3.rst``
+   * - eco-fa2
+     - 19e76af
+     - top (ECO)
+     - sign-off --only faults: 14 of 14
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_1_3.rst``
+   * - eco-r1
+     - 6458562
+     - top (ECO)
+     - sign-off --only bench, placement, sdc, exceptions, constrained, slack, power, size, routing --record: 19 figures written
+     - +95.2 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - -
+     - 0
+     - 23,980
+     - ``release_1_3.rst``
+   * - rebuild-12
+     - 8f0479c (clean checkout)
+     - both
+     - ``make slice-final top-final``: both final DEFs equal release 1.2's bit for bit (314 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``README.rst``
+   * - signoff-c13: slice-c13
+     - 50d892a (clean checkout, make signoff)
+     - slice
+     - sign-off (full): SIGNOFF PASS, 30 checks
+     - +13.2 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0
+     - 25,253
+     - ``release_1_3.rst``
+   * - signoff-c13: top-c13
+     - 50d892a (clean checkout, make signoff)
+     - top
+     - sign-off (full): SIGNOFF PASS, 31 checks; the base's project checks passed
+     - +95.3 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 18,018
+     - ``release_1_3.rst``
+   * - signoff-c13: eco-c13
+     - 50d892a (clean checkout, make signoff)
+     - top (ECO)
+     - sign-off (full): FAIL, no patched sources yet; make exit status 2 in 5,492 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23,980
+     - ``release_1_3.rst``
+   * - signoff-c14
+     - 24a052b (clean checkout, make signoff)
+     - all
+     - stopped after 327 s on the prerequisite /synth.done, once the layouts were rebuilt
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_1_3.rst``
+   * - ci16
+     - 50d892a (clean clone, empty HOME)
+     - CI
+     - ``.ci/run``: 13 passed, 0 failed, 1,086 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``README.rst``
+   * - ci17
+     - 24a052b (clean clone, empty HOME)
+     - CI
+     - ``.ci/run``: 13 passed, 0 failed, 1,031 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``README.rst``
+   * - signoff-c15: slice-c15
+     - c27fd64 (clean checkout, make signoff)
+     - slice
+     - sign-off (full): SIGNOFF PASS, 30 checks
+     - +13.2 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0
+     - 25,253
+     - ``release_1_3.rst``
+   * - signoff-c15: top-c15
+     - c27fd64 (clean checkout, make signoff)
+     - top
+     - sign-off (full): SIGNOFF PASS, 31 checks
+     - +95.3 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 18,018
+     - ``release_1_3.rst``
+   * - signoff-c15: eco-c15
+     - c27fd64 (clean checkout, make signoff)
+     - top (ECO)
+     - sign-off (full): SIGNOFF PASS, 32 checks; every project check passed on both tops; make exit status 0 in 8,208 s
+     - +95.2 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - -
+     - 0
+     - 23,980
+     - ``release_1_3.rst``
+   * - eco-rel13
+     - c27fd64 (the checkout of signoff-c13, updated)
+     - top (ECO)
+     - sign-off --release: SIGNOFF PASS, 32 checks (5,764 s)
+     - +95.2 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - -
+     - 0
+     - 23,980
+     - ``release_1_3.rst``
 
 (1) All of it on the feedthrough outputs, from the layout tool's reading of output-delay reference pins;
 every feedthrough is within its 110 ps budget pin to pin (87.9 ps at most).

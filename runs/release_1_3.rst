@@ -140,9 +140,34 @@ Commit 24a052b made ``make signoff`` synthesize the patched sources first, but n
 folder that the Makefile defines further down, so the prerequisite read ``/synth.done`` and run
 signoff-c14 stopped after 327 s, once the layouts were rebuilt. Commit c27fd64 names the target instead.
 
-Run signoff-c15 is ``make signoff SIGNOFF_JOBS=10`` from a clean clone of commit c27fd64, and run eco-rel13
-``signoff run signoff/srch_top_eco.toml --release -j 5`` in the checkout of signoff-c13, updated to c27fd64,
-whose slice report (slice-c13) is that of the same slice layout.
+Run signoff-c15 is ``make signoff SIGNOFF_JOBS=10`` from a clean clone of commit c27fd64 with an empty build
+folder. It rebuilt the slice and the base top bit for bit as recorded for release 1.2, and the ECO's top
+with the same final DEF as eco-f1. srch_slice gave SIGNOFF PASS with 30 checks (slice-c15), and srch_top
+SIGNOFF PASS with 31 (top-c15). srch_top_eco gave SIGNOFF PASS with 32 checks (eco-c15). Every project check passed on both tops, ``make eco-checks`` among
+them, and ``make signoff`` ended with exit status 0 after 8,208 s. The final DEFs are ``25dcfe61...``
+(slice), ``a7a00e86...`` (base top) and ``c42aa98c...`` (ECO). ``make eco-handoff`` then wrote the ECO's
+views in the same checkout (22 s), and the LEF check passed on them. From the log::
+
+    SIGNOFF PASS srch_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS srch_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS srch_top_eco: 32 passed; not applicable: antenna, rebuilt
+    PASS eco_compare
+    PASS equivalence srch_top_eco: build/srch_top_eco/final/srch_top_eco.v equals the RTL of build/srch_top_eco/src/top.f (37 s)
+    make signoff exit status 0, 8208 s
+
+Run eco-rel13 was ``signoff run signoff/srch_top_eco.toml --release -j 5`` in the checkout of signoff-c13,
+updated to c27fd64 and given the patched sources by ``make eco-synth``. Its levels check read that
+checkout's slice report (slice-c13), of the same slice layout. It gave SIGNOFF PASS with 32 checks in
+5,764 s, among them drc in 5,540 s on the same 526 windows as eco-f1, faults 14 of 14 and record 21 of 21.
+From its log::
+
+    PASS  drc          3 of 3 items passed, 5540 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  faults       14 of 14 items passed, 214 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS srch_top_eco: 32 passed; not applicable: antenna, rebuilt
+
+The commit is tagged ``v1.3``.
 
 1.2 beside 1.3
 --------------
