@@ -38,9 +38,9 @@ endef
 # again, as sign-off's functional comparison holds them.
 #
 # The proof starts from reset, held for four ticks: two synchronizer stages,
-# the reset register and the first clearing edge. Without a reset the spare
-# flop that the ECO uses matches no register of the RTL by name and the search
-# ends with no answer. The synthesis stages of the same RTL serve as hints
+# the reset register and the first clearing edge. Release 1.3's ECO needed the
+# reset for its spare flop, which matched no register of the RTL by name, and
+# the top's proof keeps it. The synthesis stages of the same RTL serve as hints
 # where they exist. They are not believed, so stages of an older RTL cost only
 # time.
 # $(1) design, $(2) RTL file list, $(3) netlist or database, $(4) stages or nothing, $(5) folder
@@ -74,20 +74,13 @@ $(if $(wildcard $(4)),cp -r $(4) $(5)/in/stages,@echo "equivalence $(1): no synt
   else echo "FAIL equivalence $(1): no verdict (exit $$status), see $(5)/run.log ($$took)"; exit 1; fi; }
 endef
 
-# The base's top synthesis kept no stages, so its proof runs without hints
-# unless TOP_EQUIV_STAGES names a folder. Both targets rebuild nothing.
+# The top's synthesis keeps no stages, so its proof runs without hints unless
+# TOP_EQUIV_STAGES names a folder. The target rebuilds nothing.
 TOP_EQUIV_NETLIST ?= $(BUILD)/srch_top/final/srch_top.v
 TOP_EQUIV_STAGES ?=
 TOP_EQUIV_DIR ?= $(BUILD)/equivalence_top/base
 
-ECO_EQUIV_FILE_LIST ?= $(BUILD)/srch_top_eco/src/top.f
-ECO_EQUIV_NETLIST ?= $(BUILD)/srch_top_eco/final/srch_top_eco.v
-ECO_EQUIV_STAGES ?= $(CURDIR)/$(BUILD)/srch_top_eco/stages
-ECO_EQUIV_DIR ?= $(BUILD)/equivalence_top/eco
-
-.PHONY: top-equivalence eco-equivalence
+.PHONY: top-equivalence
 top-equivalence:
 	$(call top_equivalence_check,srch_top,$(TOP_FILE_LIST),$(TOP_EQUIV_NETLIST),$(TOP_EQUIV_STAGES),$(TOP_EQUIV_DIR))
 
-eco-equivalence:
-	$(call top_equivalence_check,srch_top_eco,$(ECO_EQUIV_FILE_LIST),$(ECO_EQUIV_NETLIST),$(ECO_EQUIV_STAGES),$(ECO_EQUIV_DIR))
