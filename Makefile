@@ -13,11 +13,11 @@ NUM_CORES := 6
 # settings, so it goes on the flow's command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-# Both levels of the base and the ECO's top to their final layouts, and the patched sources and their
-# synthesis, which the ECO's sign-off reads.
+# Both levels of the 1,228.8 MHz grade (release 2.0) to their final layouts. Release 1.3, the
+# 1,105.92 MHz grade, is built from its tag (README, section "Releases").
 .DEFAULT_GOAL := all
 .PHONY: all FORCE
-all: slice-final top-final eco-final eco-synth
+all: slice-final top-final
 
 FORCE:
 
@@ -433,7 +433,7 @@ include tools/equivalence.mk
 CI_JOBS ?= 6
 CI_LOGS := $(BUILD)/ci
 CI_SUMMARY := $(CI_LOGS)/summary.txt
-CI_FUNCTION_PARTS := ci-slice-function ci-top-function ci-eco-function
+CI_FUNCTION_PARTS := ci-slice-function ci-top-function
 CI_LAYOUT_PARTS := ci-flow ci-sram-gates top-place slice-equivalence ci-slice-early ci-top-early \
   ci-slice-floorplan ci-top-floorplan ci-slice-vt ci-top-vt
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
@@ -474,15 +474,10 @@ ci:
 
 # FUNCTION
 ci-slice-function:
-	signoff run signoff/srch_slice.toml -j $(CI_JOBS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_slice
+	signoff run signoff/srch_slice_1229.toml -j $(CI_JOBS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_slice
 
 ci-top-function:
-	signoff run signoff/srch_top.toml -j $(CI_JOBS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_top
-
-# Release 1.3's patched RTL and bench, from the sources that make lays out in the build folder.
-ci-eco-function:
-	$(MAKE) --no-print-directory eco-source
-	signoff run signoff/srch_top_eco.toml -j $(CI_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_eco
+	signoff run signoff/srch_top_1229.toml -j $(CI_JOBS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_top
 
 # EQUIVALENCE
 # Synthesis keeps its intermediate stages, which guide the proof.
@@ -497,11 +492,11 @@ check-slice-equivalence:
 
 # CONSTRAINTS AND TAPS
 ci-slice-early: slice-place
-	signoff run signoff/srch_slice.toml -j $(CI_JOBS) --early $(BUILD)/srch_slice/place/srch_slice.def \
+	signoff run signoff/srch_slice_1229.toml -j $(CI_JOBS) --early $(BUILD)/srch_slice/place/srch_slice.def \
 	  --out $(BUILD)/signoff/early_slice
 
 ci-top-early: top-place
-	signoff run signoff/srch_top.toml -j $(CI_JOBS) --early $(BUILD)/srch_top/place/srch_top.def \
+	signoff run signoff/srch_top_1229.toml -j $(CI_JOBS) --early $(BUILD)/srch_top/place/srch_top.def \
 	  --out $(BUILD)/signoff/early_top
 
 # FLOORPLAN AND SCAN
@@ -530,7 +525,7 @@ SPARE_CHECK = CHECK_SPARE_REACH=$(SPARE_REACH_UM) CHECK_SPARE_CHANNEL_REACH=$(SP
 
 # $(1) level, $(2) design, $(3) script, $(4) settings
 define layout_check
-. $($(1)_VARS) && CHECKS='$(CHECKS)' CHECK_DEF=$(BUILD)/$(2)/place/$(2).def CHECK_LIMITS=signoff/$(2).limits.toml CHECK_PENDING=signoff/pending CHECK_KEY=$(2)_$(basename $(notdir $(3))) $(4) \
+. $($(1)_VARS) && CHECKS='$(CHECKS)' CHECK_DEF=$(BUILD)/$(2)/place/$(2).def CHECK_LIMITS=signoff/$(2)_1229.limits.toml CHECK_PENDING=signoff/pending CHECK_KEY=$(2)_$(basename $(notdir $(3))) $(4) \
   $(OPENROAD) -no_init -threads $(NUM_CORES) -exit $(3) > $(BUILD)/$(2)/$(basename $(notdir $(3))).log 2>&1; \
   status=$$?; grep -E '^(PASS|FAIL|OPEN)|^  ' $(BUILD)/$(2)/$(basename $(notdir $(3))).log \
   || tail -20 $(BUILD)/$(2)/$(basename $(notdir $(3))).log; exit $$status
@@ -619,8 +614,8 @@ BUS_DETOUR_RATIO := 1.25
 IR_SUM_PCT := 2
 IR_RAILS := VDD VSS
 BUS_NETS_DEF ?= $(BUILD)/srch_top/final/srch_top.def
-IR_SLICE_REPORT ?= $(BUILD)/signoff/srch_slice/report.json
-IR_TOP_REPORT ?= $(BUILD)/signoff/srch_top/report.json
+IR_SLICE_REPORT ?= $(BUILD)/signoff/srch_slice_1229/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/srch_top_1229/report.json
 
 .PHONY: bus-nets ir-sum
 
@@ -647,7 +642,7 @@ ir-sum:
 # these rules in the top's last run must lie inside a pin shape of an SRAM on the rule's layer, edges
 # included. A marker that is inside an SRAM's footprint but off its pins fails.
 DRC_RULES_IN_BOXES := M4.W.3
-DRC_VIOLATIONS ?= $(BUILD)/signoff/srch_top/drc/violations.txt
+DRC_VIOLATIONS ?= $(BUILD)/signoff/srch_top_1229/drc/violations.txt
 
 .PHONY: drc-black-boxes
 drc-black-boxes:
@@ -667,28 +662,26 @@ FIXTURE_RUN ?=
 
 .PHONY: fault-fixtures
 fault-fixtures:
-	python3 scripts/fault_fixtures.py '$(FIXTURE_RUN)' $(BUILD)/signoff/srch_top/report.json $(DRC_VIOLATIONS) \
+	python3 scripts/fault_fixtures.py '$(FIXTURE_RUN)' $(BUILD)/signoff/srch_top_1229/report.json $(DRC_VIOLATIONS) \
 	  '$(DRC_RULES_IN_BOXES)' $(FAULT_FIXTURE_MARKERS) tests/faults
 
 # SIGN-OFF
-# Both levels and the ECO's top to GDS, the sign-off command on each (slice first, since the tops'
-# levels check reads its verdict), then the project's own checks on both tops. Every part runs; the
+# Both levels to GDS, the sign-off command on each (slice first, since the top's levels check reads
+# its verdict), then the project's own checks on both tops. Every part runs; the
 # target fails if any failed.
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff
-signoff: slice-final top-final eco-final eco-synth
+signoff: slice-final top-final
 	@status=0; \
-	signoff run signoff/srch_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/srch_slice || status=1; \
-	signoff run signoff/srch_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/srch_top || status=1; \
-	signoff run signoff/srch_top_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/srch_top_eco || status=1; \
+	signoff run signoff/srch_slice_1229.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/srch_slice_1229 || status=1; \
+	signoff run signoff/srch_top_1229.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/srch_top_1229 || status=1; \
 	$(MAKE) --no-print-directory check-slice-floorplan check-top-floorplan check-slice-vt check-top-vt || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	for check in check-sram-gates top-equivalence scan-shift-slice scan-shift-top reset-x-slice reset-x-top \
 	  broadcast-latency bus-nets ir-sum; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # PICTURES
@@ -717,13 +710,13 @@ POWER_RUN ?= pw1
 POWER_OUT := $(BUILD)/power
 POWER_WORDS := $(POWER_OUT)/words.log
 POWER_WORKLOAD := test=workload
-POWER_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("designs/srch_slice.json"))["clocks"][0]["period_ns"])')
+POWER_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("designs/srch_slice_1229.json"))["clocks"][0]["period_ns"])')
 POWER_OUT_SLOTS := 150
 SEARCH_POSITIONS := 1024
 SSB_PERIOD_SAMPLES := 153600
 POWER_JOBS ?= 4
-POWER_SLICE_WHOLE ?= $(BUILD)/signoff/srch_slice
-POWER_TOP_WHOLE ?= $(BUILD)/signoff/srch_top
+POWER_SLICE_WHOLE ?= $(BUILD)/signoff/srch_slice_1229
+POWER_TOP_WHOLE ?= $(BUILD)/signoff/srch_top_1229
 POWER_SLICE_WHOLE_RUN ?= sign-off
 POWER_TOP_WHOLE_RUN ?= sign-off
 POWER_ENABLE_PIN := ce_in
@@ -732,9 +725,9 @@ POWER_REUSE ?=
 
 include tools/power_windows.mk
 
-POWER_SLICE_OPTIONS = --config signoff/srch_slice.toml --whole $(POWER_SLICE_WHOLE)
-POWER_TOP_OPTIONS = --config signoff/srch_top.toml --whole $(POWER_TOP_WHOLE) --block srch_slice \
-  --block-config signoff/srch_slice.toml --block-whole $(POWER_SLICE_WHOLE)
+POWER_SLICE_OPTIONS = --config signoff/srch_slice_1229.toml --whole $(POWER_SLICE_WHOLE)
+POWER_TOP_OPTIONS = --config signoff/srch_top_1229.toml --whole $(POWER_TOP_WHOLE) --block srch_slice \
+  --block-config signoff/srch_slice_1229.toml --block-whole $(POWER_SLICE_WHOLE)
 POWER_WINDOW_OPTIONS = --probe $(POWER_WORDS) --run $(POWER_RUN) --out $(POWER_OUT) --signoff-dir $(BUILD)/signoff \
   --period-ns $(POWER_PERIOD_NS) --out-slots $(POWER_OUT_SLOTS) --positions $(SEARCH_POSITIONS) \
   --period-samples $(SSB_PERIOD_SAMPLES) --jobs $(POWER_JOBS) $(if $(POWER_REUSE),--reuse) \
@@ -781,7 +774,7 @@ spare-report:
 # REGISTER BRANCH WINDOW
 # Setup at SS plus hold at FF on each endpoint that a branch port starts, from
 # a sign-off run of the slice.
-BRANCH_RUN ?= $(BUILD)/signoff/srch_slice
+BRANCH_RUN ?= $(BUILD)/signoff/srch_slice_1229
 
 .PHONY: branch-window
 branch-window:
@@ -802,7 +795,7 @@ pin-table:
 
 pin-table-check:
 	@mkdir -p $(PIN_TABLE_LOGS)
-	@. $(TOP_VARS) && CHECKS='pin_order pin_file' CHECK_DEF=$(PIN_TABLE_DEF) CHECK_LIMITS=signoff/srch_top.limits.toml \
+	@. $(TOP_VARS) && CHECKS='pin_order pin_file' CHECK_DEF=$(PIN_TABLE_DEF) CHECK_LIMITS=signoff/srch_top_1229.limits.toml \
 	  $(TOP_PIN_TABLE) $(OPENROAD) -no_init -threads 1 -exit scripts/check_floorplan.tcl > $(PIN_TABLE_LOGS)/check.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)|^  ' $(PIN_TABLE_LOGS)/check.log || tail -20 $(PIN_TABLE_LOGS)/check.log; exit $$status
 
@@ -918,7 +911,7 @@ define readback_command
 . $($(1)_VARS) && READBACK_DESIGN=$(2) READBACK_CORNER=$(3) READBACK_PATH_DELAY=$(4) READBACK_FIGURE=$(5) \
   READBACK_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" READBACK_LIBS="$(6)" READBACK_BLOCK_LEFS="$(7)" \
   READBACK_NETLIST=$(HANDOFF)/$(2)/$(2).v READBACK_SPEF=$(8) READBACK_SDC=$(HANDOFF)/$(2)/$(2)_func.sdc \
-  READBACK_REPORT=$(BUILD)/signoff/$(2)/report.json READBACK_RESULT=$(READBACK)/$(9).txt $(10) \
+  READBACK_REPORT=$(BUILD)/signoff/$(2)_1229/report.json READBACK_RESULT=$(READBACK)/$(9).txt $(10) \
   $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/scripts/handoff_readback.tcl > $(READBACK)/$(9).log 2>&1
 endef
 
@@ -930,7 +923,7 @@ endef
 # $(1) to $(7) as above, $(8) sign-off corner, $(9) more settings
 define readback_level
 $(call readback_session,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(HANDOFF)/$(2)/$(2)_$(HANDOFF_RC_CORNER).spef,$(2)_$(3),$(9))
-$(call readback_session,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(BUILD)/signoff/$(2)/parasitics/$(8).spef,$(2)_$(3)_signoff_rc,$(9))
+$(call readback_session,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(BUILD)/signoff/$(2)_1229/parasitics/$(8).spef,$(2)_$(3)_signoff_rc,$(9))
 endef
 
 # The top on its own Liberty and LEF, in a wrapper with the top's port names.
@@ -1007,297 +1000,3 @@ bus-report: flat-export
 	  BUS_PLAN_FRAGMENT=$(BUS_PLAN_FRAGMENT) BUS_BUDGET_FRAGMENT=$(BUS_BUDGET_FRAGMENT) \
 	  $(OPENROAD) -no_init -threads 1 -exit scripts/bus_report.tcl > $(BUS_OUT)/write.log 2>&1 || { tail -20 $(BUS_OUT)/write.log; exit 1; }
 	@grep '^bus report' $(BUS_OUT)/write.log
-
-# RELEASE 1.3 SOURCES
-# The status bit of release 1.3 is a patch on the base's RTL, testbench and cases, applied to a copy
-# in the build folder, so that rtl/, tb/ and tests/ stay those of release 1.2. Changed or new cases
-# in eco/cases replace or join the base's.
-ECO := $(BUILD)/srch_top_eco
-ECO_SRC := $(ECO)/src
-ECO_KEYS := $(ECO)/keys
-ECO_PATCHES := $(wildcard eco/*.patch)
-
-$(ECO_KEYS)/source.key: FORCE
-	$(call write_key,$@,$(ECO_PATCHES) $(wildcard eco/cases/*.case) rtl/*.sv rtl/*.f tb/*.sv tb/*.f \
-	  tests/cases/*.case tests/extra/*,)
-
-$(ECO_KEYS)/source.done: $(ECO_KEYS)/source.key
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb $(ECO_SRC)/
-	cp -r tests/cases tests/extra $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	$(if $(wildcard eco/cases/*.case),cp eco/cases/*.case $(ECO_SRC)/tests/cases/)
-	sed 's,^rtl/,$(ECO_SRC)/rtl/,' $(ECO_SRC)/rtl/top.f > $(ECO_SRC)/top.f
-	@sha256sum $$(find $(ECO_SRC) -type f | sort) > $@
-
-.PHONY: eco-source
-eco-source: $(ECO_KEYS)/source.done
-
-# RELEASE 1.3 SYNTHESIS
-# The patched RTL goes through the base's synthesis script and settings. Its netlist is the reference of
-# the ECO's equivalence proofs and never enters the layout.
-ECOSYN_RESULTS := $(ECO)/synthesis/results/asap7/srch_top/base
-ECOSYN_REPORTS := $(ECO)/synthesis/reports/asap7/srch_top/base
-ECOSYN_LOGS := $(ECO)/synthesis/logs/asap7/srch_top/base
-ECOSYN_VARS := $(ECO)/synthesis/objects/asap7/srch_top/base/vars.sh
-ECOSYN_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/srch_top/config.mk WORK_HOME=$(CURDIR)/$(ECO)/synthesis \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(LAYOUT_TOOL_VARS) RTL_FILE_LIST=$(CURDIR)/$(ECO_SRC)/top.f
-ECO_STAGES := $(CURDIR)/$(ECO)/stages
-
-$(ECO_KEYS)/synth.key: FORCE $(ECO_KEYS)/source.done $(SLICE_KEYS)/abstract.done
-	$(call write_key,$@,$(ECO_KEYS)/source.done $(SLICE_KEYS)/abstract.done constraints/srch_top.sdc tools/synth.tcl \
-	  flow/srch_top/config.mk,$(DONT_USE))
-
-$(ECO_KEYS)/synth.done: export SYNTH_STAGES_DIR = $(ECO_STAGES)
-$(ECO_KEYS)/synth.done: $(ECO_KEYS)/synth.key
-	$(call begin_stage,srch_top_eco,synth)
-	$(call synthesize,ECOSYN,srch_top)
-	@mkdir -p $(ECO)/synth
-	cp $(ECOSYN_RESULTS)/1_2_yosys.v $(ECO)/synth/srch_top.v
-	$(call end_stage,srch_top_eco,synth,$(ECOSYN_RESULTS)/1_2_yosys.v)
-
-.PHONY: eco-synth
-eco-synth: $(ECO_KEYS)/synth.done
-
-# RELEASE 1.3 LAYOUT
-# The edit runs on the base's final database and its own extraction, once for each mode so that the
-# new scan links' hold is known in both before the edit is written (the shift run writes it). The
-# edited nets are then routed in a scratch copy, spliced into the edited DEF and finished by the
-# stock flow's final report and stream, in a flow folder of the ECO's own.
-ECO_FLOW := $(ECO)/flow
-ECO_RESULTS := $(ECO_FLOW)/results/asap7/srch_top/base
-ECO_REPORTS := $(ECO_FLOW)/reports/asap7/srch_top/base
-ECO_LOGS := $(ECO_FLOW)/logs/asap7/srch_top/base
-ECO_VARS := $(ECO_FLOW)/objects/asap7/srch_top/base/vars.sh
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/srch_top/config.mk WORK_HOME=$(CURDIR)/$(ECO_FLOW) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(LAYOUT_TOOL_VARS)
-ECO_EDIT := $(ECO)/edit
-ECO_BOTTOM_LAYER := M2
-ECO_TOP_LAYER := M5
-ECO_SCRIPTS := flow/scripts/eco_query.tcl flow/scripts/eco_status_bit.tcl flow/scripts/eco_route.tcl \
-  flow/scripts/eco_splice.py flow/scripts/eco_load.tcl
-
-# $(1) mode, $(2) DEF to write or nothing, $(3) record
-define eco_edit
-. $(TOP_VARS) && FLOW_SCRIPTS=flow/scripts ECO_BASE_ODB=$(TOP_RESULTS)/6_final.odb ECO_HOLD_MODE=$(1) \
-  ECO_LIB_FILES="$$FAST_LIB_FILES" ECO_SDC=constraints/srch_top.sdc ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
-  ECO_EDIT_DEF=$(2) ECO_EDIT_RECORD=$(3) $(LAYOUT_SCRIPT_CMD) flow/scripts/eco_status_bit.tcl \
-  > $(ECO_EDIT)/edit_$(1).log 2>&1 || { grep -h 'ECO STOP\|ERROR' $(ECO_EDIT)/edit_$(1).log; exit 1; }
-@grep -h '^eco:' $(ECO_EDIT)/edit_$(1).log
-endef
-
-$(ECO_KEYS)/edit.key: FORCE $(TOP_KEYS)/final.done
-	$(call write_key,$@,$(TOP_KEYS)/final.done $(ECO_SCRIPTS) constraints/srch_top.sdc,$(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER))
-
-$(ECO_KEYS)/edit.done: $(ECO_KEYS)/edit.key
-	$(call begin_stage,srch_top_eco,edit)
-	rm -rf $(ECO_EDIT)
-	mkdir -p $(ECO_EDIT)
-	$(call eco_edit,func,,$(ECO_EDIT)/edit_func.tsv)
-	$(call eco_edit,shift,$(ECO_EDIT)/edit.def,$(ECO_EDIT)/edit_shift.tsv)
-	{ cat $(ECO_EDIT)/edit_shift.tsv; grep '^hold' $(ECO_EDIT)/edit_func.tsv; } > $(ECO_EDIT)/edit.tsv
-	. $(TOP_VARS) && ECO_EDIT_DEF=$(ECO_EDIT)/edit.def ECO_EDIT_RECORD=$(ECO_EDIT)/edit.tsv \
-	  ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_ROUTE_DRC=$(ECO_EDIT)/route_drc.rpt \
-	  ECO_ROUTED_DEF=$(ECO_EDIT)/routed.def $(LAYOUT_SCRIPT_CMD) flow/scripts/eco_route.tcl \
-	  > $(ECO_EDIT)/route.log 2>&1 || { grep -h 'ECO ROUTE\|ERROR' $(ECO_EDIT)/route.log; exit 1; }
-	@grep -h '^eco route: [0-9]\|^Total wire length =' $(ECO_EDIT)/route.log
-	python3 flow/scripts/eco_splice.py --edit $(ECO_EDIT)/edit.def --routed $(ECO_EDIT)/routed.def \
-	  --record $(ECO_EDIT)/edit.tsv --out $(ECO_EDIT)/eco.def
-	$(call end_stage,srch_top_eco,edit,$(ECO_EDIT)/eco.def $(ECO_EDIT)/edit.tsv)
-
-# FINAL
-# The spliced DEF becomes the flow's filled database, so that the stock final report extracts and
-# writes the netlist and the stream finds its LEFs from the DEF's own folder.
-$(ECO_KEYS)/final.key: FORCE $(ECO_KEYS)/edit.done
-	@test -f $(SLICE_GDS) || { echo "$(SLICE_GDS) is missing"; exit 1; }
-	$(call write_key,$@,$(ECO_KEYS)/edit.done $(SLICE_GDS) flow/srch_top/config.mk flow/srch_top/final.mk \
-	  flow/scripts/top_layer_rc.tcl flow/scripts/top_picture.tcl,)
-
-$(ECO_KEYS)/final.done: $(ECO_KEYS)/final.key
-	$(call begin_stage,srch_top_eco,final)
-	$(ECO_ORFS) vars > /dev/null
-	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	. $(ECO_VARS) && ECO_DEF=$(ECO_EDIT)/eco.def ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb \
-	  $(LAYOUT_SCRIPT_CMD) flow/scripts/eco_load.tcl > $(ECO_LOGS)/eco_load.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/eco_load.log; exit 1; }
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
-	$(ECO_ORFS) do-6_final.sdc do-6_report
-	$(ECO_ORFS) do-gds
-	. $(ECO_VARS) && DEF_FILE=$(ECO_RESULTS)/6_final.def IMAGE_FILE=$(ECO_REPORTS)/6_final.png IMAGE_WIDTH=1200 \
-	  $(PICTURE_CMD) flow/scripts/top_picture.tcl > $(ECO_LOGS)/6_final_picture.log 2>&1
-	@mkdir -p $(ECO)/final
-	$(foreach suffix,odb def v sdc gds spef,cp $(ECO_RESULTS)/6_final.$(suffix) $(ECO)/final/srch_top_eco.$(suffix)$(newline))
-	$(call end_stage,srch_top_eco,final,$(addprefix $(ECO_RESULTS)/6_final,.def .v .sdc .gds))
-
-.PHONY: eco-edit eco-final
-eco-edit: $(ECO_KEYS)/edit.done
-eco-final: $(ECO_KEYS)/final.done
-
-# RELEASE 1.3 FLOORPLAN AND SCAN
-# The ECO's final layout against the top's rules. ECO_SPARES_USED is the number of spare cells that the
-# ECO connects. CHECK_DEF and CHECK_LIMITS come after the macro's own, which name the ECO's folder, and
-# replace them.
-ECO_SPARES_USED := 8
-
-.PHONY: check-eco-floorplan
-check-eco-floorplan:
-	$(call layout_check,TOP,srch_top_eco,scripts/check_floorplan.tcl,CHECK_DEF=$(ECO)/final/srch_top_eco.def \
-	  CHECK_LIMITS=signoff/srch_top.limits.toml CHECK_CHANNEL=$(SLICE_CHANNEL_UM) CHECK_CHAINS=36 \
-	  CHECK_RTL_LIST=$(ECO_SRC)/top.f $(TOP_PIN_TABLE) $(SPARE_CHECK) CHECK_SPARE_GROUPS=$(TOP_SPARE_GROUPS) \
-	  CHECK_SPARE_DOUBLED=$(TOP_SPARE_DOUBLED) CHECK_SPARE_CHANNEL_GROUPS=$(TOP_SPARE_CHANNEL_GROUPS) \
-	  CHECK_SPARE_NEAR='$(TOP_SPARE_NEAR)' CHECK_SPARE_USED=$(ECO_SPARES_USED))
-
-# RELEASE 1.3 CHECKS
-# The base's own checks, run again on the ECO's final layout, netlist and sign-off report. Each is
-# the base's target with the top's paths pointing into the ECO's folder, and none rebuilds a stage.
-ECO_SIGNOFF := $(BUILD)/signoff/srch_top_eco
-ECO_TOP_PATHS = TOP_RESULTS=$(CURDIR)/$(ECO_RESULTS) TOP_NETLIST=$(ECO)/final/srch_top_eco.v
-
-.PHONY: eco-compare eco-flat-timing eco-scan-shift eco-reset-x eco-broadcast-latency eco-bus-nets eco-ir-sum \
-  check-eco-vt eco-checks
-
-# Every net whose pins or wiring differ from the base's must be one that the ECO script edited,
-# loaded nets must keep their base wiring, and no wiring above M5 may change.
-eco-compare:
-	python3 scripts/eco_compare.py --base $(BUILD)/srch_top/final/srch_top.def \
-	  --eco $(ECO)/final/srch_top_eco.def --record $(ECO_EDIT)/edit.tsv --top-layer $(patsubst M%,%,$(ECO_TOP_LAYER)) \
-	  --out $(ECO)/compare.tsv
-
-# The ECO's top and the base's slice, exported from their final databases.
-eco-flat-timing: TOP_RESULTS = $(ECO_RESULTS)
-eco-flat-timing: FLAT = $(ECO)/flat
-eco-flat-timing:
-	@mkdir -p $(FLAT)
-	@rm -f $(FLAT)/failed
-	$(call flat_export,TOP,srch_top)
-	$(call flat_export,SLICE,srch_slice)
-	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_run,$(mode),$(corner))$(newline)))
-	@! test -e $(FLAT)/failed || { echo "flat timing failed: $$(cat $(FLAT)/failed)"; exit 1; }
-
-# The tracer reads the design's final DEF by the design's name.
-eco-scan-shift:
-	@mkdir -p $(SCAN_SHIFT)
-	$(call scan_shift_trace,SLICE,srch_slice,$(SCAN_SHIFT_SLICE_CHAINS),) || { cat $(SCAN_SHIFT)/srch_slice_chains.log; exit 1; }
-	$(call scan_shift_run,TOP,srch_top_eco,$(SCAN_SHIFT_TOP_CHAINS),$(ECO)/final/srch_top_eco.v \
-	  $(BUILD)/srch_slice/final/srch_slice.v,--block srch_slice=$(SCAN_SHIFT)/srch_slice.chains)
-
-# The netlist simulations keep a folder of their own, cell models included.
-.PRECIOUS: $(BUILD)/netsim/cells/asap7_%.v
-$(ECO)/netsim/cells/asap7_%.v: $(BUILD)/netsim/cells/asap7_%.v
-	@mkdir -p $(dir $@)
-	cp $< $@
-
-eco-reset-x:
-	$(MAKE) --no-print-directory reset-x-top $(ECO_TOP_PATHS) NETSIM=$(ECO)/netsim
-
-eco-broadcast-latency:
-	$(MAKE) --no-print-directory broadcast-latency $(ECO_TOP_PATHS) NETSIM=$(ECO)/netsim
-
-eco-bus-nets:
-	$(MAKE) --no-print-directory bus-nets BUS_NETS_DEF=$(ECO)/final/srch_top_eco.def
-
-eco-ir-sum:
-	$(MAKE) --no-print-directory ir-sum IR_TOP_REPORT=$(ECO_SIGNOFF)/report.json
-
-check-eco-vt:
-	$(call layout_check,TOP,srch_top_eco,scripts/check_vt_share.tcl,CHECK_DEF=$(ECO)/final/srch_top_eco.def \
-	  CHECK_LIMITS=signoff/srch_top.limits.toml CHECK_SLVT_PERCENT=$(SLVT_PERCENT) \
-	  CHECK_BLOCK_DEF=$(BUILD)/srch_slice/place/srch_slice.def CHECK_BLOCK_LEFS="$$(. $(SLICE_VARS) && echo $$ADDITIONAL_LEFS)")
-
-# Every part runs, and the target fails after them if one failed.
-eco-checks: $(ECO_KEYS)/final.done $(ECO_KEYS)/synth.done
-	@status=0; \
-	for check in eco-compare check-eco-floorplan check-eco-vt eco-equivalence eco-flat-timing eco-scan-shift \
-	  eco-reset-x eco-broadcast-latency eco-bus-nets eco-ir-sum eco-paths; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	exit $$status
-
-# RELEASE 1.3 HAND-OFF
-# The ECO's top is handed off as the base's is, from the ECO's own final database, and keeps the
-# module name srch_top. The slice's views are those of release 1.2.
-ECO_HANDOFF := $(ECO)/handoff
-ECOTOP_VARS = $(ECO_VARS)
-ECOTOP_RESULTS = $(ECO_RESULTS)
-ECOTOP_HANDOFF_LIBS_slow = $(TOP_HANDOFF_LIBS_slow)
-ECOTOP_HANDOFF_LIBS_typical = $(TOP_HANDOFF_LIBS_typical)
-ECOTOP_HANDOFF_LIBS_fast = $(TOP_HANDOFF_LIBS_fast)
-
-$(ECO_KEYS)/handoff.key: FORCE $(ECO_KEYS)/final.done $(SLICE_KEYS)/abstract.done
-	$(call write_key,$@,$(ECO_KEYS)/final.done $(SLICE_KEYS)/abstract.done constraints/srch_top.sdc \
-	  flow/scripts/handoff_views.tcl flow/scripts/block_abstract.tcl scripts/check_handoff_lef.tcl,$(HANDOFF_RC_CORNER) \
-	  $(HANDOFF_SUPPLY_LAYERS) $(HANDOFF_TOP_BLOCKED_LAYER) $(HANDOFF_TOP_PINS))
-
-$(ECO_KEYS)/handoff.done: HANDOFF = $(ECO_HANDOFF)
-$(ECO_KEYS)/handoff.done: HANDOFF_LOGS = $(ECO_HANDOFF)/logs
-$(ECO_KEYS)/handoff.done: $(ECO_KEYS)/handoff.key
-	$(call begin_stage,srch_top_eco,handoff)
-	@rm -rf $(ECO_HANDOFF)/srch_top
-	@mkdir -p $(ECO_HANDOFF)/srch_top $(ECO_HANDOFF)/logs
-	cp $(ECO)/final/srch_top_eco.gds $(ECO_HANDOFF)/srch_top/srch_top.gds
-	cp $(ECO)/final/srch_top_eco.v $(ECO_HANDOFF)/srch_top/srch_top.v
-	cp $(ECO_RESULTS)/6_final.spef $(ECO_HANDOFF)/srch_top/srch_top_$(HANDOFF_RC_CORNER).spef
-	$(foreach corner,$(VIEW_CORNERS),$(call handoff_liberty,ECOTOP,srch_top,$(corner))$(newline))
-	$(call handoff_session,ECOTOP,srch_top,shift,)
-	$(call handoff_session,ECOTOP,srch_top,func,HANDOFF_LEF=$(ECO_HANDOFF)/srch_top/srch_top.lef \
-	  HANDOFF_SUPPLY_LAYERS="$(HANDOFF_SUPPLY_LAYERS)" HANDOFF_TOP_BLOCKED_LAYER=$(HANDOFF_TOP_BLOCKED_LAYER) \
-	  HANDOFF_BOUNDS=$(ECO_HANDOFF)/srch_top/srch_top_bounds.sdc \
-	  HANDOFF_BOUND_SDCS="func $(ECO_HANDOFF)/srch_top/srch_top_func.sdc shift $(ECO_HANDOFF)/srch_top/srch_top_shift.sdc")
-	CHECK_LEF=$(ECO_HANDOFF)/srch_top/srch_top.lef CHECK_SUPPLIES='VDD VSS' CHECK_SUPPLY_LAYERS='$(HANDOFF_SUPPLY_LAYERS)' \
-	  CHECK_TOP_BLOCKED_LAYER=$(HANDOFF_TOP_BLOCKED_LAYER) CHECK_PIN_LAYER=M5 CHECK_SIGNAL_PINS=$(HANDOFF_TOP_PINS) \
-	  tclsh scripts/check_handoff_lef.tcl
-	$(call end_stage,srch_top_eco,handoff,$(ECO_HANDOFF)/srch_top/*)
-
-.PHONY: eco-handoff
-eco-handoff: $(ECO_KEYS)/handoff.done
-
-# RELEASE 1.3 PICTURES
-# The edited nets in white over the ECO's top: the whole edit, and the band beside u_regs.
-ECO_REGS_WINDOW := 50 2 80 20
-
-.PHONY: eco-pictures
-eco-pictures: eco-compare
-	. $(TOP_VARS) && $(PYTHON_EXE) flow/scripts/layout_picture.py --def $(ECO)/final/srch_top_eco.def \
-	  --lefs "$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" --spares --highlight $(ECO)/compare.tsv --width 2400 \
-	  --output $(PICTURE_DIR)/srch_top_eco_edit.png
-	. $(TOP_VARS) && $(PYTHON_EXE) flow/scripts/layout_picture.py --def $(ECO)/final/srch_top_eco.def \
-	  --lefs "$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" --spares --highlight $(ECO)/compare.tsv \
-	  --window $(ECO_REGS_WINDOW) --width 1600 --output $(PICTURE_DIR)/srch_top_eco_regs.png
-
-# RELEASE 1.3 NEW PATHS
-# Setup at SS and hold at FF of the register's D, the read selection and both scan links, in both
-# modes, on the parasitics of ECO_PATHS_SPEFS (the sign-off run's by default, the flow's own
-# extraction with ECO_PATHS_SPEFS=flow).
-ECO_PATHS_SPEFS ?= signoff
-eco_paths_spef = $(if $(filter flow,$(ECO_PATHS_SPEFS)),$(ECO_RESULTS)/6_final.spef,$(ECO_SIGNOFF)/parasitics/$(1).spef)
-
-.PHONY: eco-paths
-eco-paths:
-	@rm -f $(ECO)/paths.tsv
-	$(foreach mode,func shift,$(foreach corner,SS FF,. $(TOP_VARS) && \
-	  PATHS_LIB_FILES="$$$(if $(filter SS,$(corner)),SLOW,FAST)_LIB_FILES" PATHS_ODB=$(ECO_RESULTS)/6_final.odb \
-	  PATHS_MODE=$(mode) PATHS_CORNER=$(corner) PATHS_SDC=constraints/srch_top.sdc PATHS_SPEF=$(call eco_paths_spef,$(corner)) \
-	  PATHS_RECORD=$(ECO_EDIT)/edit.tsv PATHS_OUT=$(ECO)/paths.tsv $(LAYOUT_SCRIPT_CMD) scripts/eco_paths.tcl \
-	  > $(ECO)/paths_$(mode)_$(corner).log 2>&1 || { tail -5 $(ECO)/paths_$(mode)_$(corner).log; exit 1; }$(newline)))
-	@grep -h '^eco paths' $(ECO)/paths_*.log
-	@! grep -q 'untimed\|\t-[0-9]' $(ECO)/paths.tsv || { echo "FAIL eco paths: a new path is untimed or fails"; exit 1; }
-
-# RELEASE 1.3 RECORD
-# The spares used, the nets edited with their layers, the scan link and the new paths' slacks, as a
-# fragment of the release record. ECO_RUN names the run that made the figures.
-ECO_RUN ?= eco-1
-ECO_RECORD_FRAGMENT := doc/generated/srch_top_eco_edit.rst
-
-.PHONY: eco-record
-eco-record: eco-compare eco-paths
-	python3 scripts/eco_record.py --edit $(ECO_EDIT)/edit.tsv --compare $(ECO)/compare.tsv --paths $(ECO)/paths.tsv \
-	  --run $(ECO_RUN) --commit $$(git rev-parse --short HEAD) --out $(ECO_RECORD_FRAGMENT)
-
-# How much of the edited wiring the sign-off run's deck windows hold.
-.PHONY: eco-drc-cover
-eco-drc-cover:
-	$(PYTHON_EXE) scripts/eco_drc_cover.py --eco $(ECO)/final/srch_top_eco.def --compare $(ECO)/compare.tsv \
-	  --drc $(ECO_SIGNOFF)/drc

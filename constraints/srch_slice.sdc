@@ -11,7 +11,7 @@ if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
 if {$mode eq "shift"} {
   set period 5000
 } else {
-  set period 904
+  set period 813.8
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
@@ -49,6 +49,16 @@ set_load 5 $outputs
 
 set outside [at_mean_arrival clk]
 
+# SHARES
+# Each segment's share of the functional period (specification, section "Slice port budgets"). The port
+# delays below are written from these and the period.
+set setup_uncertainty 27
+set branch_share 150
+set feedthrough_share 110
+set own_output_share 140
+set branch_input [expr {$period - $setup_uncertainty - $branch_share}]
+set link_output [expr {$period - $setup_uncertainty - $own_output_share}]
+
 # PORT BUDGETS
 if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 1000 $inputs
@@ -69,29 +79,29 @@ if {$mode eq "shift"} {
   # it, and the top ties slice_id. The minimum of 0 that every branch had
   # before asked up to 71 ps of hold buffers at SS out of the branch's window.
   set broadcast_inputs [get_ports {bc_in_valid bc_in_data[*] res_out_ready[*]}]
-  set_input_delay {*}$outside -max 727 $broadcast_inputs
+  set_input_delay {*}$outside -max $branch_input $broadcast_inputs
   set_input_delay {*}$outside -min 10 $broadcast_inputs
 
   set static_inputs [get_ports {rst_n slice_id[*]}]
-  set_input_delay {*}$outside -max 727 $static_inputs
+  set_input_delay {*}$outside -max $branch_input $static_inputs
   set_input_delay {*}$outside -min 50 $static_inputs
 
   # BROADCAST FEEDTHROUGH
   set broadcast_outputs [get_ports {bc_out_valid bc_out_data[*]}]
-  set_output_delay {*}$outside -max 40 $broadcast_outputs
+  set_output_delay {*}$outside -max [expr {$period - $setup_uncertainty - $branch_input - $feedthrough_share}] $broadcast_outputs
   set_output_delay {*}$outside -min 0 $broadcast_outputs
 
   # RESULT LINKS
   set link_inputs [get_ports {res_in_valid[*] res_in_data[*]}]
-  set_input_delay {*}$outside -max 30 $link_inputs
+  set_input_delay {*}$outside -max [expr {$period - $setup_uncertainty - $link_output - $feedthrough_share}] $link_inputs
   set_input_delay {*}$outside -min 0 $link_inputs
 
   set link_outputs [get_ports {res_out_valid[*] res_out_data[*]}]
-  set_output_delay {*}$outside -max 737 $link_outputs
+  set_output_delay {*}$outside -max $link_output $link_outputs
   set_output_delay {*}$outside -min 0 $link_outputs
 
   set ready_outputs [get_ports {res_in_ready[*]}]
-  set_output_delay {*}$outside -max 40 $ready_outputs
+  set_output_delay {*}$outside -max [expr {$period - $setup_uncertainty - $branch_input - $feedthrough_share}] $ready_outputs
   set_output_delay {*}$outside -min 0 $ready_outputs
 
   # TEST

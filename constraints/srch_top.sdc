@@ -13,7 +13,7 @@ if {$mode eq "shift"} {
   create_clock -name clk -period 5000 [get_ports clk]
   create_clock -name ctl_clk -period 5000 [get_ports ctl_clk]
 } else {
-  create_clock -name clk -period 904 [get_ports clk]
+  create_clock -name clk -period 813.8 [get_ports clk]
   create_clock -name ctl_clk -period 4069 [get_ports ctl_clk]
 }
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -53,7 +53,7 @@ set control [at_mean_arrival ctl_clk]
 # Both resets are asynchronous and enter through their synchronizers, so each
 # path from the pin is bounded by one period and has no hold check.
 set resets [get_ports {rst_n ctl_rst_n}]
-set_max_delay 904 -ignore_clock_latency -from $resets
+set_max_delay 813.8 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # In shift the reset pins reach the logic behind the synchronizers through
@@ -63,7 +63,7 @@ set_false_path -hold -from $resets
 if {$flow} {
   set control_sync [get_cells -quiet {u_ctl_reset_sync.stage2*}]
   if {[llength $control_sync] > 0} {
-    set_max_delay 904 -from $control_sync
+    set_max_delay 813.8 -from $control_sync
   }
 }
 
@@ -71,8 +71,8 @@ if {$flow} {
 # The register port crosses between the asynchronous clocks by a four-phase
 # handshake whose held words are stable when sampled, so each direction is
 # bounded by one main clock period and has no hold check.
-set_max_delay 904 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctl_clk]
-set_max_delay 904 -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks clk]
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctl_clk]
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ctl_clk]
 set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks clk]
 

@@ -31,8 +31,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.904,
-      "target_ns": 0.904
+      "period_ns": 0.8138,
+      "target_ns": 0.8138
     },
     {
       "port": "ctl_clk",

@@ -150,7 +150,8 @@ Bits     Name                Access  Meaning
 21:16    ``PERIOD``          R       index of the current or last period of the search
 =======  ==================  ======  ========================================================================
 
-``LIST_TRUNCATED`` was added in release 1.3. Release 1.2 reads 0 in bit 14.
+``LIST_TRUNCATED`` was added in release 1.3, which built it in metal alone from spare cells. From release
+2.0 it is in the RTL. Release 1.2 reads 0 in bit 14.
 
 The list holds 16 entries. Every position above ``THRESHOLD`` is offered to it in the readout phase, and
 ``LIST_TRUNCATED`` is set by an offer made while the list already holds 16 entries, whether or not the
@@ -168,7 +169,8 @@ more after the offer, that is in the cycle of the offer or later. The bit is set
 request passes the two stages of the main domain's synchronizer, and the access loads ``STATUS`` into the
 held read data at the next ``clk`` edge. That load comes at the third ``clk`` edge after the request reaches
 the pins or later, so a request made in the cycle of the offer is loaded two edges or more after the bit
-is set, one edge later than it needs.
+is set, one edge later than it needs. This rule is derived from the RTL and the crossing: no bench has yet
+raised a read in the cycle of an offer or in the cycle before it.
 
 In the readout of a search with more than 16 candidates a read may show either value, because the cycle
 of the 17th offer is not fixed at the ports. Every offer is made before the eighth end word reaches the
