@@ -50,11 +50,11 @@ set_load 5 $outputs
 set outside [at_mean_arrival clk]
 
 # SHARES
-# Each segment's share of the functional period (specification, section "Slice port budgets"). The port
-# delays below are written from these and the period.
+# Each segment's share of the functional period, from the release 2.0 budget table (specification,
+# section "Slice port budgets"). The port delays below are written from these and the period.
 set setup_uncertainty 27
 set branch_share 150
-set feedthrough_share 110
+set feedthrough_share 95
 set own_output_share 140
 set branch_input [expr {$period - $setup_uncertainty - $branch_share}]
 set link_output [expr {$period - $setup_uncertainty - $own_output_share}]

@@ -449,11 +449,121 @@ Slice port budgets
 
 The trunk of row 3 crosses three slices in one cycle, so each slice must keep every segment to its own
 share, not merely meet the period alone. Counted from the mean clock arrival at the registers, at SS with
-OCV, the budgets are as follows. Run flat-c1 measured every segment in flat timing, and the integration notes
-(FOLIGNO-SRCH integration notes, section "Port budgets") give the measured delays and slacks beside them:
+OCV, the shares of each row-3 trunk must sum to at most the period. Release 2.0 runs ``clk`` at 813.8 ps.
+Its layout does not exist yet, so its shares are derived from the routed layout of release 1.3 in flat
+timing of mode func (run flat-13, ``runs/budgets_1229.rst``). The 2.0 layout must confirm them.
+
+Release 2.0 shares
+~~~~~~~~~~~~~~~~~~
+
+The shares were set in this order:
+
+1. Each trunk's allowance for the 27 ps uncertainty, clock OCV and skew between the levels is taken from
+   its own row-3 path, as the period less that path's segments and slack. Segments are timed with the late
+   derate, so the data part of OCV is inside them. A sum of segment maxima that lie on different paths
+   would overstate every trunk.
+2. The band segment of the result links, from row 0's ``res_out`` pin to the receiver in ``u_links`` with
+   setup, had no share in 1.x. Each link now gets 230 ps, and the receivers are placed to hold it (below).
+3. The feedthrough share comes down from 110 to 95 ps. Release 1.3 used 83.8 ps on the broadcast and
+   80.6 ps on a result lane, but the 1.0 slice used 98.7 ps on a through lane
+   (``runs/slice_margins.rst``), so 95 ps is the floor.
+4. The register branch keeps 150 ps, because its window of setup at SS and hold at FF is only 20.4 ps.
+5. The launch segment keeps 240 ps, because row 0's lateness at FF carries the slice's 10 ps minimum input
+   delay.
+
+In the tables below, the row-3 path is that of the column with the least slack, and the worst figure is
+the longest of the segment anywhere in the layout (``make bus-report``). For the allowance, the worst
+figure is the largest over both columns' row-3 paths, and for the result link over every receiver
+endpoint of row 3's link.
+
+=========================================================  ========  ========  ===================  ==========
+Broadcast trunk, row 3                                     1.x (ps)  2.0 (ps)  Row-3 path (ps)      Worst (ps)
+=========================================================  ========  ========  ===================  ==========
+launch clock-to-output and top band to row 0               240       240       233.0                246.2
+three feedthroughs, ``bc_in`` to ``bc_out``                3 x 110   3 x 95    69.6, 66.8, 66.8     83.8
+three channel hops                                         3 x 10    3 x 10    3.1, 3.2, 2.8        5.0
+row 3: ``bc_in`` to its input register, with setup         150       150       95.7                 103.9
+allowance: uncertainty, clock OCV, skew                    150       85        76.8                 76.8
+sum                                                        900       790       617.9
+=========================================================  ========  ========  ===================  ==========
+
+=========================================================  ========  ========  ===================  ==========
+Result link, row 3                                         1.x (ps)  2.0 (ps)  Row-3 path (ps)      Worst (ps)
+=========================================================  ========  ========  ===================  ==========
+own output register to ``res_out`` lane 0                  140       140       84.2                 100.1
+three feedthroughs, ``res_in`` k to ``res_out`` k+1        3 x 110   3 x 95    74.9, 71.6, 65.7     80.6
+three channel hops                                         3 x 10    3 x 10    3.2, 3.3, 2.7        4.1
+band: row 0 ``res_out`` to ``u_links``, with setup         none      230       313.1                392.4
+allowance: uncertainty, clock OCV, skew                    150       125       75.4                 120.3
+sum                                                        no bound  810       694.0
+=========================================================  ========  ========  ===================  ==========
+
+=========================================================  ========  ========  ===================  ==========
+Ready of the result link, row 3                            1.x (ps)  2.0 (ps)  Row-3 path (ps)      Worst (ps)
+=========================================================  ========  ========  ===================  ==========
+receiver's ``ready`` register to row 0                     none      240       199.5                199.5
+three feedthroughs, ``res_out_ready`` to ``res_in_ready``  3 x 110   3 x 95    65.4, 61.3, 61.6     71.4
+three channel hops                                         3 x 10    3 x 10    2.2, 2.9, 1.4        2.9
+row 3: ``res_out_ready[0]`` to its register, with setup    150       150       91.7                 105.2
+allowance: uncertainty, clock OCV, skew                    150       85        78.3                 81.8
+sum                                                        no bound  790       564.3
+=========================================================  ========  ========  ===================  ==========
+
+The broadcast and the ready each sum to 240 + 3 x (95 + 10) + 150 + 85 = 790 ps, and the result link to
+140 + 3 x (95 + 10) + 230 + 125 = 810 ps, all within 813.8 ps. On 1.3's layout the row-3 paths read
++195.9 ps (broadcast), +119.8 ps (result link) and +249.5 ps (ready) at 813.8 ps.
+
+The result link is the tight trunk, with 3.8 ps to spare. Its allowance is set by the receivers' entry
+clock gates, whose clock pins come about 46 ps earlier on the tree than the receiver's registers, so a
+gating check in ``u_links`` carries 117.9 to 120.3 ps where a register carries 75.4 ps. If the 2.0 clock
+tree widens the allowance, the own output share is the next to come down (1.3 used 100.1 of its 140 ps).
+The broadcast keeps 23.8 ps to spare, which also covers the longest launch bit of 1.3 (246.2 ps, 6.2 ps
+over its share).
+
+The band segment depends on where each receiver's write side stands. In 1.3, column 0 held the valid,
+ready, occupancy and write-pointer registers and the four entry clock gates of every link within 50 um of
+the lane's ``res_out_valid`` pin at row 0, and its band segments read 198.7 to 213.9 ps. Column 1 placed
+them 26 to 108 um west of its pins, toward the arbiter in the middle of the band, and each valid crossed
+that distance through up to three repeaters. Its band segments read 313.1 to 392.4 ps, which would take
+the result link to 140 + 3 x 105 + 313.1 + 75.4 = 843.5 ps. The floorplan of the 2.0 top must therefore:
+
+- place the write side of each link (those registers, the entry clock gates and the logic between them
+  and the lane's pins) within 50 um of its lane's ``res_out_valid`` pin at row 0, in both columns
+- keep the entry data registers under their own bits, as before
+- leave the long wire to the read side (read pointer and arbiter), where it lies on a register-to-register
+  path in the band with the whole cycle
+
+The links of rows 0 to 2 cross one to three fewer slices, so the same 230 ps leaves them 105 ps a row to
+spare.
+
+The slice's constraints write these port delays from the period and the shares, and the sign-off
+configuration holds the same figures:
+
+=================================================  ===================  ========================================
+Path                                               Share                Port delay
+=================================================  ===================  ========================================
+``bc_in_*``, ``res_out_ready[0]``, ``rst_n``,      150 ps with setup    input 813.8 - 27 - 150 = 636.8 ps
+``slice_id`` to the first register
+``bc_in_*`` to ``bc_out_*``                        95 ps                output 813.8 - 27 - 636.8 - 95 = 55 ps
+own output register to ``res_out`` lane 0          140 ps               output 813.8 - 27 - 140 = 646.8 ps
+``res_in`` lane k to ``res_out`` lane k+1          95 ps                input 813.8 - 27 - 646.8 - 95 = 45 ps
+``res_out_ready[k+1]`` to ``res_in_ready[k]``      95 ps                output 55 ps (input 636.8 ps)
+=================================================  ===================  ========================================
+
+Because ``res_out_ready[0]`` loads only the one flop of the own link's output stage, its 150 ps hold
+easily. Timed alone with these constraints, the slice of release 1.3 keeps +11.0 ps on the broadcast
+feedthrough, +9.1 ps on a result lane and +21.4 ps on the ready (run budgets-13). The launch, hop, band
+and allowance shares lie outside the slice, and flat timing across both levels checks the sums.
+
+Release 1.x shares
+~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.3 ran at 904 ps with the shares below, kept here as their record. Run flat-c1 measured
+every segment in flat timing, and the integration notes (FOLIGNO-SRCH integration notes, section "Port
+budgets") give the measured delays and slacks beside them:
 
 ==========================================================  =======
-Segment                                                     Budget
+Segment (release 1.x, 904 ps)                               Budget
 ==========================================================  =======
 launch clock-to-output and top band to row 0                240 ps
 feedthrough through one slice, pin to pin                   110 ps
@@ -463,11 +573,11 @@ uncertainty 27 ps, data and clock OCV, skew between levels  150 ps
 total for row 3: 240 + 3 x 120 + 150 + 150                  900 ps
 ==========================================================  =======
 
-That leaves 4 ps of the 904 ps period. The slice's constraints express each segment as a port delay, with
+That leaves 4 ps of the 904 ps period. The slice's constraints expressed each segment as a port delay, with
 the 27 ps setup uncertainty applied on top:
 
 =================================================  ===================  ========================================
-Path                                               Budget               Port delay
+Path (release 1.x, 904 ps)                         Budget               Port delay
 =================================================  ===================  ========================================
 ``bc_in_*``, ``res_out_ready[0]``, ``rst_n``,      150 ps with setup    input 904 - 27 - 150 = 727 ps
 ``slice_id`` to the first register
@@ -476,9 +586,6 @@ own output register to ``res_out`` lane 0          140 ps               output 9
 ``res_in`` lane k to ``res_out`` lane k+1          110 ps               input 904 - 27 - 737 - 110 = 30 ps
 ``res_out_ready[k+1]`` to ``res_in_ready[k]``      110 ps               output 40 ps (input 727 ps)
 =================================================  ===================  ========================================
-
-Because ``res_out_ready[0]`` loads only the one flop of the own link's output stage, its 150 ps hold
-easily. Flat timing across both levels checks the sums.
 
 The launch row first assumed about 100 ps of clock-to-output and a 140 ps share. At SS an ``SDFH``
 scan flop alone takes 107 to 118 ps from its clock to ``QN``, and every bit needs an inverter after
@@ -492,9 +599,13 @@ budgets below rest on. The reserve for uncertainty, OCV and skew falls from 185 
 within the period. Flat timing reads the row-3 trunk at +283.0 ps with every one of those terms in it
 (run flat-g1).
 
+Minimum input delays
+~~~~~~~~~~~~~~~~~~~~
+
 Minimum input delays count from the reference register's early clock at FF. They follow the earliest
 arrival that flat timing reads at each group of slice pins, less the 8 ps by which flat timing reads hold
-inside a slice worse than the slice alone, and a margin:
+inside a slice worse than the slice alone, and a margin. They do not depend on the period, so release 2.0
+keeps them:
 
 =======================================  =========  ==========================================================
 Inputs                                   Minimum    Earliest arrival in flat timing (run flat-g1)

@@ -1,8 +1,9 @@
 # Port budgets segment by segment, at the slow corner: the pin-to-pin delay of
-# each feedthrough against 110 ps, the own link from its register's clock pin
+# each feedthrough against 95 ps, the own link from its register's clock pin
 # to the pin against 140 ps, and the setup and hold slack of the registers
-# behind the register-branch inputs. Pin-to-pin and clock-to-pin delays need
-# no reference clock, so they read the same in every timer.
+# behind the register-branch inputs. The two figures are the shares of
+# constraints/srch_slice.sdc. Pin-to-pin and clock-to-pin delays need no
+# reference clock, so they read the same in every timer.
 proc budget_signal_net {inst output} {
   foreach iterm [$inst getITerms] {
     if {($output && [$iterm isOutputSignal]) || (!$output && [$iterm isInputSignal])} {
@@ -88,7 +89,7 @@ proc report_port_budgets {file} {
 
   set channel [open $file a]
   puts $channel "PORT BUDGETS (slow corner)"
-  puts $channel [format "feedthrough pin to pin:     %6.1f ps of 110 (%s)" $worst_feed $worst_feed_name]
+  puts $channel [format "feedthrough pin to pin:     %6.1f ps of 95 (%s)" $worst_feed $worst_feed_name]
   puts $channel [format "own link clock pin to pin:  %6.1f ps of 140 (%s)" $worst_link $worst_link_name]
   puts $channel [format "own link clock arrival:     %6.1f to %6.1f ps" [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
   puts $channel [format "register branch slack:      setup %6.1f ps, hold %6.1f ps" $setup $hold]
