@@ -365,6 +365,30 @@ top-power-sources: $(TOP_KEYS)/final.done
 	. $(TOP_VARS) && SOURCE_ODB=$(TOP_RESULTS)/6_final.odb SOURCE_TOML=$(BUILD)/srch_top/final/power_sources.toml \
 	  $(LAYOUT_SCRIPT_CMD) flow/scripts/top_power_sources.tcl
 
+# PATH CLASSES
+# The worst setup path of each pair of start and end groups (module or port bus) on a level's
+# database at SS in mode func, with the flow's estimates on a placed database. CLASS_STAGE names
+# the database (3_place, 4_cts, 5_1_grt).
+CLASS_STAGE ?= 3_place
+CLASS_PATHS := 20000
+CLASS_OUT := $(BUILD)/classes
+
+# $(1) level, $(2) design
+define path_classes
+. $($(1)_VARS) && CLASS_ODB=$($(1)_RESULTS)/$(CLASS_STAGE).odb CLASS_SDC=constraints/$(2).sdc SIGNOFF_MODE=func \
+  CLASS_PATHS=$(CLASS_PATHS) CLASS_REPORT=$(CLASS_OUT)/$(2)_$(CLASS_STAGE).txt \
+  $(LAYOUT_SCRIPT_CMD) scripts/path_classes.tcl > $(CLASS_OUT)/$(2)_$(CLASS_STAGE).log 2>&1 \
+  || { tail -20 $(CLASS_OUT)/$(2)_$(CLASS_STAGE).log; exit 1; }
+@grep '^path classes' $(CLASS_OUT)/$(2)_$(CLASS_STAGE).log
+@head -15 $(CLASS_OUT)/$(2)_$(CLASS_STAGE).txt
+endef
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(CLASS_OUT)
+	$(call path_classes,SLICE,srch_slice)
+	$(call path_classes,TOP,srch_top)
+
 # FLAT TIMING
 # Both levels from their latest databases, with extracted parasitics where a
 # level has them and estimates until then, in both modes at both corners.
