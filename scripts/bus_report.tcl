@@ -747,15 +747,15 @@ if {$step eq "write"} {
   # key, label, level of its wire, budget in ps (empty where the plan gives none)
   set segments {
     bc_band          "launch register to row 0 ``bc_in``"             top    240
-    bc_through       "``bc_in`` to ``bc_out`` in a slice"              slice  110
+    bc_through       "``bc_in`` to ``bc_out`` in a slice"              slice  95
     bc_hop           "channel hop, ``bc_out`` to ``bc_in``"            top    10
     bc_capture_row3  "row 3 ``bc_in`` to its input register"           slice  150
     res_output       "own output register to ``res_out`` lane 0"       slice  140
-    res_through      "``res_in`` lane k to ``res_out`` lane k+1"       slice  110
+    res_through      "``res_in`` lane k to ``res_out`` lane k+1"       slice  95
     res_hop          "channel hop, ``res_out`` to ``res_in``"          top    10
-    res_receive      "row 0 ``res_out`` to the receiver in the band"   top    {}
-    ready_band       "receiver's ``ready`` to row 0 ``res_out_ready``" top    {}
-    ready_through    "``res_out_ready[k+1]`` to ``res_in_ready[k]``"   slice  110
+    res_receive      "row 0 ``res_out`` to the receiver in the band"   top    230
+    ready_band       "receiver's ``ready`` to row 0 ``res_out_ready``" top    240
+    ready_through    "``res_out_ready[k+1]`` to ``res_in_ready[k]``"   slice  95
     ready_hop        "channel hop, ``res_in_ready`` to ``res_out_ready``" top 10
     ready_capture    "``res_out_ready[0]`` to its register"            slice  150
     reset_band       "reset register to each slice's ``rst_n``"        top    {}
@@ -846,10 +846,10 @@ if {$step eq "write"} {
     bc_capture    "``bc_in_*`` to the first register"              150
     ready_capture "``res_out_ready[0]`` to the first register"     150
     reset_capture "``rst_n`` to the first register"                150
-    bc_through    "``bc_in_*`` to ``bc_out_*``"                    110
+    bc_through    "``bc_in_*`` to ``bc_out_*``"                    95
     res_output    "own output register to ``res_out`` lane 0"      140
-    res_through   "``res_in`` lane k to ``res_out`` lane k+1"      110
-    ready_through "``res_out_ready[k+1]`` to ``res_in_ready[k]``"  110
+    res_through   "``res_in`` lane k to ``res_out`` lane k+1"      95
+    ready_through "``res_out_ready[k+1]`` to ``res_in_ready[k]``"  95
   } {
     lappend rows [timing_row $label $budget $segment]
   }

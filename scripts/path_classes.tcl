@@ -19,8 +19,8 @@ if {[string match *grt* [file tail $::env(CLASS_ODB)]]} {
 }
 
 # GROUPS
-# A path's class is the pair of its start and end groups. A register or macro pin belongs to its
-# instance's first name part (u_lanes, u_accum), a port to its bus name.
+# A path's class is the pair of its start and end groups. A register pin belongs to its instance's
+# first name part (u_lanes, u_accum), an SRAM pin to sram: and that part, a port to its bus name.
 proc point_group {pin} {
   set name [get_full_name $pin]
   if {[string first / $name] < 0} {
@@ -28,6 +28,9 @@ proc point_group {pin} {
     return "port:$name"
   }
   if {[regexp {^\\?([A-Za-z0-9_]+)[./]} $name -> head]} {
+    if {[regexp {u_macro/[^/]+$} $name]} {
+      return "sram:$head"
+    }
     return $head
   }
   return "(top)"

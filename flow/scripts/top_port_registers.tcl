@@ -118,4 +118,108 @@ foreach slice $::env(BROADCAST_ROW0_SLICES) {
 }
 puts "launch registers: $launched broadcast bits below their row-0 pins"
 
+# LINK RECEIVERS
+# The write side of each result link (its valid, ready, occupancy and
+# write-pointer registers, the entry clock gates and the logic from the valid
+# pin to them) stands just east of its lane's pins at row 0. Left to the
+# placer, column 1's stood over 100 um away toward the arbiter, and its band
+# segment missed its share. Each entry data register stands under its own bit.
+proc is_receiver_end {inst} {
+  regexp {^(SDF|ICG)} [[$inst getMaster] getName]
+}
+
+proc valid_cone {iterm} {
+  set cells {}
+  set nets [list [$iterm getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || [[$inst getMaster] isBlock] || $inst in $cells} {
+        continue
+      }
+      lappend cells $inst
+      if {![is_receiver_end $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+proc plain_name {inst} {
+  string map {\\ {}} [$inst getName]
+}
+
+proc pin_x {iterm} {
+  set box [$iterm getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+# Rows 2 to 4 below the slice hold the broadcast launch cells.
+set data_row 6
+set control_width [ord::microns_to_dbu 12]
+set received 0
+foreach slice $::env(LINK_ROW0_SLICES) {
+  set slice_inst [$block findInst $slice]
+  set slice_bottom [lindex [$slice_inst getLocation] 1]
+  set control_x 0
+  foreach iterm [$slice_inst getITerms] {
+    if {[regexp {^res_out_(valid|ready)} [[$iterm getMTerm] getName]]} {
+      set control_x [expr {max($control_x, [[$iterm getBBox] xMax] + [ord::microns_to_dbu 1])}]
+    }
+  }
+  set x $control_x
+  set row $data_row
+  for {set lane 0} {$lane < 4} {incr lane} {
+    set link [expr {[regexp -inline {\d+$} $slice] + $lane}]
+
+    # Write side
+    set cells [valid_cone [$slice_inst findITerm "res_out_valid\[$lane\]"]]
+    set ends 0
+    foreach inst $cells {
+      if {[is_receiver_end $inst]} {
+        if {[string first "u_links.g_link\[$link\]." [plain_name $inst]] != 0} {
+          error "link receivers: $slice/res_out_valid\[$lane\] reaches [plain_name $inst]"
+        }
+        incr ends
+      }
+    }
+    if {$ends == 0} {
+      error "link receivers: $slice/res_out_valid\[$lane\] reaches no receiver of link $link"
+    }
+    foreach inst $cells {
+      set width [[$inst getMaster] getWidth]
+      if {$x + $width > $control_x + $control_width} {
+        set x $control_x
+        incr row
+      }
+      $inst setLocation $x [expr {$slice_bottom - $row * $row_height}]
+      incr x $width
+      incr received
+    }
+
+    # Entry data registers
+    for {set bit 0} {$bit < 64} {incr bit} {
+      set iterm [$slice_inst findITerm "res_out_data\[[expr {64 * $lane + $bit}]\]"]
+      # Synthesis removes the registers of bits that the top never reads (31 to 45).
+      set registers [registers_of $iterm]
+      if {[llength $registers] ni {0 4}} {
+        error "link receivers: $slice/res_out_data of lane $lane bit $bit has [llength $registers] registers"
+      }
+      foreach inst $registers {
+        regexp {g_entry\\?\[(\d)} [$inst getName] -> entry
+        set data_y [expr {$slice_bottom - ($data_row + 2 * (4 * $lane + $entry) + $bit % 2) * $row_height}]
+        $inst setLocation [expr {[pin_x $iterm] - [[$inst getMaster] getWidth] / 2}] $data_y
+        incr received
+      }
+    }
+  }
+}
+puts "link receivers: $received cells beside and under their row-0 pins"
+
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl

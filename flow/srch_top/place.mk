@@ -13,6 +13,9 @@ export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_test_nets.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place_repair.tcl
 export SCAN_CHAINS = clk:32:3 ctl_clk:35:1
 
+# LINK RECEIVERS
+export LINK_ROW0_SLICES = u_slice_0 u_slice_4
+
 # SPARE CELLS
 # Full groups in two rows of the band, 24 um apart, put every band cell within
 # 20 um of one. Channel groups stand at the slices' clock and scan pins and at
