@@ -324,6 +324,31 @@ and ``reset_sync``. In the crossing only the request and acknowledge levels are 
 write data and read data are not, so a transfer whose acknowledge has left completes with correct data
 across a reset of either domain.
 
+Normalizer
+~~~~~~~~~~
+
+``top_norm`` takes one word from the link arbiter per cycle and passes it to ``top_rank`` 13 cycles later,
+in the order taken. A word taken in cycle n is offered to the list in cycle n + 13. Each stage has its own
+clock gate, enabled by the valid bit that travels with the word.
+
+=======  ===============================================================================================
+Stage    Work
+=======  ===============================================================================================
+lookup   window sum read from the table of 48; power x L reduced to a sum word and a carry word
+0        product added; quotient bit 20; three times the window sum
+1 to 5   radix-4 steps that take in the ten low bits of the product, quotient bits 19 to 10
+6 to 9   radix-4 steps, quotient bits 9 to 2
+10, 11   radix-2 steps, quotient bits 1 and 0; the last keeps no remainder
+=======  ===============================================================================================
+
+A radix-4 step subtracts one, two and three times the window sum from the partial remainder in parallel,
+so it holds a borrow chain of 34 bits and a three-way select. A radix-2 step holds a chain of 33 bits and
+a two-way select. Up to release 1.3 a single radix-4 step resolved the last two quotient bits, and its
+compare held the top's worst setup path (``g_step[9]`` to ``g_step[10]``). Release 2.0 gives each of those
+bits a step of its own. The extra cycle of latency needs no change elsewhere. Candidates and the list
+have no latency bound, the end words pass through the same stages, and ``LIST_TRUNCATED`` is timed from
+the offer, which comes after the divider.
+
 Size
 ----
 
@@ -380,6 +405,12 @@ idle in every slot. Each SRAM wrapper now clocks its macro through a clock gate 
 registered chip enable, which already ORs every requester. Nothing else in the RTL changed, and the locked
 testbench passes unchanged. The slice's power fell to 38.0 mW in run slice-g1, and the outlines are
 unchanged.
+
+Release 2.0 changes the divider of ``top_norm`` before its own freeze, for review finding S5 of the release
+2.0 plan. The path that limited the top at 904 ps read +40.5 ps of setup in release 1.1 (run top-c3) and
++95.3 ps in release 1.2 (run top-c12). The gain was never traced, so at 813.8 ps the path may stand near
+-50 ps. The last radix-4 step became two radix-2 steps (section "Normalizer"), which adds one cycle from
+the link arbiter to the list. The metric of every candidate and the locked testbench are unchanged.
 
 Floorplan
 ---------
