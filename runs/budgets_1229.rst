@@ -169,6 +169,93 @@ Checks
   configuration against the new constraints, each fail on the ``res_in`` and feedthrough-output entries.
 - The minimum input delays are unchanged, since they follow arrivals at FF and not the period.
 
+Band segment of the row-0 links
+-------------------------------
+
+With the receivers beside their pins, the data bits of lane 0 at row 0 (links 0 and 4,
+``u_links.g_link[0|4].g_entry[*].data[*]``) still read a long band segment over a short wire. Three to
+six hold buffers stood between each slice pin and its entry registers, and the 392 endpoints ended with
++65.2 to +93.7 ps of hold at FF in flat timing.
+
+Run hold-before built d2cdd33 as it stands. We replayed both hold repairs of the top (after the tree and
+at global routing) on their own input databases, and timed every one of these endpoints at both corners
+before and after each repair.
+
+- The repair judges these ends at both corners. At global routing FF binds on 391 of the 392. After the
+  tree, on placement estimates, SS bound on 298 of them (down to -13.7 ps). The slice enters
+  there by its fast view, whose clock-to-output on ``res_out_data[0]`` is 142.8 to 160.4 ps, against
+  223.6 to 259.1 ps in the slow view. Each view is written in a session of its own, so the fast view
+  holds the fast figure.
+- The ends need little hold. On ``g_link[0].g_entry[0].data[5]`` at global routing, the band's register
+  is clocked 147.5 ps after the slice's clock pin at FF (after reconvergence credit), against a
+  clock-to-output of 142.4 ps. Before the repair at global routing the ends read -3.4 to +34.2 ps at FF
+  (median +13.2 ps). Only 70 were under the 5 ps margin, and one buffer (about 12 ps at FF) covered each.
+- The other 322 ends met the margin at both corners, and each still got two to four more buffers (one
+  got six). Every miss of the top was mended by pass 11 of that repair, at 764 buffers. Passes 12 to 36
+  added another 1,204, with the worst slack held at +7.9 ps.
+- The repair pads ends that meet hold narrowly whenever its margin is 0 or more. In the same replay a
+  margin of 0 inserted 1,988 buffers, and a margin just under 0 (-0.1 ps) inserted 365 and left these
+  ends at +8.3 to +35.0 ps. With padding turned off at the 5 ps margin, by an option that the flow's
+  settings do not reach, it inserted 268.
+- The margin's size, the derates, the SRAMs and the slice's latency are not the cause. The derates
+  (0.95 and 1.05) are the same in flat timing, no SRAM lies on these paths, and the slice's latency
+  accounts only for the one buffer that the 70 ends needed.
+
+``HOLD_SLACK_MARGIN`` of the top is now -0.1 ps (``flow/srch_top/cts.mk``), for the repair after the
+tree and the one at global routing. Run hold-after rebuilt the top with it (``make all``, the slice
+unchanged). Band segments (ps) come from a session on the bus report's flat netlists at SS, with setup:
+
+====  ===========  ==========  ============  ===========
+Link  Data before  Data after  Valid before  Valid after
+====  ===========  ==========  ============  ===========
+0     226.7        135.3       236.1         234.4
+1     178.3        60.9        272.2         264.7
+2     35.0         35.2        206.1         201.4
+3     35.4         35.7        249.9         251.5
+4     221.4        147.3       179.3         177.0
+5     158.6        63.7        200.7         198.3
+6     35.3         34.9        204.8         202.4
+7     36.9         37.1        183.9         176.4
+====  ===========  ==========  ============  ===========
+
+=====================================================  ==================  ==================
+Figure                                                 hold-before         hold-after
+=====================================================  ==================  ==================
+hold buffers, repair after the tree                    749                 725
+hold buffers, repair at global routing                 1,968               303
+hold buffers in the final top                          2,728               1,039
+hold buffers on a lane-0 data path, links 0 and 4      3 to 6              0 to 4
+flat hold at FF on those endpoints (ps)                +65.2 to +93.7      +22.3 to +59.6
+longest band segment, ``make bus-report`` (ps)         272.2 (link 1)      264.7 (link 1)
+flat timing func, SS and FF (ps)                       +19.2, +7.0         +19.2, +3.9
+flat timing shift, SS and FF (ps)                      +148.0, +7.0        +152.5, +3.9
+top's final report, worst hold at FF (ps)              +7.8                +3.9
+top's final report, worst setup (ps)                   +19.7               +22.0
+top's design area (um2)                                224,745             224,571
+=====================================================  ==================  ==================
+
+``make flat-timing`` of hold-after:
+
+::
+
+    flat timing func slow: PASS, worst slack max 19.2, report build/srch_top/flat/func_slow.rpt
+    flat timing func fast: PASS, worst slack min 3.9, report build/srch_top/flat/func_fast.rpt
+    flat timing shift slow: PASS, worst slack max 152.5, report build/srch_top/flat/shift_slow.rpt
+    flat timing shift fast: PASS, worst slack min 3.9, report build/srch_top/flat/shift_fast.rpt
+
+The data bits of links 0 and 4 are now well inside the 230 ps share. They still carry up to four
+buffers and +22 ps of hold at FF, because the estimates after the tree and at global routing put the
+band's clock later against the slice pin than extraction does (147.5 ps at global routing, 122.6 ps
+extracted, on the same endpoint). Links 0, 1 and 3 still exceed the share on their valid. That path
+to the write pointer holds no hold buffer, and on link 1 an ``OR2x2``, two ``AO32x1`` and an inverter
+take 226 ps between the pin and the register.
+
+The top's worst hold comes down from +7.0 to +3.9 ps in flat timing at FF, since the repairs now aim at
+0 and no longer keep 5 ps for the routed wires. A run of sign-off's timing group alone on hold-after
+(``--only timing``, build/hold_after/signoff_timing) passed all 8 checks, with hold at +18.5, +10.3 and
++3.0 ps at SS, TT and FF and setup at +22.1 ps. No such run was made of hold-before, and the rest of
+sign-off was not run on either.
+
 Open
 ----
 

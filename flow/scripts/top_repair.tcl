@@ -10,8 +10,7 @@ estimate_parasitics -placement
 repair_design
 
 # SETUP, THEN HOLD
-# Hold is repaired with a margin for the wires to come, without giving up
-# setup slack.
+# Hold is repaired without giving up setup slack.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 

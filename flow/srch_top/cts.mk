@@ -14,5 +14,9 @@ export TOP_SDC = $(PROJECT_DIR)/constraints/srch_top.sdc
 export CTS_BUF_LIST = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 
 # REPAIR MARGINS
+# The hold margin stands just under 0. From a margin of 0 up, hold repair goes
+# on padding ends that meet hold narrowly once every miss is mended. At global
+# routing that put two to four more buffers before each lane-0 data bit of the
+# row-0 result links, which already met a margin of 5 ps.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = -0.1
