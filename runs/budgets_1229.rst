@@ -273,3 +273,89 @@ Open
 - The slice's report at global routing read a feedthrough of 98.6 ps in 1.3, over 95 ps, where the routed
   layout read 86.0 ps. At 95 ps that stage will show a miss that routing removes.
 - No sign-off slack run of the slice was made with the new constraints, since no 2.0 layout exists yet.
+
+Feedthrough lanes in sign-off
+-----------------------------
+
+The first 2.0 slice (d2cdd33) failed sign-off's slack check on one lane. Run feed-base timed it with
+``signoff run signoff/srch_slice_1229.toml --only slack``:
+
+::
+
+    fail output_setup/func/SS: -0.004567 ns (at least 0), res_in_data[140] to res_out_data[204]; 1 of 332 endpoints miss
+         1   19.6464    0.0157    0.0194    0.2595 v feed_in_res_in_data_140/Y (BUFx12f_ASAP7_75t_SL)
+         1   17.0523    0.0476    0.0436    0.3030 ^ feed_mid1_res_out_data_204/Y (INVx8_ASAP7_75t_SL)
+         1    5.9719    0.0263    0.0295    0.3325 v feed_out_res_out_data_204/Y (INVx6_ASAP7_75t_SL)
+
+Every lane is two M5 runs of about 77 um, yet sign-off read the 263 lanes at 69.4 to 99.6 ps. The spread is
+coupling. The two runs of a lane carried 12.6 to 28.6 fF, and the slack followed that capacitance closely
+(correlation -0.95 over the lanes). The slow lanes had another feedthrough on the next M5 track along most
+of a run. The port cells were held at one row and then legalized, and the legalizer pushed the cells of
+neighbouring lanes, which stand 0.288 um apart, into clumps up to 0.9 um off their pins. Each run followed
+its cells, so ``res_out_data[204]``, ``res_out_data[77]`` and ``bc_out_data[13]`` lay on adjacent tracks
+along both runs, and 21 runs had another feedthrough beside them for more than 5 um.
+
+Sign-off's extraction makes a straight run one resistor (1,444 ohm on the first run of
+``res_out_data[204]``) and puts all its coupling at the load end, where the flow's extraction splits the
+same run into 33 pieces. Sign-off therefore charges each fF of coupling with the whole run's resistance,
+about 1.4 ps a fF. In the same timer the first run of that lane took 22.7 ps with sign-off's parasitics and
+17.2 ps with the flow's. Sign-off also counts the port's driver inside the 95 ps (about 5 to 7 ps into the
+feed-in buffer), which the route stage's pin-to-pin figure leaves out.
+
+Cell sizes are not the lever. With sign-off's parasitics held, no other size of ``feed_in`` (BUFx6f to
+BUFx24), ``feed_mid1`` (INVx4 to INVx13) or ``feed_out`` (INVx3 to INVx8) made the worst lane faster, because
+a larger input loads the end of a resistive run and a smaller driver slows the next one.
+
+``flow/scripts/slice_port_cells.tcl`` now gives each feedthrough cell a free site of its own before global
+placement and locks it there. The pin that meets a long run is put on the lane's track (the input of the
+repeater and of the output cell, the near end of the input buffer's output). The cells at the pins take
+the eight rows nearest their edge and the repeater the eight rows around the middle, and neighbouring lanes
+are staggered over them. All 789 cells found a site on their track. The cells are unchanged, so the change
+costs no cell area (789 cells, 138.0 um2), and the design area at routing went from 15,254 to 15,245 um2.
+Run feed-1 is the rebuilt slice. A feedthrough now has another feedthrough beside it for at most 0.24 um,
+and the two runs of a lane carry 13.3 to 22.6 fF.
+
+===================================  =================  =================
+Slack (ps)                           feed-base          feed-1
+===================================  =================  =================
+broadcast, setup SS, worst           +1.3               +7.3
+broadcast, setup SS, median          +15.6              +15.8
+broadcast, hold FF, worst            +45.1              +43.3
+result lane, setup SS, worst         -4.6               +7.5
+result lane, setup SS, median        +16.7              +17.5
+result lane, hold FF, worst          +32.7              +33.3
+ready, setup SS, worst               +20.5              +19.2
+ready, setup SS, median              +21.8              +19.6
+ready, hold FF, worst                +43.1              +47.0
+register branch, setup SS, worst     +16.4              +15.9
+register branch, hold FF, worst      +3.0               +9.5
+own output, setup SS, worst          +38.2              +35.4
+===================================  =================  =================
+
+A lane's delay from its input delay to the pin is 95 ps less its setup slack, so the longest lane went from
+99.6 to 87.7 ps (``bc_out_data[0]``) and ``res_out_data[204]`` reads 77.0 ps. The route stage reads:
+
+::
+
+    feed-base  feedthrough pin to pin:       90.5 ps of 95 (res_in_data[140] to res_out_data[204])
+    feed-1     feedthrough pin to pin:       82.8 ps of 95 (bc_in_data[0] to bc_out_data[0])
+    feed-base  register branch slack:      setup    9.2 ps, hold   10.5 ps
+    feed-1     register branch slack:      setup    9.4 ps, hold   12.5 ps
+
+Notes on the result:
+
+- The broadcast's hold at FF fell by 1.8 ps. Its output cells now stand within 3.5 um of their pins instead
+  of about 10 um, which makes the fastest lanes faster. The worst hold over all lanes rose from +32.7 to
+  +33.3 ps.
+- The branch lost 0.5 ps of setup and gained 6.5 ps of hold in sign-off. The route stage reads both better.
+- The own output lost 2.8 ps of setup in sign-off, and the route stage reads it at 106.6 ps of 140 against
+  100.5 ps before.
+- The remaining spread comes from other nets that the router lays on the tracks next to a lane, up to 46 um
+  along one run. Placement does not control them.
+- Three runs through four inverters (run feed-2, INVx6, INVx8, INVx8 and INVx6) gave a worst lane of
+  +8.4 ps but took the result lanes' hold to +30.9 ps and the branch's setup to +6.7 ps, for 263 more
+  cells. It was dropped.
+- With an SRAM planted on the south edge under the bus pins, the hook stops with ``no free site for
+  feed_out_res_out_data_138 near x 61.74``.
+- Of sign-off, only the slack, electrical, placement and routing groups ran on feed-1, and all passed. The
+  top was not rebuilt with this slice, and flat timing was not repeated.

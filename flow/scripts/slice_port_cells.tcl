@@ -4,7 +4,7 @@ source $::env(LAYOUT_HOOKS)
 # The flow sources this file inside a procedure, so the values that the
 # procedures below share are global.
 global block db die_middle band held input_master repeater_masters output_master
-global south_y north_y
+global south_y north_y core_bottom row_height top_row row_segments occupied
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
@@ -143,23 +143,140 @@ proc build_feedthrough {from to} {
   [signal_iterm $last 1] connect $net
   [signal_iterm $last 0] connect $out_net
   lappend cells $last
-
-  # The cells stand at equal steps on the line from pin to pin.
-  set x_in [pin_x $in_port]
-  set x_out [pin_x $out_port]
-  set y_in [expr {[is_south $in_port] ? $::south_y : $::north_y}]
-  set y_out [expr {[is_south $out_port] ? $::south_y : $::north_y}]
-  set steps [expr {[llength $cells] - 1}]
-  for {set index 0} {$index <= $steps} {incr index} {
-    set x [expr {$x_in + ($x_out - $x_in) * $index / $steps}]
-    set y [expr {$y_in + ($y_out - $y_in) * $index / $steps}]
-    hold_at [lindex $cells $index] $x $y
-    [lindex $cells $index] setDoNotTouch 1
+  foreach cell $cells {
+    $cell setDoNotTouch 1
   }
   foreach net $nets {
     $net setDoNotTouch 1
   }
-  return [lmap net $nets { $net getName }]
+  return [list $in_port $cells [lmap net $nets { $net getName }]]
+}
+
+# FEEDTHROUGH SITES
+# Neighbouring lanes are 0.288 um apart, closer than their cells are wide.
+# Held at one row and then legalized, the cells were pushed into clumps, and
+# the M5 runs of a clump lay on adjacent tracks. Sign-off's extraction puts
+# the coupling of a run at its far end, so such a lane read up to 30 ps slower
+# than a lane alone. Each cell therefore gets a free site of its own,
+# staggered over a few rows, with the pin that meets the long run on the
+# lane's track, and stays locked.
+set core_bottom [$core yMin]
+set top_row [expr {([$core yMax] - $core_bottom) / $row_height - 1}]
+set row_segments [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set index [expr {([$box yMin] - $core_bottom) / $row_height}]
+  dict lappend row_segments $index [list [$box xMin] [$box xMax] [lindex [$row getOrigin] 0] \
+    [[$row getSite] getWidth] [$row getOrient]]
+}
+
+proc occupy {index x_min x_max} {
+  dict lappend ::occupied $index [list $x_min $x_max]
+}
+
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+    continue
+  }
+  set box [$inst getBBox]
+  set first [expr {max(0, ([$box yMin] - $core_bottom) / $row_height)}]
+  set last [expr {min($top_row, ([$box yMax] - $core_bottom - 1) / $row_height)}]
+  for {set index $first} {$index <= $last} {incr index} {
+    occupy $index [$box xMin] [$box xMax]
+  }
+}
+
+# The row segment that holds a cell from x_min to x_max, if that stretch of it
+# is free.
+proc free_segment {index x_min x_max} {
+  if {![dict exists $::row_segments $index]} {
+    return {}
+  }
+  foreach segment [dict get $::row_segments $index] {
+    lassign $segment row_min row_max
+    if {$x_min < $row_min || $x_max > $row_max} {
+      continue
+    }
+    if {[dict exists $::occupied $index]} {
+      foreach span [dict get $::occupied $index] {
+        if {$x_min < [lindex $span 1] && $x_max > [lindex $span 0]} {
+          return {}
+        }
+      }
+    }
+    return $segment
+  }
+  return {}
+}
+
+# Offset from a cell's origin to the point that goes on the lane's track: the
+# near end of the output for the first cell, which drives the first run, and
+# the input for every other cell, which the run before it reaches.
+proc track_offset {inst first} {
+  set master [$inst getMaster]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$mterm getBBox]
+    if {$first && [$mterm getIoType] eq "OUTPUT"} {
+      return [expr {[$box xMin] + 9}] ;# middle of the output's M1 bar
+    }
+    if {!$first && [$mterm getIoType] eq "INPUT"} {
+      return [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  error "[$master getName] has no signal pin to align"
+}
+
+# Rows are tried in the given order at the aligned site, then one site to
+# either side, and so on. Returns the number of sites the cell is off.
+proc place_on_track {inst track rows} {
+  set width [[$inst getMaster] getWidth]
+  set target [expr {$track - [track_offset $inst [string match feed_in_* [$inst getName]]]}]
+  set shifts {0}
+  for {set shift 1} {$shift <= 20} {incr shift} {
+    lappend shifts $shift -$shift
+  }
+  foreach shift $shifts {
+    foreach index $rows {
+      if {![dict exists $::row_segments $index]} {
+        continue
+      }
+      lassign [lindex [dict get $::row_segments $index] 0] - - origin site
+      set x [expr {$origin + (round(double($target - $origin) / $site) + $shift) * $site}]
+      set segment [free_segment $index $x [expr {$x + $width}]]
+      if {$segment eq {}} {
+        continue
+      }
+      $inst setOrient [lindex $segment 4]
+      $inst setLocation $x [expr {$::core_bottom + $index * $::row_height}]
+      $inst setPlacementStatus LOCKED
+      occupy $index $x [expr {$x + $width}]
+      return [expr {abs($shift)}]
+    }
+  }
+  error "no free site for [$inst getName] near x [ord::dbu_to_microns $track]"
+}
+
+# Row indices by distance from a row, within the core.
+proc rows_near {index count} {
+  set rows [list $index]
+  for {set step 1} {[llength $rows] < $count} {incr step} {
+    foreach candidate [list [expr {$index + $step}] [expr {$index - $step}]] {
+      if {$candidate >= 0 && $candidate <= $::top_row} {
+        lappend rows $candidate
+      }
+    }
+  }
+  lrange $rows 0 [expr {$count - 1}]
+}
+
+# A cell at a pin takes the rows nearest that edge and the repeaters the rows
+# at equal steps between.
+proc pin_row {port} {
+  expr {[is_south $port] ? 0 : $::top_row}
 }
 
 set pairs [list bc_in_valid bc_out_valid]
@@ -175,11 +292,31 @@ for {set lane 0} {$lane < 3} {incr lane} {
   }
 }
 set feed_nets {}
+set sites {}
 foreach {from to} $pairs {
-  lappend feed_nets {*}[build_feedthrough $from $to]
+  lassign [build_feedthrough $from $to] in_port cells nets
+  lappend feed_nets {*}$nets
+  set track [pin_x $in_port]
+  set first [pin_row $in_port]
+  set last [pin_row [$block findBTerm $to]]
+  set steps [expr {[llength $cells] - 1}]
+  for {set index 0} {$index <= $steps} {incr index} {
+    set row [expr {round($first + double($last - $first) * $index / $steps)}]
+    lappend sites [list $track $row [lindex $cells $index]]
+  }
+}
+
+# West to east, so that each cell meets only those placed before it on its
+# left.
+set shifted 0
+foreach site [lsort -integer -index 0 $sites] {
+  lassign $site track row cell
+  if {[place_on_track $cell $track [rows_near $row 8]] > 0} {
+    incr shifted
+  }
 }
 route_on_layers $feed_nets $::env(FEEDTHROUGH_LAYER)
-puts "feedthroughs: [expr {[llength $pairs] / 2}] rebuilt"
+puts "feedthroughs: [expr {[llength $pairs] / 2}] rebuilt, [llength $sites] cells locked, $shifted of them off their track"
 
 # OTHER PORTS
 foreach port [$block getBTerms] {
@@ -195,7 +332,7 @@ foreach port [$block getBTerms] {
   }
   set y [expr {[is_south $port] ? $south_y : $north_y}]
   foreach cell $cells {
-    if {[is_buffer $cell] && [$cell getPlacementStatus] ne "FIRM"} {
+    if {[is_buffer $cell] && [$cell getPlacementStatus] ni {FIRM LOCKED}} {
       hold_at $cell [pin_x $port] $y
     }
   }
