@@ -507,6 +507,8 @@ ci-top-function:
 # Synthesis keeps its intermediate stages, which guide the proof.
 SLICE_STAGES := $(CURDIR)/$(BUILD)/srch_slice/stages
 $(SLICE_KEYS)/synth.done: export SYNTH_STAGES_DIR = $(SLICE_STAGES)
+TOP_STAGES := $(CURDIR)/$(BUILD)/srch_top/stages
+$(TOP_KEYS)/synth.done: export SYNTH_STAGES_DIR = $(TOP_STAGES)
 
 slice-equivalence: slice-place
 	@$(MAKE) --no-print-directory check-slice-equivalence
