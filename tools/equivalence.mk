@@ -74,10 +74,11 @@ $(if $(wildcard $(4)),cp -r $(4) $(5)/in/stages,@echo "equivalence $(1): no synt
   else echo "FAIL equivalence $(1): no verdict (exit $$status), see $(5)/run.log ($$took)"; exit 1; fi; }
 endef
 
-# The top's synthesis keeps no stages, so its proof runs without hints unless
-# TOP_EQUIV_STAGES names a folder. The target rebuilds nothing.
+# The top's synthesis keeps its stages, which guide the proof. Without them the
+# proof of release 2.0's top ended with no answer after 736 s of its 900. The
+# target rebuilds nothing.
 TOP_EQUIV_NETLIST ?= $(BUILD)/srch_top/final/srch_top.v
-TOP_EQUIV_STAGES ?=
+TOP_EQUIV_STAGES ?= $(TOP_STAGES)
 TOP_EQUIV_DIR ?= $(BUILD)/equivalence_top/base
 
 .PHONY: top-equivalence
