@@ -8,6 +8,10 @@ NETSIM_TIMEOUT_S ?= 1800
 SLICE_NETLIST ?= $(BUILD)/srch_slice/final/srch_slice.v
 TOP_NETLIST ?= $(BUILD)/srch_top/final/srch_top.v
 
+# CLOCK
+# clk runs at the design's period, and the top's ctl_clk stays at 4.069 ns.
+NETSIM_PERIOD_NS ?= $(shell python3 -c 'import json; print(json.load(open("designs/srch_slice_1229.json"))["clocks"][0]["period_ns"])')
+
 # CELL MODELS
 # The kit has models of the RVT cells only. The L and SL cells of the
 # netlists behave the same, so each gets a renamed copy in the build folder.
@@ -68,18 +72,20 @@ reset-x-slice: $(NETSIM_CELLS)
 	$(call netsim_inputs,reset_x srch_slice,$(SLICE_NETLIST))
 	@mkdir -p $(NETSIM)/reset_slice
 	tclsh scripts/netsim_probes.tcl $(NETSIM)/reset_slice/probes.svh $(SLICE_NETLIST) dut $(SLICE_CONFIG_PROBES)
-	$(call netsim_run,reset_x srch_slice,reset_slice,slice_reset_tb,,$(SLICE_NETLIST))
+	$(call netsim_run,reset_x srch_slice,reset_slice,slice_reset_tb,+period_ns=$(NETSIM_PERIOD_NS),$(SLICE_NETLIST))
 
 reset-x-top: $(NETSIM_CELLS)
 	$(call netsim_inputs,reset_x srch_top,$(SLICE_NETLIST) $(TOP_NETLIST))
 	@mkdir -p $(NETSIM)/reset_top
 	$(call top_probes,reset_top)
-	$(call netsim_run,reset_x srch_top,reset_top,top_netlist_tb,+test=reset,$(SLICE_NETLIST) $(TOP_NETLIST))
+	$(call netsim_run,reset_x srch_top,reset_top,top_netlist_tb,+test=reset +period_ns=$(NETSIM_PERIOD_NS),$(SLICE_NETLIST) \
+	  $(TOP_NETLIST))
 
 broadcast-latency: $(NETSIM_CELLS)
 	$(call netsim_inputs,broadcast_latency,$(SLICE_NETLIST) $(TOP_NETLIST))
 	@mkdir -p $(NETSIM)/broadcast
 	$(call top_probes,broadcast)
-	$(call netsim_run,broadcast_latency,broadcast,top_netlist_tb,+test=broadcast,$(SLICE_NETLIST) $(TOP_NETLIST))
+	$(call netsim_run,broadcast_latency,broadcast,top_netlist_tb,+test=broadcast +period_ns=$(NETSIM_PERIOD_NS),\
+	  $(SLICE_NETLIST) $(TOP_NETLIST))
 
 netlist-sim: reset-x-slice reset-x-top broadcast-latency
