@@ -735,7 +735,11 @@ pictures: $(SLICE_KEYS)/final.done $(TOP_KEYS)/final.done
 POWER_RUN ?= pw1
 POWER_OUT := $(BUILD)/power
 POWER_WORDS := $(POWER_OUT)/words.log
-POWER_WORKLOAD := test=workload
+# The workload runs at the front end's 160 cycles a sample, so each slot lasts 160 x 0.8138 ns and the SSB
+# period of 153,600 slots 20.0 ms. The windows cut the sign-off runs' activity, so those runs must take
+# the workload at the same spacing.
+POWER_SLOT := 160
+POWER_WORKLOAD := test=workload +slot=$(POWER_SLOT)
 POWER_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("designs/srch_slice_1229.json"))["clocks"][0]["period_ns"])')
 POWER_OUT_SLOTS := 150
 SEARCH_POSITIONS := 1024
@@ -761,6 +765,10 @@ POWER_WINDOW_OPTIONS = --probe $(POWER_WORDS) --run $(POWER_RUN) --out $(POWER_O
 
 .PHONY: power-record power-classes power-figures
 power-record: power-words
+	@for whole in $(POWER_SLICE_WHOLE) $(POWER_TOP_WHOLE); do \
+	  grep -q -- '+slot=$(POWER_SLOT) ' $$whole/activity/run.log.cmd || \
+	  { echo "FAIL power record: the activity of $$whole is not the workload at $(POWER_SLOT) cycles a sample"; exit 1; }; \
+	done
 	python3 scripts/power_record.py slice $(POWER_SLICE_OPTIONS) --whole-run $(POWER_SLICE_WHOLE_RUN) \
 	  $(POWER_WINDOW_OPTIONS) --table $(POWER_OUT)/srch_slice.rst
 	python3 scripts/power_record.py top $(POWER_TOP_OPTIONS) --whole-run $(POWER_TOP_WHOLE_RUN) \

@@ -169,8 +169,10 @@ more after the offer, that is in the cycle of the offer or later. The bit is set
 request passes the two stages of the main domain's synchronizer, and the access loads ``STATUS`` into the
 held read data at the next ``clk`` edge. That load comes at the third ``clk`` edge after the request reaches
 the pins or later, so a request made in the cycle of the offer is loaded two edges or more after the bit
-is set, one edge later than it needs. This rule is derived from the RTL and the crossing: no bench has yet
-raised a read in the cycle of an offer or in the cycle before it.
+is set, one edge later than it needs. The extra bench ``status_read_tb`` confirms the rule with reads
+requested 2 and 1 cycles before the offer, in its cycle and 1 cycle after it, each taken by a ``ctl_clk``
+edge in the same ``clk`` cycle (FOLIGNO-SRCH verification, section "Release 2.0"). Every read from 1
+cycle before the offer on shows the bit, and the read 2 cycles before it does not.
 
 In the readout of a search with more than 16 candidates a read may show either value, because the cycle
 of the 17th offer is not fixed at the ports. Every offer is made before the eighth end word reaches the

@@ -697,6 +697,181 @@ The swapped priority changes the flop only in a cycle with both an offer to the 
 which no input can make (review finding R4 of release 1.3). The monitor on the list checks in every cycle
 of the RTL runs that such a cycle never comes.
 
+Release 2.0
+-----------
+
+Release 2.0 runs ``clk`` at 0.8138 ns (1,228.8 MHz), and the front end sends a sample every 160 cycles.
+``ctl_clk`` stays at 4.069 ns, exactly five ``clk`` cycles. The fold put ``LIST_TRUNCATED`` into ``rtl/``
+and the cases of release 1.3 into ``tests/cases/``, so the bench of release 1.3 runs on the project's own
+files. The sign-off command adds ``+period_ns=0.8138`` to every run of both configurations.
+
+Cadence
+~~~~~~~
+
+Three benches take the cadence as plusargs. The defaults are the 1.x values, so a run without them is the
+run of release 1.3.
+
+====================  ================  =======  =========================================================
+Bench                 Plusarg           Default  Effect
+====================  ================  =======  =========================================================
+``srch_tb``           ``+slot=N``       144      ``clk`` cycles from one sample of the case to the next,
+                                                 for the grid of ``G`` and the wait after the last sample
+``top_netlist_tb``    ``+period_ns=T``  0.904    ``clk`` period, with ``ctl_clk`` at 4.069 ns
+``slice_reset_tb``    ``+period_ns=T``  0.904    ``clk`` period
+====================  ================  =======  =========================================================
+
+We checked that the change alone changes no run. The testbench and the two extra benches built on it
+were compiled with Verilator from the sign-off command's sources and models, before and after the
+change, and run at ``+period_ns=0.8138``, at ``+period_ns=0.904`` and with no plusarg, without ``+slot``.
+That is 13 cases three times, ``list_truncated_tb`` three times and ``sram_clock_tb`` four times. All 46
+logs are the same line for line, the end time of each run included. ``make reset-x-slice``, ``make
+reset-x-top`` and ``make broadcast-latency`` on the final netlists of release 1.3 print the same lines
+before and after.
+
+Runs at 144 and 160 cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The design bench runs at 144 cycles a sample, faster than the front end. At 0.8138 ns its workload
+gives ``bench_msps`` 8.531, the design's margin over 7.68 Msps, and its twelve runs take 25.8 s of
+simulation (run bench20-top). Two extra runs of the top's configuration
+take ``+slot=160``, the front end's rate. ``workload`` prints ``FIGURE msps`` 7.678, because the bench
+rounds the half period to 0.407 ns, and the power record takes its windows from this run. The two runs
+take 4.5 and 2.0 s in the coverage check of run cm20-top. The slice's configuration runs ``workload`` at
+160 cycles too. Every case passes at both spacings in the Verilator
+build above at 0.8138 ns, and the design bench of run bench20-top gives the same cycles at 144:
+
+==================  ===========  ===========
+Case                Cycles, 144  Cycles, 160
+==================  ===========  ===========
+``workload``        114,972      127,084
+``registers``       76,539       83,627
+``resets``          97,057       107,107
+``reset_sweep``     32,994       33,010
+``test_mode``       20,623       22,831
+``backpressure``    57,570       63,314
+``zero_input``      176,202      195,114
+``limits``          120,872      133,640
+``last_peak``       67,218       74,034
+``ties``            117,906      130,354
+``freq_rule``       101,754      112,394
+``long_window``     270,546      299,954
+``two_periods``     354,786      393,554
+==================  ===========  ===========
+
+Readout command and sample
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``top_seq`` loads its readout count in the cycle of the last in-window sample, and the command is due
+``READOUT_DELAY`` (160) cycles later. At 160 cycles a sample the next sample reaches ``top_seq`` in that
+same cycle, in every search. At 144 cycles the command left 16 cycles after a sample, so no 1.x run had
+the two together. The launch register takes the sample, because the broadcast word selects a sample
+first. ``command_sent`` is set only in a cycle without a sample, so the command stays requested and
+leaves in the next cycle. The slices take the sample, which lies outside the window, and the readout
+command one cycle later. No sample is lost and no list changes. The readout, and with it every offer to
+the list, starts one cycle later than the count alone gives.
+
+Three checks cover it:
+
+- the model comparison of ``workload`` and ``backpressure`` at 160 cycles. A lost sample would move the
+  NCOs and the window history of the next search, so only a run with a second search shows it.
+  ``backpressure`` has two. ``workload`` has one, and it passes with the sample lost.
+- the monitor that ``status_read_tb`` binds to ``top_seq``. In a cycle with both, the launched word must
+  be the sample, and in the next cycle the command. It counts 4 meetings in the 4 searches at 160 cycles
+  and none at 144.
+- the planted fault ``readout_command_before_sample``, in which the command wins and the sample is
+  dropped. ``backpressure`` at 160 cycles fails at list word 17 and ``status_read_tb`` at 160 cycles with
+  "a sample met the readout command and was not launched". Every case passes with it at 144 cycles.
+
+Netlist benches
+~~~~~~~~~~~~~~~
+
+``make reset-x-slice``, ``make reset-x-top`` and ``make broadcast-latency`` pass ``+period_ns`` from
+``designs/srch_slice_1229.json`` (``NETSIM_PERIOD_NS``), and ``ctl_clk`` stays at 4.069 ns. Each run
+prints the two periods after its result. On the final netlists of release 1.3 and on those of release
+2.0 all three pass at 0.8138 ns, with a broadcast latency of 3 cycles at all eight slices. The planted
+fault ``broadcast_late_at_slice_7`` fails at 0.8138 ns with "u_slice_7 takes 4 cycles". The scan shift
+runs keep their 5.0 ns shift clock and need no plusarg.
+
+``LIST_TRUNCATED`` read rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface note says that a ``STATUS`` read whose request reaches the pins in the cycle of the first
+offer to the full list, or later, shows ``LIST_TRUNCATED``. The testbench raises requests only at falling
+edges of ``ctl_clk``, 4 to 9 cycles before the load of the read data, so the directed bench
+``status_read_tb`` (``tests/extra/status_read_tb.sv``) drives ``srch_top`` itself.
+
+- ``ctl_clk`` is made from ``clk`` at 1:5. It rises at a falling edge of ``clk`` and falls two cycles
+  later. Before a timed read the bench holds it low until a rising edge falls in the middle of the chosen
+  cycle.
+- The read request rises a quarter cycle into that cycle, so ``ctl_clk`` takes it in the cycle in which it
+  reaches the pins, the fastest crossing there is. The load follows at the third ``clk`` edge.
+- Each search starts from a main reset, with ``WIN_LEN_M1`` 7, ``THRESHOLD`` 0 and the same samples from the
+  strobe on, and lists 16 entries. The replicas are loaded once, since the main reset keeps them.
+- The first offer to the full list comes 7 x slot + 160 + 82 cycles after the strobe, one cycle more at
+  160 cycles a sample. Monitors bound to ``top_rank`` and ``top_ctl_cdc`` check the offer's cycle and the
+  load's. A mutant run flattens the top, so there the bench takes the offer's cycle from that count.
+
+The bench runs ``+slot=160`` and ``+slot=144`` in under 0.6 s each (run cm20-top), with one read in each
+of four searches. Both give:
+
+=================================  =========================  ====================  ==========
+Request after the offer (cycles)   Load after the request     ``LIST_TRUNCATED``    Rule
+=================================  =========================  ====================  ==========
+-2                                 third ``clk`` edge         0                     open
+-1                                 third ``clk`` edge         1                     open
+0                                  third ``clk`` edge         1                     1
+1                                  third ``clk`` edge         1                     1
+=================================  =========================  ====================  ==========
+
+The bench holds the design to these exact values, which is one cycle tighter than the rule, so a bit
+that moves by one cycle either way fails. After each list ``STATUS`` must show the bit with
+``LIST_COUNT`` 16. The faults below are patches in ``tests/faults/``.
+
+=======================================  ==========================================================
+Fault                                    Patch and result
+=======================================  ==========================================================
+``truncation_shown_one_cycle_late``      ``truncated_one_cycle_late.patch`` registers the bit once
+                                         more before ``STATUS``. Fails at -1 with "read requested -1
+                                         cycles after the offer shows LIST_TRUNCATED 0"
+``truncation_shown_in_the_offer_cycle``  ``truncated_one_cycle_early.patch`` shows the offer in its
+                                         own cycle. Fails at -2 with "read requested -2 cycles after the
+                                         offer shows LIST_TRUNCATED 1"
+=======================================  ==========================================================
+
+The design bench passes with either fault. The bench check of the sign-off command runs the design
+bench alone, so a fault with ``fails = "bench"`` is never caught by an extra bench (run probe_faults:
+"no item of bench went from pass to fail"). The coverage check runs every extra bench but counts a
+failing run as an error, not as a failed item. The three faults of this section therefore run ``signoff
+run signoff/srch_top_1229.toml --only coverage`` as their command and name the failing run's message.
+Run faults20b-top, a configuration with these three faults alone, passes all three in 525 s, with one
+clean coverage run and one for each fault.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Runs cm20-slice and cm20-top (``--only coverage,mutants`` with every extra bench) cover 100% of the lines
+and branches at both levels: 481 lines and 196 branches in the slice, 900 and 371 at the top. The slice
+catches 27 of 30 mutants over all modules and 18 of 20 in control logic, the top 27 of 30 and 19 of 20,
+with 2 more proved equivalent. Every catch is made by the design bench, but for the bank 2 clock gate of
+the slice, which ``sram_clock_tb`` catches as before. The survivors are those of section "Survivors", by
+module:
+
+==================  ===================================================================================
+Module              Survivors
+==================  ===================================================================================
+``slice_align``     ``coarse_load`` with ``slot_cycle[1:0] == 2'b10`` stuck at 1, ``fine_load`` with
+                    ``slot_lanes`` stuck at 1 (slice, all)
+``slice_derot``     ``u_cg_increment.enable`` stuck at 1 (slice, all; top in ``u_slice_3``, control)
+``slice_mean``      ``update_valid`` with ``result_valid`` inverted (slice, control)
+``slice_replica``   reset of ``store_enable`` lost (slice, control)
+``slice_ctrl``      ``frequency_base[8]`` inverted in ``u_slice_0`` (top, all)
+``top_norm``        clock pin of ``g_hypothesis[12].g_root[1].u_cg_sum.u_icg`` inverted, ``g_step[5].zero``
+                    stuck at 0 (top, all)
+==================  ===================================================================================
+
+The draws hold no mutant of ``top_seq``'s launch or of ``LIST_TRUNCATED``, so the new runs catch none of
+their own. The top's coverage check took 186 s and its mutant check 965 s, the slice's 114 s and 540 s.
+
 Readings of the interface note
 ------------------------------
 
