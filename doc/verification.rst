@@ -807,7 +807,7 @@ edges of ``ctl_clk``, 4 to 9 cycles before the load of the read data, so the dir
   reaches the pins, the fastest crossing there is. The load follows at the third ``clk`` edge.
 - Each search starts from a main reset, with ``WIN_LEN_M1`` 7, ``THRESHOLD`` 0 and the same samples from the
   strobe on, and lists 16 entries. The replicas are loaded once, since the main reset keeps them.
-- The first offer to the full list comes 7 x slot + 160 + 82 cycles after the strobe, one cycle more at
+- The first offer to the full list comes 7 x slot + 160 + 83 cycles after the strobe, one cycle more at
   160 cycles a sample. Monitors bound to ``top_rank`` and ``top_ctl_cdc`` check the offer's cycle and the
   load's. A mutant run flattens the top, so there the bench takes the offer's cycle from that count.
 

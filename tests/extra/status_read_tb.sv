@@ -10,7 +10,7 @@ module status_read_tb;
   // SEARCH
   localparam int POSITIONS = 8;
   localparam int READOUT_DELAY = 160;              // top_seq, from the last in-window sample to the command
-  localparam int COMMAND_TO_OFFER = 82;            // from the readout command to the first offer to the full list
+  localparam int COMMAND_TO_OFFER = 83;            // from the readout command to the first offer to the full list
   localparam int START_MARGIN = 64;                // clk cycles from the start's acknowledge to the strobe
   localparam int OFFSETS[4] = '{-2, -1, 0, 1};
   localparam int ENTRIES = 16;
