@@ -448,3 +448,79 @@ finding with the run or test that covers it. The figures are those of ``runs/rel
        patched testbench asserts that no cycle has both.
      - the assertion in the patched testbench, seen to fail on a planted start while busy; the survivor
        recorded with this reason
+
+Review of the release 2.0 plan
+------------------------------
+
+Release 2.0 moves ``clk`` to 1,228.8 MHz (813.8 ps) and implements the block again from RTL with the
+function of release 1.3. The plan for it was reviewed against the requirements, the design as built and
+its budgets. The rows below give each finding with the test or run that covers it. The figures are those
+of ``runs/release_2_0.rst`` unless a row names another record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The testbench spaces samples by a fixed 144 cycles and the netlist benches run a fixed 0.904 ns clock,
+       so the 160-cycle cadence of 2.0, and with it the cycle in which a sample and the readout command of
+       ``top_seq`` meet, is never simulated, and power activity would be taken 11% above the real rate.
+     - serious
+     - In a commit of its own that changes no run (ddb122f), ``srch_tb`` takes ``+slot=N`` (default
+       144) and the netlist benches ``+period_ns`` (default 0.904). The workload and ``backpressure`` run at
+       160 cycles as extra benches, sign-off's power takes the 160-cycle workload, the power record its
+       20.0 ms SSB period, and the netlist benches run at 0.8138 ns with ``ctl_clk`` at 1:5.
+     - 46 bench logs and the netlist benches' logs identical before and after the plusargs at the defaults;
+       the extra benches at 160 cycles and the monitor of ``status_read_tb`` on the meeting of a sample and
+       the readout command, with the planted fault ``readout_command_before_sample`` (FOLIGNO-SRCH
+       verification, section "Release 2.0")
+   * - S2
+     - The testbench raises register requests only from its script, so after the fold the reads of
+       ``STATUS`` nearest an offer to the full list are 2 cycles before and 15 after it, and the read rule
+       of ``LIST_TRUNCATED`` stays unchecked.
+     - minor
+     - The extra bench ``status_read_tb`` drives the top itself, with ``ctl_clk`` made from ``clk`` at 1:5 and
+       phased so that each request is taken in the cycle in which it reaches the pins, and reads
+       ``STATUS`` 2 and 1 cycles before the first offer to the full list, in its cycle and 1 cycle after.
+     - ``status_read_tb`` at 144 and 160 cycles a sample (0, 1, 1, 1); the faults
+       ``truncation_shown_one_cycle_late`` and ``truncation_shown_in_the_offer_cycle``; the interface
+       note's rule now names the bench
+   * - S3
+     - The slice's constraints wrote their budgets as absolute delays. Kept at 813.8 ps they would leave the
+       register branch 59.8 ps against 136.8 used, each feedthrough 19.8 ps against 83.8 and the own output
+       49.8 ps against 100.1.
+     - serious
+     - The slice's constraints write every port delay from the period and the segment shares
+       (``constraints/srch_slice.sdc``, section SHARES), and the sign-off configuration holds the same
+       figures.
+     - the fold commit f9b8c5e and the shares of 1c0d6fd; sign-off's sdc and slack checks of the slice in
+       run p3 (slack passed, setup +7.3 ps, hold +7.7 ps), whose port delays the configuration holds
+   * - S4
+     - With the 1.x shares neither row-3 trunk sums within 813.8 ps (broadcast 777 ps before OCV and skew,
+       result link 919 ps with the band segment unshared), because the sum took maxima that lie on
+       different paths.
+     - serious
+     - Each trunk's allowance comes from its own row-3 flat path on release 1.3's layout, the band of the
+       result links gets 230 ps per link, the feedthrough shares come down to 95 ps, and the branch and
+       launch keep 150 and 240 ps. Broadcast and ready sum to 790 ps, the result link to 810 ps
+       (specification, section "Slice port budgets"). The top places each link's write side beside its
+       lane's pins at row 0, which the band share needs.
+     - runs flat-13 and budgets-13 (``runs/budgets_1229.rst``); flat timing of each row-3 trunk in runs
+       p1 to p3, +210.4 ps (broadcast), +244.9 ps (result lane) and +250.4 ps (ready) in p3; the feedthrough
+       lanes in sign-off's timing at most 87.7 ps of their 95 ps (run feed-1)
+   * - S5
+     - The top's +5 ps at 813.8 ps rested on a gain on the ``u_norm`` divider (+40.5 ps in 1.1, +95.3 ps in
+       1.2 at 904 ps) that was never traced, which could leave it near -50 ps.
+     - serious
+     - ``top_norm`` takes one more divider stage: the last radix-4 step becomes two radix-2 steps (commit
+       d2cdd33), 13 cycles from the link arbiter to the list. ``top_rank``'s one-per-cycle insertion cannot
+       take a stage and is read in the same pass.
+     - ``make path-classes`` in runs p1 to p3 (``runs/release_2_0.rst``). The divider read +27.4 ps before
+       the stage, and its worst path then moved among the radix-4 stages (-12.8 ps placed and +34.5 ps at
+       global route in p3), so the stage gains little. ``top_rank``'s insertion reads +17.9 ps at global
+       route in p3.

@@ -244,9 +244,9 @@ top's ports and its clocks ``clk`` and ``ctl_clk``.
 =======================  ===============================  ======================  ==================  ==============
 Bound                    Paths                            Setup                   Hold                Section
 =======================  ===============================  ======================  ==================  ==============
-register port handshake  ``clk`` to ``ctl_clk`` and back  904 ps, latency         none                CLOCK CROSSING
+register port handshake  ``clk`` to ``ctl_clk`` and back  813.8 ps, latency       none                CLOCK CROSSING
                                                           ignored
-resets                   from ``rst_n`` and               904 ps from the pin,    none                RESETS
+resets                   from ``rst_n`` and               813.8 ps from the pin,  none                RESETS
                          ``ctl_rst_n``                    latency ignored
 scan enable              from ``scan_en``                 none                    into ``clk`` only   MODE
 =======================  ===============================  ======================  ==================  ==============

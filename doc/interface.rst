@@ -18,7 +18,7 @@ their clock.
 =================  =====  ======  =========  ==============================================================
 Port               Dir    Width   Clock      Function
 =================  =====  ======  =========  ==============================================================
-``clk``            in     1                  main clock, 1,105.92 MHz (144 x 7.68 MHz)
+``clk``            in     1                  main clock, 1,228.80 MHz (160 x 7.68 MHz), 1,105.92 MHz up to release 1.3
 ``rst_n``          in     1       async      main reset, active low
 ``ctl_clk``        in     1                  control clock, 245.76 MHz, asynchronous to ``clk``
 ``ctl_rst_n``      in     1       async      control reset, active low

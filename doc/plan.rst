@@ -5,9 +5,10 @@ FOLIGNO-SRCH is the PSS search engine of a handset modem. It takes two receive a
 front end at 7.68 Msps, derotates them for 16 frequency hypotheses 5 kHz apart, correlates every
 hypothesis against the time-domain replicas of the three NR PSS roots, accumulates the correlation power
 per window position over 1 to 64 SSB periods, and returns the 16 positions with the highest power
-relative to their own window's mean. It is built in ASAP7 at 1,105.92 MHz (904 ps) as two levels: the
-correlator slice ``srch_slice``, hardened once and placed eight times, and the top ``srch_top``, which holds
-the top logic and the eight slice instances ``u_slice_0`` to ``u_slice_7``.
+relative to their own window's mean. Release 2.0 is built in ASAP7 at 1,228.8 MHz (813.8 ps) as two levels:
+the correlator slice ``srch_slice``, hardened once and placed eight times, and the top ``srch_top``, which
+holds the top logic and the eight slice instances ``u_slice_0`` to ``u_slice_7``. Releases 1.0 to 1.3 ran
+the same design at 1,105.92 MHz (904 ps), and figures of theirs below say so.
 
 Ports, registers and word formats are in the interface note (FOLIGNO-SRCH interface). This document gives
 the function bit by bit, the structure, and the derivation of sizes, budgets and margins.
@@ -18,12 +19,15 @@ Clocks and modes
 =============  ============  ===========  =========================================================
 Clock          Frequency     Period       Domain
 =============  ============  ===========  =========================================================
-``clk``        1,105.92 MHz  904 ps       everything but the control side of the register port
+``clk``        1,228.80 MHz  813.8 ps     everything but the control side of the register port
 ``ctl_clk``    245.76 MHz    4,069 ps     the register port and its half of the crossing
 =============  ============  ===========  =========================================================
 
-The main clock is 144 times the sample rate, so each sample has a slot of 144 cycles. The two clocks are
-asynchronous. The only crossing is the register port handshake in ``top_ctl_cdc``.
+The main clock is 160 times the sample rate, so the front end sends a sample every 160 cycles. The
+ingress spacing check keeps its slot of 144 cycles: a sample 144 or more cycles after the last one is
+taken, and the slice's schedule fits in 144 cycles, so the design also carries samples faster than the
+front end's rate. Releases 1.0 to 1.3 ran ``clk`` at 1,105.92 MHz (904 ps), exactly 144 cycles a sample.
+``ctl_clk`` is five ``clk`` cycles in release 2.0, but the two clocks stay asynchronous. The only crossing is the register port handshake in ``top_ctl_cdc``.
 
 The design has two modes. In ``func`` both clocks run as above and ``scan_en`` and ``test_mode`` are 0. In
 ``shift`` both clock ports carry the 200 MHz scan clock (5.0 ns) under the same clock names, and
@@ -293,6 +297,9 @@ Cycles          Work
 The window read bandwidth used is 96 x 512 bits in 144 cycles (67% of the cycles). The replica store
 is read 27 times a slot.
 
+Release 2.0 adds no stage to the slice, so the schedule above stands and fits in 144 cycles. At the front
+end's 160 cycles a sample, 36 cycles of each slot are spare.
+
 Critical paths
 ~~~~~~~~~~~~~~
 
@@ -411,6 +418,13 @@ Release 2.0 changes the divider of ``top_norm`` before its own freeze, for revie
 +95.3 ps in release 1.2 (run top-c12). The gain was never traced, so at 813.8 ps the path may stand near
 -50 ps. The last radix-4 step became two radix-2 steps (section "Normalizer"), which adds one cycle from
 the link arbiter to the list. The metric of every candidate and the locked testbench are unchanged.
+
+The RTL of release 2.0 is frozen at commit d2cdd33. It is that of release 1.3 with ``LIST_TRUNCATED``
+folded in (commit f9b8c5e) and the divider's extra stage. Placed timing at SS read +5.1 ps at the slice
+and -12.8 ps at the top in the first full pass at 813.8 ps (run p3, ``runs/release_2_0.rst``), within
+the 41 ps that the freeze allows, and no path report asked for a stage. The outlines of both levels are
+those of release 1.3 above, since the slice's cell area grew by 0.3% and its utilization at the
+floorplan is 54.2%.
 
 Floorplan
 ---------
