@@ -320,8 +320,9 @@ Port budgets
 ------------
 
 The slice's constraints give each port group a share of the period (FOLIGNO-SRCH specification, section
-"Slice port budgets"). Run flat-g1 measured every group in flat timing of both levels, with the setup
-slack at SS and the hold slack at FF of the worst path through it. ``make bus-report`` writes the table.
+"Slice port budgets"). ``make bus-report`` measures every group in flat timing of both levels, with the
+setup slack at SS and the hold slack at FF of the worst path through it. The table is that of release 2.0
+at its RTL freeze (run p3), against the 2.0 shares.
 
 .. include:: generated/slice_budgets_routed.rst
 

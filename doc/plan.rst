@@ -483,9 +483,9 @@ six cycles at every slice.
 Routed result
 ~~~~~~~~~~~~~
 
-Run flat-c1 compares the routed buses with this plan. Layers and lengths are taken from the final layouts
-of both levels, and each segment's delay and slacks from flat timing in mode func. ``make bus-report``
-writes the tables again after the layout is rebuilt.
+``make bus-report`` compares the routed buses with this plan. Layers and lengths are taken from the final
+layouts of both levels, and each segment's delay and slacks from flat timing in mode func. The tables
+below are those of release 2.0 at its RTL freeze (run p3).
 
 .. include:: generated/bus_plan_routed.rst
 

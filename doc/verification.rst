@@ -849,10 +849,12 @@ clean coverage run and one for each fault.
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-Runs cm20-slice and cm20-top (``--only coverage,mutants`` with every extra bench) cover 100% of the lines
-and branches at both levels: 481 lines and 196 branches in the slice, 900 and 371 at the top. The slice
-catches 27 of 30 mutants over all modules and 18 of 20 in control logic, the top 27 of 30 and 19 of 20,
-with 2 more proved equivalent. Every catch is made by the design bench, but for the bank 2 clock gate of
+Runs cm20-slice and cm20-top (``--only coverage,mutants`` with every extra bench) covered 100% of the
+lines and branches at both levels on the folded RTL: 481 lines and 196 branches in the slice, 900 and 371
+at the top. The slice catches 27 of 30 mutants over all modules and 18 of 20 in control logic, the top 27
+of 30 and 19 of 20, with 2 more proved equivalent. The sign-off runs of p3 repeated both on the RTL
+frozen with the divider's extra stage: 100% of 481 lines and 196 branches in the slice and of 907 and 366
+at the top, and the same mutant figures and survivors. Every catch is made by the design bench, but for the bank 2 clock gate of
 the slice, which ``sram_clock_tb`` catches as before. The survivors are those of section "Survivors", by
 module:
 
