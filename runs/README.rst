@@ -1397,6 +1397,116 @@ something.
      - 0
      - 23,980
      - ``release_1_3.rst``
+   * - flat-13, budgets-13
+     - c27fd64 (tag v1.3, checkout of its build)
+     - both
+     - flat timing of release 1.3's layout at 813.8 ps, and the slice alone with the 2.0 shares
+     - +19.3 (flat, 904 ps)
+     - 0
+     - +5.9 (flat)
+     - -
+     - -
+     - -
+     - ``budgets_1229.rst``
+   * - p1: slice
+     - f9b8c5e
+     - slice
+     - sign-off (full): 28 passed, record failed (no rows of the new level)
+     - +14.1 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - -
+     - 0
+     - 25,191 synthesized
+     - ``release_2_0.rst``
+   * - p1: top
+     - f9b8c5e
+     - top
+     - sign-off started and stopped: its rtl check compared the netlist with later RTL
+     - +36.1 (flow)
+     - 0
+     - +5.2 (flat)
+     - -
+     - -
+     - -
+     - ``release_2_0.rst``
+   * - receivers-1
+     - 9d9e129 and the receivers' hook
+     - top
+     - layout (trial, not committed as built)
+     - +31.2 (flow)
+     - 0
+     - +6.9 (flat)
+     - -
+     - -
+     - -
+     - ``budgets_1229.rst``
+   * - p2: slice
+     - d2cdd33
+     - slice
+     - sign-off (full): slack failed (one feedthrough at -4.6 ps), faults could not copy the project (disk full), record
+     - -4.6 (sign-off)
+     - -4.6
+     - +3.0 (sign-off)
+     - -
+     - 0
+     - 25,375 synthesized
+     - ``release_2_0.rst``
+   * - hold-after
+     - d2cdd33 with HOLD_SLACK_MARGIN -0.1
+     - top
+     - layout and sign-off's timing group: 8 of 8 passed
+     - +22.1 (sign-off)
+     - 0
+     - +3.0 (sign-off)
+     - -
+     - -
+     - -
+     - ``budgets_1229.rst``
+   * - p2: top
+     - ad065d4
+     - top
+     - sign-off stopped after 25 checks had passed (drc not reached)
+     - +22.0 (flow)
+     - 0
+     - +3.9 (flat)
+     - -
+     - -
+     - -
+     - ``release_2_0.rst``
+   * - feed-1
+     - d2cdd33 with the lanes' sites
+     - slice
+     - layout and sign-off's slack group: passed
+     - +7.3 (sign-off)
+     - 0
+     - +9.5 (sign-off, branch)
+     - -
+     - -
+     - -
+     - ``budgets_1229.rst``
+   * - p3: slice
+     - 6715077 (layout), 02912cd (bench)
+     - slice
+     - sign-off (full): SIGNOFF PASS, 29 checks
+     - +7.3 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - -
+     - 0
+     - 25,375 synthesized
+     - ``release_2_0.rst``
+   * - p3: top
+     - 6715077 (layout), cc5cf86 (configuration)
+     - top
+     - sign-off (full): SIGNOFF PASS, 31 checks (the first run failed faults alone, on three stale paths)
+     - +25.3 (sign-off)
+     - 0
+     - +2.4 (sign-off)
+     - -
+     - 0
+     - 18,755 synthesized
+     - ``release_2_0.rst``
 
 (1) All of it on the feedthrough outputs, from the layout tool's reading of output-delay reference pins;
 every feedthrough is within its 110 ps budget pin to pin (87.9 ps at most).

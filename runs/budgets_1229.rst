@@ -268,11 +268,13 @@ Open
   of 1.3 met and column 1 did not. The read-side path that then takes the long wire was not measured.
 - The longest launch bit of 1.3 took 246.2 ps, 6.2 ps over its share. The broadcast's 23.8 ps to spare
   covers it.
-- ``make bus-report`` still judges the feedthroughs against 110 ps and gives the band and the ready launch
-  no share, so its tables compare the 2.0 layout with the 1.x shares until it takes these.
 - The slice's report at global routing read a feedthrough of 98.6 ps in 1.3, over 95 ps, where the routed
-  layout read 86.0 ps. At 95 ps that stage will show a miss that routing removes.
-- No sign-off slack run of the slice was made with the new constraints, since no 2.0 layout exists yet.
+  layout read 86.0 ps. At 95 ps that stage shows a miss that routing removes (-2.1 ps in run p3).
+
+When this table was derived, ``make bus-report`` still judged the 1.x shares and no 2.0 layout existed.
+The bus report now takes the 2.0 shares (commit 0ea7e80), and the 2.0 layout at RTL freeze (run p3,
+``runs/release_2_0.rst``) keeps every share: feedthroughs 86.4 and 71.7 ps of 95, the branch 110.2 of
+150, the own output 103.6 of 140, and sign-off's slack check passed at both levels.
 
 Feedthrough lanes in sign-off
 -----------------------------
