@@ -33,8 +33,10 @@ if {$mode eq "shift"} {
   # Test mode is static in functional operation.
   set_case_analysis 0 [get_ports test_mode]
   if {!$in_flow} {
-    # The scan enable is low in functional operation. The flow leaves it free,
-    # so that hold is repaired on the shift paths of the chains as well.
+    # The scan enable is static in both modes: 0 here and 1 in shift, so no
+    # mode times its setup. The flow leaves it free, so that hold is repaired
+    # on the shift paths of the chains as well, and times its setup against
+    # the test input delay below.
     set_case_analysis 0 [get_ports scan_en]
   }
 }

@@ -32,8 +32,9 @@ if {$mode eq "shift"} {
   # Test mode is static in functional operation.
   set_case_analysis 0 [get_ports test_mode]
   if {!$flow} {
-    # The scan enable is static in functional operation too. The flow leaves it
-    # free, so that hold is repaired on the chains.
+    # The scan enable is static in both modes: 0 here and 1 in shift, so no
+    # mode times its setup. The flow leaves it free, so that hold is repaired
+    # on the chains.
     set_case_analysis 0 [get_ports scan_en]
   }
 }
@@ -128,10 +129,11 @@ if {$mode eq "shift"} {
   set_output_delay {*}$control -min 0 $register_outputs
 
   # TEST
-  # The flow times the free scan enable at the functional period, into which
-  # the climb to row 3 and the slice's own enable tree behind its pin do not
-  # fit. Its setup belongs to shift, which that mode times, so the flow repairs
-  # only its hold.
+  # The scan enable is static in both modes of sign-off: shift holds it at 1
+  # and this mode at 0 by case analysis, so no mode times its setup. The flow
+  # leaves it free so that hold is repaired on the chains, and cuts its setup,
+  # since the climb to row 3 and the slice's own enable tree behind its pin do
+  # not fit in the functional period.
   if {$flow} {
     set_false_path -setup -from [get_ports scan_en]
   }
