@@ -549,12 +549,12 @@ TOP_SPARE_NEAR := ^u_regs[./]
 SPARE_CHECK = CHECK_SPARE_REACH=$(SPARE_REACH_UM) CHECK_SPARE_CHANNEL_REACH=$(SPARE_CHANNEL_REACH_UM) \
   CHECK_SPARE_NEAR_GATES=$(SPARE_NEAR_GATES)
 
-# $(1) level, $(2) design, $(3) script, $(4) settings
+# $(1) level, $(2) design, $(3) script, $(4) settings, $(5) stage of the DEF (place if empty)
 define layout_check
-. $($(1)_VARS) && CHECKS='$(CHECKS)' CHECK_DEF=$(BUILD)/$(2)/place/$(2).def CHECK_LIMITS=signoff/$(2)_1229.limits.toml CHECK_PENDING=signoff/pending CHECK_KEY=$(2)_$(basename $(notdir $(3))) $(4) \
-  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit $(3) > $(BUILD)/$(2)/$(basename $(notdir $(3))).log 2>&1; \
-  status=$$?; grep -E '^(PASS|FAIL|OPEN)|^  ' $(BUILD)/$(2)/$(basename $(notdir $(3))).log \
-  || tail -20 $(BUILD)/$(2)/$(basename $(notdir $(3))).log; exit $$status
+. $($(1)_VARS) && CHECKS='$(CHECKS)' CHECK_DEF=$(BUILD)/$(2)/$(or $(5),place)/$(2).def CHECK_LIMITS=signoff/$(2)_1229.limits.toml CHECK_PENDING=signoff/pending CHECK_KEY=$(2)_$(basename $(notdir $(3)))$(if $(5),_$(5)) $(4) \
+  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit $(3) > $(BUILD)/$(2)/$(basename $(notdir $(3)))$(if $(5),_$(5)).log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|OPEN)|^  ' $(BUILD)/$(2)/$(basename $(notdir $(3)))$(if $(5),_$(5)).log \
+  || tail -20 $(BUILD)/$(2)/$(basename $(notdir $(3)))$(if $(5),_$(5)).log; exit $$status
 endef
 
 ci-slice-floorplan: slice-place
@@ -586,12 +586,17 @@ ci-slice-vt: slice-place
 ci-top-vt: top-place
 	@$(MAKE) --no-print-directory check-top-vt
 
+# VT_STAGE names the databases counted: place for CI, final for sign-off, where
+# the clock tree, the SRAM clock gates, hold buffers and the branch swaps have
+# joined the cells.
+VT_STAGE ?= place
+
 check-slice-vt:
-	$(call layout_check,SLICE,srch_slice,scripts/check_vt_share.tcl,CHECK_SLVT_PERCENT=$(SLVT_PERCENT))
+	$(call layout_check,SLICE,srch_slice,scripts/check_vt_share.tcl,CHECK_SLVT_PERCENT=$(SLVT_PERCENT),$(VT_STAGE))
 
 check-top-vt:
 	$(call layout_check,TOP,srch_top,scripts/check_vt_share.tcl,CHECK_SLVT_PERCENT=$(SLVT_PERCENT) \
-	  CHECK_BLOCK_DEF=$(BUILD)/srch_slice/place/srch_slice.def CHECK_BLOCK_LEFS="$$(. $(SLICE_VARS) && echo $$ADDITIONAL_LEFS)")
+	  CHECK_BLOCK_DEF=$(BUILD)/srch_slice/$(VT_STAGE)/srch_slice.def CHECK_BLOCK_LEFS="$$(. $(SLICE_VARS) && echo $$ADDITIONAL_LEFS)",$(VT_STAGE))
 
 # NETLIST SIMULATION
 include tools/scan_shift.mk tools/netlist_sim.mk
@@ -702,7 +707,8 @@ signoff: slice-final top-final
 	@status=0; \
 	signoff run signoff/srch_slice_1229.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/srch_slice_1229 || status=1; \
 	signoff run signoff/srch_top_1229.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/srch_top_1229 || status=1; \
-	$(MAKE) --no-print-directory check-slice-floorplan check-top-floorplan check-slice-vt check-top-vt || status=1; \
+	$(MAKE) --no-print-directory check-slice-floorplan check-top-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-slice-vt check-top-vt VT_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	for check in check-sram-gates top-equivalence scan-shift-slice scan-shift-top reset-x-slice reset-x-top \
 	  broadcast-latency bus-nets ir-sum; do \

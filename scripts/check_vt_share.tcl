@@ -7,13 +7,13 @@ check::run {
   set limit [check::input CHECK_SLVT_PERCENT]
 
   # CELLS BY THRESHOLD
-  # The suffix of an ASAP7 cell name gives its threshold. Taps, fillers and
-  # hardened blocks are not counted.
+  # The suffix of an ASAP7 cell name gives its threshold. Taps, fillers,
+  # decaps and hardened blocks are not counted.
   proc threshold_counts {block} {
     set counts {R 0 L 0 SL 0}
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
-      if {[$master isBlock] || [check::is_physical $master]} {
+      if {[$master isBlock] || [check::is_physical $master] || [string match DECAP* [$master getName]]} {
         continue
       }
       if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
