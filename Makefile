@@ -642,6 +642,9 @@ ci-sram-gates: slice-synth
 # The drop of each rail adds up over the levels, so the sum of the two sign-off figures is judged.
 BUS_MIN_LENGTH_UM := 100
 BUS_DETOUR_RATIO := 1.25
+# Reading net judges every connection of a net with more metal than the minimum,
+# reading path only the connections whose own path is longer.
+BUS_READING := net
 IR_SUM_PCT := 2
 IR_RAILS := VDD VSS
 BUS_NETS_DEF ?= $(BUILD)/srch_top/final/srch_top.def
@@ -653,7 +656,8 @@ IR_TOP_REPORT ?= $(BUILD)/signoff/srch_top_1229/report.json
 bus-nets:
 	@mkdir -p $(BUILD)/busir
 	@. $(TOP_VARS) && CHECKS='$(CHECKS)' CHECK_DEF=$(BUS_NETS_DEF) CHECK_BUS_MIN_UM=$(BUS_MIN_LENGTH_UM) \
-	  CHECK_BUS_RATIO=$(BUS_DETOUR_RATIO) CHECK_PENDING=signoff/pending CHECK_KEY=srch_top_check_bus_nets \
+	  CHECK_BUS_RATIO=$(BUS_DETOUR_RATIO) CHECK_BUS_READING=$(BUS_READING) CHECK_PENDING=signoff/pending \
+	  CHECK_KEY=srch_top_check_bus_nets \
 	  $(OPENROAD) -no_init -threads 1 -exit scripts/check_bus_nets.tcl > $(BUILD)/busir/bus_nets.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|OPEN|bus nets|worst)|^  ' $(BUILD)/busir/bus_nets.log \
 	  || tail -20 $(BUILD)/busir/bus_nets.log; exit $$status

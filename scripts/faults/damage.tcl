@@ -280,6 +280,74 @@ switch $kind {
     set text [string replace $text [lindex $match 0] [expr {[lindex $match 0] + 8}] \
       "+ ROUTED M7 ( $x $y ) ( $far * ) NEW M7 ( $far $y ) ( $x * ) NEW "]
   }
+  reset-detour {
+    # The longest straight wire of the reset net into u_slice_3 led 50 um aside and back on its
+    # own layer. Only a wire that no other point of the net touches between its ends is taken,
+    # so that every branch stays joined.
+    set net [lindex [pin_net u_slice_3 rst_n] 0]
+    if {![regexp -indices -start [nets_start] "\n\\s*- [quote $net] " $text found]} {
+      puts stderr "damage $kind: no net $net in $file"
+      exit 1
+    }
+    set start [lindex $found 0]
+    set end [string first ";" $text $start]
+    set routing [string range $text $start $end]
+    set points {}
+    set wires {}
+    foreach {line layer rest} [regexp -all -inline -line {(?:\+ ROUTED|NEW) (\S+) (.*)$} $routing] {
+      set x ""
+      set y ""
+      set path {}
+      foreach {match next_x next_y} [regexp -all -inline {\( (\S+) (\S+)(?: \S+)? \)} $rest] {
+        if {$next_x ne "*"} {
+          set x $next_x
+        }
+        if {$next_y ne "*"} {
+          set y $next_y
+        }
+        lappend points [list $x $y]
+        lappend path $x $y
+      }
+      if {[llength $path] == 4 && [regexp {^(\( \S+ \S+ \) ?){2}$} [string trim $rest]]} {
+        lappend wires [list $line $layer {*}$path]
+      }
+    }
+    set best {}
+    set longest 0
+    foreach wire $wires {
+      lassign $wire line layer x1 y1 x2 y2
+      set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+      if {$length <= $longest} {
+        continue
+      }
+      set touched 0
+      foreach point $points {
+        lassign $point x y
+        if {[list $x $y] ni [list [list $x1 $y1] [list $x2 $y2]]
+            && $x >= min($x1, $x2) && $x <= max($x1, $x2) && $y >= min($y1, $y2) && $y <= max($y1, $y2)} {
+          set touched 1
+          break
+        }
+      }
+      if {!$touched} {
+        set best $wire
+        set longest $length
+      }
+    }
+    if {$best eq {}} {
+      puts stderr "damage $kind: no free straight wire on $net in $file"
+      exit 1
+    }
+    lassign $best line layer x1 y1 x2 y2
+    if {$y1 == $y2} {
+      set detour "( $x1 $y1 ) ( * [expr {$y1 + 50000}] ) ( $x2 * ) ( * $y2 )"
+    } else {
+      set detour "( $x1 $y1 ) ( [expr {$x1 + 50000}] * ) ( * $y2 ) ( $x2 * )"
+    }
+    set at [expr {$start + [string first $line $routing]}]
+    set head [lindex [regexp -inline {^(?:\+ ROUTED|NEW) \S+ } $line] 0]
+    set text [string replace $text $at [expr {$at + [string length $line] - 1}] "$head$detour"]
+  }
   ir-over {
     # The VDD drop of a sign-off report raised to 2.5% of the supply.
     replace_once {("name": "drop/VDD",\s+"status": "[a-z]+",\s+"text": ")[0-9.]+} {\12.5}
