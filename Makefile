@@ -421,11 +421,15 @@ flat-export: $(SLICE_KEYS)/final.done $(TOP_KEYS)/final.done
 	$(call flat_export,SLICE,srch_slice)
 
 # Every mode and corner runs, and the target fails after them if one failed.
-.PHONY: flat-timing
+# check-flat-timing times the exported netlists as they are and rebuilds nothing.
+.PHONY: flat-timing check-flat-timing
 flat-timing: flat-export
+	@$(MAKE) --no-print-directory check-flat-timing
+
+check-flat-timing:
 	@rm -f $(FLAT)/failed
 	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_run,$(mode),$(corner))$(newline)))
-	@! test -e $(FLAT)/failed || { echo "flat timing failed: $$(cat $(FLAT)/failed)"; exit 1; }
+	@! test -e $(FLAT)/failed || { echo "flat timing failed: $$(cat $(FLAT)/failed | tr '\n' ' ')"; exit 1; }
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-abstract ci-flow
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
@@ -707,7 +711,7 @@ fault-fixtures:
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff
-signoff: slice-final top-final
+signoff: slice-final top-final flat-export
 	@status=0; \
 	signoff run signoff/srch_slice_1229.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/srch_slice_1229 || status=1; \
 	signoff run signoff/srch_top_1229.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/srch_top_1229 || status=1; \
