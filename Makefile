@@ -327,7 +327,7 @@ endef
 # DETAILED ROUTE
 $(TOP_KEYS)/route.key: FORCE $(TOP_KEYS)/grt.done
 	$(call write_key,$@,$(TOP_KEYS)/grt.done flow/srch_top/config.mk flow/srch_top/route.mk \
-	  flow/scripts/top_scan_inputs.tcl,)
+	  flow/scripts/top_trunk_guides.tcl flow/scripts/top_scan_inputs.tcl,)
 
 $(TOP_KEYS)/route.done: $(TOP_KEYS)/route.key
 	$(call begin_stage,srch_top,route)

@@ -245,6 +245,7 @@ proc trunk {net_name loads_of_row cell name} {
     set_dont_touch $inst
   }
   keep_to_upper_layers $insts
+  set ::trunk_first($name) [lindex $insts end]
   puts "trunk $name: [llength $insts] buffers on $net_name"
   llength $insts
 }
@@ -293,3 +294,18 @@ puts "test nets: $repeaters buffers"
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_held_ports
+
+# The repair hangs the test mode trunk behind its band buffers, whose nets
+# also run to the band's clock gates, and such a net's short branches then
+# wind along its long one. The trunk's first buffer goes back on the port's
+# own net.
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set trunk_input [sta::sta_to_db_pin [get_pins -of_objects $::trunk_first(test_mode_trunk) -filter "direction == input"]]
+if {[$trunk_input getNet] ne $test_mode_net} {
+  set trunk_buffer [$trunk_input getInst]
+  $trunk_buffer setDoNotTouch 0
+  $trunk_input disconnect
+  $trunk_input connect $test_mode_net
+  $trunk_buffer setDoNotTouch 1
+  puts "trunk test_mode_trunk: first buffer back on the port net"
+}

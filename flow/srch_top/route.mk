@@ -2,3 +2,7 @@
 # only M7 is free. M1 holds the cells' pins, so routing starts on M2, as the
 # platform sets.
 export MAX_ROUTING_LAYER = M7
+
+# The trunks' guides widen to the box between their pins before detailed
+# routing.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_trunk_guides.tcl
