@@ -325,13 +325,24 @@ define top_scan_check
 endef
 
 # DETAILED ROUTE
+# The routed top is timed on extracted parasitics, and ends that hold misses
+# or meets by less than the margin get buffers by ECO. The margin covers the
+# 1 to 3 ps by which sign-off's hold at FF differed from the layout tool's on
+# run p4.
+TOP_ROUTE_HOLD_MARGIN := 3
+
 $(TOP_KEYS)/route.key: FORCE $(TOP_KEYS)/grt.done
 	$(call write_key,$@,$(TOP_KEYS)/grt.done flow/srch_top/config.mk flow/srch_top/route.mk \
-	  flow/scripts/top_trunk_guides.tcl flow/scripts/top_scan_inputs.tcl,)
+	  flow/scripts/top_trunk_guides.tcl flow/scripts/top_route_timing.tcl flow/scripts/top_scan_inputs.tcl,$(TOP_ROUTE_HOLD_MARGIN))
 
 $(TOP_KEYS)/route.done: $(TOP_KEYS)/route.key
 	$(call begin_stage,srch_top,route)
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	. $(TOP_VARS) && ROUTE_ODB=$(TOP_RESULTS)/5_route.odb ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) \
+	  ROUTE_REPORT=$(TOP_REPORTS)/5_route_timing.rpt ROUTE_DRC_REPORT=$(TOP_REPORTS)/5_route_eco_drc.rpt \
+	  $(LAYOUT_SCRIPT_CMD) flow/scripts/top_route_timing.tcl > $(TOP_LOGS)/5_route_timing.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/5_route_timing.log; exit 1; }
+	@grep '^route hold' $(TOP_LOGS)/5_route_timing.log
 	$(call top_scan_check,5_route)
 	$(call export_layout,TOP,5_route)
 	$(call publish,TOP,srch_top,5_route.def,route/srch_top.def)
