@@ -218,11 +218,14 @@ Search
 A start arms the search. A strobe then starts period 0 when the 255 samples before it were all derotated
 with the current frequency settings (always true unless ``FREQ_BASE`` or ``FREQ_STEP`` was written less
 than 255 samples earlier). The window of a period is the ``WIN_LEN_M1`` + 1 samples from the strobe
-sample plus ``WIN_OFFSET`` on; window position p is the sample p after the first. Strobes that come before
+sample plus ``WIN_OFFSET`` on; window position p is the sample p after the first. Only accepted samples
+count. A dropped sample takes no place in the offset or the window. Strobes that come before
 the window of the current period has ended (a strobe on its last sample included), and strobes refused by
 the frequency rule, are ignored and set ``STROBE_IGNORED``. The next strobe after a window ends starts the next period. After the last period the
 design reads out, ranks and sends the list as described above, and ``BUSY`` falls when the status word
-moves. A strobe while idle, in readout or in the list phase has no effect.
+moves. The first list word comes at most 2 L + n + floor(2 n / 3) + 115 ``clk`` cycles after the top
+launches the readout command, where L is ``WIN_LEN_M1`` + 1 and n the number of candidate words of all
+slices (section "Result links"). A strobe while idle, in readout or in the list phase has no effect.
 
 Resets
 ------
@@ -232,9 +235,10 @@ Reset          Minimum length                  What it does
 =============  ==============================  ===================================================================
 ``rst_n``      32 ``clk`` cycles, clk running  resets the main domain: registers to their reset values, the search
                                                and the list are dropped, every slice's window store reads as zero
-                                               history, the NCOs restart at phase 0. The replica store keeps its
-                                               contents. ``cand_valid`` is low after the first edge that samples
-                                               ``rst_n`` low.
+                                               history, the NCOs restart at phase 0, and the strobe hold-off of
+                                               an earlier ``FREQ_BASE`` or ``FREQ_STEP`` write ends. The replica
+                                               store keeps its contents. ``cand_valid`` is low after the first
+                                               edge that samples ``rst_n`` low.
 ``ctl_rst_n``  8 ``ctl_clk`` cycles,           resets the control side of the register port only. The search
                ctl_clk running                 and every register are unaffected.
 =============  ==============================  ===================================================================
@@ -257,7 +261,8 @@ reset, so whatever completes uses the request's own values.
   it is not performed again.
 - Control reset while a request is in flight: no acknowledge is given for it. The request has been
   performed once or not at all, and a write that is performed uses its own address and data. The next
-  request after the control reset is served normally.
+  request after the control reset is served normally. A request still high after the release is a new
+  request and is performed again, so the DSP lowers ``ctl_req`` while ``ctl_rst_n`` is low.
 
 Slice interface
 ---------------

@@ -905,9 +905,10 @@ Not covered
   clock gates open, configuration registers load every cycle, so the bench checks no search there.
 - Capture cycles in scan.
 - ``WIN_OFFSET`` above 0x12F and more than one period at 1,024 positions, for run time.
-- Searches whose list takes longer than the bench allows before its next timed step (1,000 cycles, four
-  per window position, two per candidate and the list at the ``cand_ready`` rate). Such a design fails
-  with "script late" although the interface note sets no bound on the readout.
+- The readout bound of the interface note. The bench allows each list 1,000 cycles, four per window
+  position, two per candidate and the list at the ``cand_ready`` rate before its next timed step, which is
+  more than the bound. A design that misses the bound by less passes, and one that takes longer fails with
+  "script late".
 
 Running
 -------
