@@ -378,8 +378,9 @@ The long test nets are buffered by script, before the flow's repairs:
   on its way, about 170 um apart (BUFx16f on the inputs and BUFx12f on the outputs, since a BUFx4 reached
   355 ps of slew at the end of the 180 um leg from the first channel to the band)
 - ``scan_en``, ``test_mode`` and the slice reset climb the central channel with a trunk buffer in the band
-  and in each channel, which drives that row's two slices and the next buffer
-- the nets between these repeaters run on M6 and M7
+  and in each channel, which drives that row's two slices and the next buffer. The test mode trunk's band
+  buffer hangs on the port's own net, apart from the buffers of the band's own clock gates
+- the nets between these repeaters run on M6 and M7, routed within the box between each driver and load
 
 In the flow ``scan_en`` is left free, so that hold is repaired on the chains, and its setup is not timed at
 the functional period. Sign-off holds it at 0 in the functional mode and at 1 in shift.

@@ -1507,6 +1507,72 @@ something.
      - 0
      - 18,755 synthesized
      - ``release_2_0.rst``
+   * - p4: slice
+     - d23d50e (the layout of p3)
+     - slice
+     - sign-off (full): SIGNOFF PASS, 29 checks
+     - +7.3 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - -
+     - 0
+     - 25,375 synthesized
+     - ``checks_2_0.rst``
+   * - p4a
+     - d23d50e (the layout of p3)
+     - top
+     - final, flat timing and the widened checks: bus nets failed (1.341)
+     - +13.3 (flat)
+     - -
+     - +2.5 (flat)
+     - -
+     - -
+     - -
+     - ``checks_2_0.rst``
+   * - p4-h400
+     - d23d50e with a hold uncertainty of 400 ps
+     - top
+     - final, rebuilt by accident while a fault was tried; bus nets failed (1.476)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``checks_2_0.rst``
+   * - p4b
+     - 9467060 without the trunk guides
+     - top
+     - final: bus nets failed (1.430)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``checks_2_0.rst``
+   * - p4c
+     - 9467060
+     - top
+     - sign-off's slack: hold missed by 1.0 ps at FF (run stopped)
+     - +15.0 (flat)
+     - -
+     - -1.0 (sign-off)
+     - -
+     - -
+     - -
+     - ``checks_2_0.rst``
+   * - p4: top
+     - 7e94136
+     - top
+     - sign-off (full): SIGNOFF PASS, 31 checks
+     - +20.9 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - -
+     - 0
+     - 18,755 synthesized
+     - ``checks_2_0.rst``
 
 (1) All of it on the feedthrough outputs, from the layout tool's reading of output-delay reference pins;
 every feedthrough is within its 110 ps budget pin to pin (87.9 ps at most).

@@ -60,19 +60,19 @@ srch_top_1229,bench_cycles,114972
 srch_top_1229,bench_main_release_first_edge_test_mode_0,3
 srch_top_1229,bench_main_release_first_edge_test_mode_1,1
 srch_top_1229,bench_msps,8.531
-srch_top_1229,cell_area_um2,4346.72
+srch_top_1229,cell_area_um2,4325.55
 srch_top_1229,core_area_um2,252771
 srch_top_1229,die_area_um2,254765
 srch_top_1229,excepted_endpoints,1824
 srch_top_1229,exceptions,12
-srch_top_1229,hold_slack_ns,0.002391
+srch_top_1229,hold_slack_ns,0.004147
 srch_top_1229,max_delays_ns,0.8138
 srch_top_1229,period_ns,0.8138
-srch_top_1229,power_mw,334.33
-srch_top_1229,setup_slack_ns,0.025312
+srch_top_1229,power_mw,334.309
+srch_top_1229,setup_slack_ns,0.020904
 srch_top_1229,synth_cells,18755
 srch_top_1229,timed_endpoints,27754
-srch_top_1229,wire_length_um,269648
+srch_top_1229,wire_length_um,274959
 srch_top_eco,bench_ctl_release_ack_edges_test_mode_0,8
 srch_top_eco,bench_ctl_release_ack_edges_test_mode_1,6
 srch_top_eco,bench_cycles,114387
