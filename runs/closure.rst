@@ -130,7 +130,7 @@ flat timing, shift                     +116.4 ps at SS, +6.3 ps at FF
 scan shift                             4 of 4 and 36 of 36 chains
 reset from unknown                     pass at both levels
 broadcast latency                      3 cycles at all eight slices
-bus nets                               no top-level bus net over 100 um
+bus nets                               pass; only the broadcast and result nets judged
 IR sum                                 1.615% VDD and 1.582% VSS, at most 2%
 =====================================  ==================================================
 

@@ -114,7 +114,8 @@ flat timing                           functional +19.3 ps (SS) and +5.9 ps (FF);
                                       ps
 scan shift                            36 of 36 chains, chain 32 one flop longer and no longer inverting
 reset from unknown, broadcast         both pass; 3 cycles at all eight slices
-bus nets                              no top-level bus net over 100 um
+bus nets                              pass; the check covered only the broadcast and result nets, none
+                                      over 100 um (runs/checks_2_0.rst)
 IR sum                                0.934% VDD and 0.993% VSS
 new paths (``eco-paths``)             every path timed, none negative (table above)
 ====================================  =================================================================
