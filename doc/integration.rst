@@ -554,5 +554,6 @@ counts port budgets from the mean clock arrival of the registers of both levels,
 its port paths read differently from the top's own figures.
 
 Flat timing across both levels (``make flat-timing``) reads both netlists, links the top over the eight
-slices, reads each level's parasitics (the slice's once for each copy) and times both modes at SS and FF.
+slices, reads each level's parasitics (the slice's once for each copy) and times both modes, setup at SS
+and hold at SS and FF.
 Until a level is extracted it uses the estimates from its latest layout.

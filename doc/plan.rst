@@ -666,7 +666,8 @@ one of them was 0, which asked up to 71 ps of hold buffers at SS from the regist
 same gated layout the narrowest window of the ``bc_in`` branch (setup at SS plus hold at FF) went from
 -10.8 to +15.7 ps (``runs/power_recovery.rst``). A slice with less padding asks more hold at its pins in
 its timing view, and the top's own arrival covers it: flat timing reads hold at FF at +4.2 ps in every
-mode, and +19.5 ps on the row-0 broadcast (run flat-g1).
+mode, and +19.5 ps on the row-0 broadcast (run flat-g1). From release 2.0 flat timing judges hold at SS as
+well, so these minimums are also held to the SS arrivals across the levels (``runs/checks_2_0.rst``).
 
 Power
 -----
