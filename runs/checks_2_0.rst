@@ -144,7 +144,8 @@ The project's checks all passed on p4: the floorplan checks of both levels, the 
 SRAM clock gate proof, the top's equivalence (7 s), scan shift through 4 and 36 chains, reset from unknown
 at both levels, broadcast latency of 3 cycles at all eight slices, the bus nets, flat timing and the IR
 sum. The rows of ``runs/signoff.csv`` for ``srch_top_1229`` come from a run of the figure checks with
-``--record`` on p4's layout, beside its full run.
+``--record`` on p4's layout, beside its full run. A ``make`` of commit 6cb8a1f from an empty build folder
+wrote both final DEFs and the top's final netlist identical to p4's, byte for byte, in 6 minutes.
 
 Open
 ----
