@@ -1248,6 +1248,86 @@ def two_periods():
     return sc
 
 
+# MAIN RESET IN THE SCAN OF A READOUT
+
+SCAN_RESET_LENGTH = 64
+SCAN_RESET_SIGMA = 1200
+SCAN_RESET_AFTER = (6, 9)             # samples from the window's last one to the main reset
+CHECK_LENGTH = 64
+CHECK_AMPLITUDE = 500
+
+
+def check_peaks():
+    """One root 0 peak in the even hypothesis of every slice, which the slice scans first."""
+    return [(2 * k, 0, 8 + 6 * k) for k in range(m.HYPOTHESES // 2)]
+
+
+def check_search(sc, threshold):
+    configure(sc, CHECK_LENGTH, threshold=threshold)
+    sc.start()
+    lead = 260
+    signal = sc.signal(lead + CHECK_LENGTH + 1, 51 + sc.model.sample_count % 7)
+    signal.noise(100)
+    strobe = signal.first + lead
+    signal.strobe(strobe)
+    for hypothesis, root, position in check_peaks():
+        hz = increment_to_hz(increment(hypothesis, step=LONG_STEP))
+        signal.burst(strobe + position - 255, pss_waveform(root), CHECK_AMPLITUDE, hz, gains=(1.0, 0.6j))
+    sc.feed(signal)
+
+
+def first_entries(model):
+    """The above-threshold roots of the first entry that each slice scans: hypothesis 2 k from position 0
+    up, then hypothesis 2 k + 1."""
+    above = model.accum > model.threshold
+    found = []
+    for k in range(m.HYPOTHESES // 2):
+        for hypothesis in (2 * k, 2 * k + 1):
+            positions = np.nonzero(above[hypothesis].any(axis=0))[0]
+            if len(positions):
+                found.append((hypothesis, int(positions[0]), tuple(bool(b) for b in above[hypothesis, :, positions[0]])))
+                break
+        else:
+            found.append(None)
+    return found
+
+
+def readout_reset():
+    sc = Scenario("readout_reset", EXTRA)
+    sc.filler_sigma = 300
+    load_replicas(sc, pss_replicas())
+    sc.go()
+    for after in SCAN_RESET_AFTER:
+        sc.note(f"THRESHOLD 0: nearly every position of every hypothesis has all three roots over it; main reset {after} samples "
+                "after the window's last one, in the scan of the readout")
+        noise_search(SCAN_RESET_LENGTH, 1, 60 + after, sigma=SCAN_RESET_SIGMA)(sc, 0)
+        full = (sc.model.last_accum > 0).all(axis=1).mean()
+        if full < 0.9:
+            raise ValueError(f"readout_reset: {full:.0%} of the entries have all three roots over THRESHOLD")
+        filler = sc.signal(after, 70 + after)
+        filler.noise(sc.filler_sigma)
+        sc.feed(filler)
+        sc.main_reset(32, mode=0)
+        sc.read(m.STATUS)
+        sc.write(m.FREQ_STEP, LONG_STEP)
+        sc.note("a search whose first scanned entry in every slice has root 0 over THRESHOLD, every candidate listed")
+        probe = sc.fork()
+        check_search(probe, m.ACCUM_MAX)
+        check_search(sc, min(int(probe.model.last_accum[peak]) for peak in check_peaks()) - 1)
+        firsts = first_entries(sc.model)
+        if any(first is None or not first[2][0] for first in firsts):
+            raise ValueError(f"readout_reset: first entries {firsts}")
+        if len(sc.model.candidates()) > m.LIST_LENGTH:
+            raise ValueError("readout_reset: more candidates than list entries")
+        words = sc.wait_list()
+        listed = set(entries(words))
+        missing = [(h, 0, p) for h, p, _ in firsts if (h, 0, p) not in listed]
+        if missing:
+            raise ValueError(f"readout_reset: first entries not listed {missing}")
+        sc.read(m.STATUS)
+    return sc
+
+
 BUILDERS = {
     "workload": workload,
     "registers": registers,
@@ -1262,6 +1342,7 @@ BUILDERS = {
     "freq_rule": freq_rule,
     "long_window": long_window,
     "two_periods": two_periods,
+    "readout_reset": readout_reset,
 }
 
 
