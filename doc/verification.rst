@@ -43,7 +43,8 @@ Case files
 ``Scenario`` that drives the model and writes the bench script in step with it, so the expected words
 and read data cannot drift from the stimulus. Thresholds and amplitudes are chosen on a copy of the
 scenario (``Scenario.fork()``), which runs the same search first. All cases together take about 150 KB.
-The script also writes the case of the extra bench, ``two_periods``, into ``tests/extra/`` (see "Extra bench").
+The script also writes the cases of the extra benches, ``two_periods`` and ``readout_reset``, into
+``tests/extra/`` (see "Extra bench" and "Main reset in the readout's scan").
 
 A register access whose outcome depends on the sample it falls between goes into a slot of its own: the
 bench waits until the previous sample has been driven and 24 cycles more, and fails if the access is not
@@ -222,8 +223,8 @@ checked by sign-off and the flow, not by the bench.
 Extra bench
 -----------
 
-Both sign-off configurations add one more run of the same testbench as an extra bench
-(``[[extra_bench]]``), ``+test=../extra/two_periods``. It counts for coverage and mutants, though not at a
+Both sign-off configurations add a run of the same testbench as an extra bench (``[[extra_bench]]``),
+``+test=../extra/two_periods``. It counts for coverage and mutants, though not at a
 release, and CI runs it with them. The testbench opens ``tests/cases/NAME.case``, so the run names its case
 by a path relative to that folder. The case stands in ``tests/extra/`` because ``tests/cases/`` holds
 exactly the locked cases of release 1.0.
@@ -846,6 +847,71 @@ run signoff/srch_top_1229.toml --only coverage`` as their command and name the f
 Run faults20b-top, a configuration with these three faults alone, passes all three in 525 s, with one
 clean coverage run and one for each fault.
 
+Main reset in the readout's scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface note (section "Resets") says that a main reset drops the search and the list. In the scan
+of a readout, ``slice_detect`` sends each entry's roots over ``THRESHOLD`` one word at a time, and
+``head_sent`` holds the roots of the head entry already sent until the entry leaves the buffer. The main
+reset clears it. The locked cases assert the main reset in the accumulate phase, in the list phase and
+around register transfers, never while a slice scans, and the bench's simulator starts every register at
+zero. Without that reset (``rtl/slice_detect.sv``, line 193, ``head_sent <= 3'b000`` replaced by an
+empty statement) the next search skips those roots in the first entry that the slice scans, which the
+list at the ports of ``srch_top`` shows, but no earlier run has a head entry partly sent at a main reset:
+such a copy passes every case of ``tests/cases/`` and ``two_periods`` at both spacings (run rr-m1 below).
+The other extra benches, ``list_truncated_tb``, ``sram_clock_tb`` and ``status_read_tb``, were not run on
+it.
+
+The extra bench ``readout_reset`` (``tests/extra/readout_reset.case``, ``python3 model/make_cases.py
+readout_reset``) runs in both configurations at 144 and at 160 cycles a sample. Twice it:
+
+- runs a search of 64 positions in noise with ``THRESHOLD`` 0, so that every hypothesis has candidates at
+  nearly every position, 97.7% and 99.4% of the entries with all three roots (3,048 and 3,066 candidate
+  words),
+- asserts the main reset for 32 cycles, 6 and then 9 samples after the window's last sample, while the
+  slices scan, and reads ``STATUS``,
+- writes ``FREQ_STEP`` 30 kHz, so that a burst on one hypothesis is nulled in the others, and runs a
+  search of 64 positions with one root 0 PSS burst in the even hypothesis of every slice, at positions 8
+  to 50, and ``THRESHOLD`` one below the weakest of the eight peaks. The first entry that each slice scans
+  is its peak, with root 0 alone over ``THRESHOLD``, and the list holds exactly the eight peaks.
+
+The generator fails unless each slice's first scanned entry has root 0 over ``THRESHOLD``, the search has
+no more candidates than list entries, and each such entry is listed. When a slice takes such an entry
+for partly sent, with root 0 or roots 0 and 1 sent, it has no root left to send, so it sends the root 2
+word of that position in place of the peak, and the list changes.
+
+Three Verilator builds of the sign-off command's sources for ``srch_top`` with ``tb/srch_tb.sv`` ran the
+case at ``+period_ns=0.8138``, at both spacings (runs rr-v1, rr-p1 and rr-m1):
+
+===========================================  =============================  =============================
+Build                                        144 cycles a sample            160 cycles a sample
+===========================================  =============================  =============================
+RTL as committed (rr-v1)                     BENCH PASS, 135,452 cycles,    BENCH PASS, 149,836 cycles,
+                                             1.7 s                          2.0 s
+copy that prints, at each main reset, every  both resets in the scan of     both resets in the scan of
+slice's readout phase and ``head_sent``      all eight slices; entries      all eight slices; entries
+(rr-p1)                                      partly sent in slices 1, 3, 4  partly sent in slices 1, 3, 4
+                                             and 7, then 1, 2 and 5         and 7, then 1, 2 and 5
+copy without the reset of ``head_sent``      fails at list word 0 of the    the same; the 12 locked
+(rr-m1)                                      first check: hypothesis 10 at  cases and ``two_periods``
+                                             position 38 (metric 15,490)    pass at both spacings
+                                             where hypothesis 8 at position
+                                             32 (metric 16,872) is expected
+===========================================  =============================  =============================
+
+Slice 4 held root 0 of an entry as sent at the first reset, so the peak of hypothesis 8, its first entry
+in the check search, lost its only root. The planted fault ``head_sent_reset_lost``
+(``tests/faults/head_sent_reset_lost.patch``) makes the same copy in the top's faults check and runs the
+coverage check, which runs every extra bench, on it.
+
+The reset's place in the scan follows from the timing of the readout, which the case does not see: a
+later change that moved the scan by some hundred cycles could leave no entry partly sent at either reset,
+and the run would then pass on such a copy too. The case has two resets for that reason. The printing
+copy of rr-p1 is not in the project, and no check of the project sees where the resets land. The run is an
+extra bench because the design bench already
+holds the twelve runs that the sign-off command takes and ``tests/cases/`` holds the locked cases, so it
+counts for coverage and mutants but not at a release.
+
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -872,7 +938,11 @@ Module              Survivors
 ==================  ===================================================================================
 
 The draws hold no mutant of ``top_seq``'s launch or of ``LIST_TRUNCATED``, so the new runs catch none of
-their own. The top's coverage check took 186 s and its mutant check 965 s, the slice's 114 s and 540 s.
+their own. With ``readout_reset`` among the extra benches, runs fn-rr-slice and fn-rr-top (``make
+ci-slice-function`` and ``make ci-top-function`` at 812a727) give the same coverage (481 and 196 in the
+slice, 907 and 366 at the top, 100% each) and the same mutant figures and survivors. Neither draw holds
+the lost reset of ``head_sent``, so the sign-off command's mutant check does not show the new run's
+catch; the planted fault ``head_sent_reset_lost`` does. The top's coverage check took 186 s and its mutant check 965 s, the slice's 114 s and 540 s.
 
 Readings of the interface note
 ------------------------------
