@@ -902,7 +902,10 @@ copy without the reset of ``head_sent``      fails at list word 0 of the    the 
 Slice 4 held root 0 of an entry as sent at the first reset, so the peak of hypothesis 8, its first entry
 in the check search, lost its only root. The planted fault ``head_sent_reset_lost``
 (``tests/faults/head_sent_reset_lost.patch``) makes the same copy in the top's faults check and runs the
-coverage check, which runs every extra bench, on it.
+coverage check, which runs every extra bench, on it; it is caught in run p5b. The sign-off command's
+gatesim check runs the design bench alone, so it does not run the case. The gate-level benches that it
+built in run p5 pass it at both levels, on the synthesized and the final netlists, from seeds 1 to 3 and
+from all ones, at both spacings (run gl-rr, 32 runs, ``runs/readout_reset.rst``).
 
 The reset's place in the scan follows from the timing of the readout, which the case does not see: a
 later change that moved the scan by some hundred cycles could leave no entry partly sent at either reset,

@@ -1573,6 +1573,28 @@ something.
      - 0
      - 18,755 synthesized
      - ``checks_2_0.rst``
+   * - p5: slice
+     - 812a727 (the layout of p4)
+     - slice
+     - sign-off (full, ``make signoff`` in a clean clone): SIGNOFF PASS, 29 checks
+     - +7.3 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - -
+     - 0
+     - 25,375 synthesized
+     - ``readout_reset.rst``
+   * - p5b: top
+     - f8f3108 (the layout of p4)
+     - top
+     - sign-off (full): SIGNOFF PASS, 31 checks, faults 24 of 24; p5 at 812a727 had failed faults alone
+     - +20.9 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - -
+     - 0
+     - 18,755 synthesized
+     - ``readout_reset.rst``
 
 (1) All of it on the feedthrough outputs, from the layout tool's reading of output-delay reference pins;
 every feedthrough is within its 110 ps budget pin to pin (87.9 ps at most).
