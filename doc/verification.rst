@@ -883,21 +883,21 @@ word of that position in place of the peak, and the list changes.
 Three Verilator builds of the sign-off command's sources for ``srch_top`` with ``tb/srch_tb.sv`` ran the
 case at ``+period_ns=0.8138``, at both spacings (runs rr-v1, rr-p1 and rr-m1):
 
-===========================================  =============================  =============================
-Build                                        144 cycles a sample            160 cycles a sample
-===========================================  =============================  =============================
-RTL as committed (rr-v1)                     BENCH PASS, 135,452 cycles,    BENCH PASS, 149,836 cycles,
-                                             1.7 s                          2.0 s
-copy that prints, at each main reset, every  both resets in the scan of     both resets in the scan of
-slice's readout phase and ``head_sent``      all eight slices; entries      all eight slices; entries
-(rr-p1)                                      partly sent in slices 1, 3, 4  partly sent in slices 1, 3, 4
-                                             and 7, then 1, 2 and 5         and 7, then 1, 2 and 5
-copy without the reset of ``head_sent``      fails at list word 0 of the    the same; the 12 locked
-(rr-m1)                                      first check: hypothesis 10 at  cases and ``two_periods``
-                                             position 38 (metric 15,490)    pass at both spacings
+===========================================  ================================  ==============================
+Build                                        144 cycles a sample               160 cycles a sample
+===========================================  ================================  ==============================
+RTL as committed (rr-v1)                     BENCH PASS, 135,452 cycles,       BENCH PASS, 149,836 cycles,
+                                             1.7 s                             2.0 s
+copy that prints, at each main reset, every  both resets in the scan of all    both resets in the scan of all
+slice's readout phase and ``head_sent``      eight slices; entries partly      eight slices; entries partly
+(rr-p1)                                      sent in slices 1, 3, 4 and 7,     sent in slices 1, 3, 4 and 7,
+                                             then 1, 2 and 5                   then 1, 2 and 5
+copy without the reset of ``head_sent``      fails at list word 0 of the       the same; the 12 locked cases
+(rr-m1)                                      first check: hypothesis 10 at     and ``two_periods`` pass at
+                                             position 38 (metric 15,490)       both spacings
                                              where hypothesis 8 at position
                                              32 (metric 16,872) is expected
-===========================================  =============================  =============================
+===========================================  ================================  ==============================
 
 Slice 4 held root 0 of an entry as sent at the first reset, so the peak of hypothesis 8, its first entry
 in the check search, lost its only root. The planted fault ``head_sent_reset_lost``
